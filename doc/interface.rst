@@ -1,0 +1,307 @@
+Interface
+=========
+
+This page gives everything that is seen at the ports of ``xbar`` and
+through its control registers. You can verify the block from it alone.
+Cycle numbers count rising edges of ``clk``. A signal is "on the pins in
+cycle c" when it is sampled at the rising edge that ends cycle c.
+
+Ports
+-----
+
+N runs from 0 to 7. Every input is sampled on the rising edge of ``clk``
+and every output is driven from a register, except ``scan_out``.
+
+============== ===== ===== =====================================================
+Port           Dir   Width Meaning
+============== ===== ===== =====================================================
+``clk``        in    1     core clock, 10 ns (9.615 ns in the ECO revision)
+``rst_n``      in    1     reset, asserted low asynchronously, released through
+                           a two-stage synchronizer
+``test_mode``  in    1     1 during scan test: bypasses the reset synchronizer
+``scan_en``    in    1     1 during scan shift
+``scan_in``    in    16    scan chain inputs
+``scan_out``   out   16    scan chain outputs, 0 in functional mode
+``igN_data``   in    32    cell beat from ingress manager N
+``igN_valid``  in    1     beat valid
+``igN_eop``    in    1     the cell is the last of its packet, sampled with beat 0
+``igN_req``    in    16    requests: bit o real-time for output o, bit 8+o
+                           non-real-time for output o
+``igN_gnt``    out   1     one-cycle grant pulse
+``igN_gnt_out`` out  3     granted output, valid with ``igN_gnt``
+``igN_gnt_rt`` out   1     the grant is for a real-time request
+``egN_data``   out   32    cell beat to egress framer N
+``egN_valid``  out   1     beat valid
+``egN_first``  out   1     beat 0 of a cell
+``egN_eop``    out   1     every beat of the last cell of a packet
+``egN_ready``  in    1     the framer takes a beat in this cycle
+============== ===== ===== =====================================================
+
+Cell format
+-----------
+
+A cell is 64 bytes, carried as 16 beats of 32 bits, beat 0 first. Beats 0
+to 3 are the header and beats 4 to 15 the 48-byte payload. Only beat 0 is
+read by the block:
+
+======== ======== ============================================================
+Bits     Field    Use
+======== ======== ============================================================
+31       CLP      cell loss priority: 1 for packets that are shed first
+30       CI       congestion indication
+29:20    --       passed through unchanged
+19:0     label    incoming label; bits 9:0 are the flow ID, the table index
+======== ======== ============================================================
+
+At the egress, beat 0 bits 19:0 carry the outgoing label of the packet.
+Every other bit of every beat leaves as it came in.
+
+Cell time
+---------
+
+Once the label table has been cleared after reset, a free-running counter
+divides time into cell times of 16 cycles, phases 0 to 15. Every cell time
+follows the same schedule:
+
+===================== ========================================================
+Phase                 What happens
+===================== ========================================================
+0                     ``igN_req`` is sampled on every port
+7                     ``igN_gnt`` pulses for the matched ports, with
+                      ``igN_gnt_out`` and ``igN_gnt_rt``
+0 to 15 (next)        a granted port sends beats 0 to 15 of its cell, one a
+                      cycle with ``igN_valid`` high
+===================== ========================================================
+
+So a port that sees ``igN_gnt`` high in cycle g must put beat 0 on the pins
+in cycle g + 9 and beat 15 in cycle g + 24. The requests in cycle g + 9 are
+the ones sampled for the following cell time, so a manager has eight cycles
+after a grant to withdraw a request that the grant used up.
+
+The first phase 0 comes after the table clear, 1024 cycles after the
+internal reset ends. Requests before it are not sampled and no grant is
+given. A manager can take the first grant as the start of cell time.
+
+Scheduling
+----------
+
+Requests are matched with iSLIP, as in "A Study on Implementation of a
+VC-Merge Capable High-Speed Switch on MPLS over ATM" (section 5), with four
+request-grant-accept iterations and a real-time class ahead of the
+non-real-time one. Each output has a grant pointer and each input an accept
+pointer, shared by both classes and reset to 0.
+
+A request of input i for output o is real-time if ``igi_req[o]`` is set,
+else non-real-time if ``igi_req[8+o]`` is set. In each iteration, among the
+inputs and outputs not yet matched:
+
+1. Each output grants the first input, in round-robin order from its grant
+   pointer, that has a real-time request for it. If there is none, it
+   grants the first that has a non-real-time request.
+2. Each input accepts the first granting output, in round-robin order from
+   its accept pointer, whose grant is real-time. If there is none, it
+   accepts the first non-real-time grant.
+3. In the first iteration only, an accepted pair (i, o) sets the grant
+   pointer of o to i + 1 and the accept pointer of i to o + 1, modulo 8.
+
+``igN_gnt_rt`` gives the class of the accepted request. While a control
+reply waits to cross (see below), output 0 takes no part in the match.
+
+A grant that is not used (no ``igN_valid`` in the cycle of beat 0) is
+allowed: no cell crosses for it.
+
+Label table
+-----------
+
+The table has 1024 entries of 32 bits, indexed by flow ID. It reads as 0
+after every reset.
+
+======== ======== ============================================================
+Bits     Field    Meaning
+======== ======== ============================================================
+31:23    --       0 on read, ignored on write
+22       valid    the flow is known; cells of an unknown flow are discarded
+21       rt       the packet goes to the real-time output queue
+20       merge    the packet is merged (VC merge) with others on its label
+19:0     label    outgoing label
+======== ======== ============================================================
+
+Flow ID 1023 on ingress port 0 is the control flow (see below). Entry 1023
+cannot be written, so cells of flow 1023 on ports 1 to 7 are always
+discarded.
+
+Every cell is looked up once, at its beat 0. The lookups of one cell time
+are served one a cycle in port order, 0 first. A table write from a control
+cell received in cell time k is made in cell time k + 1, after the lookups
+of that cell time. Cells sent in cell time k + 1 or earlier see the old
+entry, and cells sent in cell time k + 2 or later see the new one.
+
+Packets, admission and queues
+-----------------------------
+
+Each output module keeps, for every input and class, one packet state: the
+flow ID of the open packet and the table entry that its first cell read.
+A cell belongs to an open packet of its input if its flow ID matches. Every
+cell of a packet uses the table entry of the first cell, so a table write
+takes effect from the next packet, and a packet never changes class, merge
+flag or label. A cell whose flow ID matches no open packet of its input
+opens a packet in the class that its table entry gives. A packet closes
+with its end-of-packet cell.
+
+Each output module has 32 cell slots (31 for data at output 0, which keeps
+one for control replies). The occupancy is the number of slots in use. A
+packet is admitted or discarded at its first cell, against these registers:
+
+- An unknown flow (valid = 0) is discarded.
+- With CLP set, it is discarded if the occupancy is above ``thr_clp``.
+- A non-real-time packet is discarded if the occupancy is above
+  ``thr_nrt``.
+
+While the output's congestion flag is set, ``thr_clp_cong`` and
+``thr_nrt_cong`` take the place of the first two. The flag is the CI bit of
+the last cell that arrived at that output, whatever became of the cell.
+The occupancy counts every slot in use when the decision is made, the
+arriving cell's own slot included.
+
+Every cell of an admitted packet needs a free slot. A merged packet also
+needs its reassembly queue to hold fewer than ``merge_cap`` cells, so the
+longest merged packet that can pass is ``merge_cap`` cells (8 after reset).
+When a cell of an admitted packet is lost for either reason, the rest of
+the packet is discarded through its end-of-packet cell, and a merged
+packet's reassembly queue is freed (partial packet discard). A beat is
+written only into a slot allocated to its cell, so a lost cell never
+overwrites a slot in use. A slot that is freed in a cycle can be allocated
+from the next cycle on.
+
+An admitted unmerged cell is linked into its class's output queue as soon
+as it is admitted, so it leaves before its last beat has arrived. Cells of
+a merged packet wait in the reassembly queue of their input and class, and
+the whole packet is linked into its output queue after the last beat of its
+end-of-packet cell.
+
+Each egress port serves the real-time queue first, unless more than
+``thr_serve`` cells wait in the non-real-time queue; then that queue comes
+first. Once the egress starts a merged packet it stays on that queue until
+the packet's end-of-packet cell, so packets on one merged label never
+interleave.
+
+An input may have at most one open packet for each output and class. A cell
+that would open a second one is discarded, and the open packet is left as
+it was.
+
+Egress
+------
+
+A beat moves on a rising edge at which ``egN_valid`` and ``egN_ready`` are
+both high. While ``egN_ready`` is low, ``egN_valid`` and the beat stay as
+they are. Beats of a cell leave in order, and cells of a packet leave in
+order. ``egN_first`` is high with beat 0, and ``egN_eop`` with every beat of
+a packet's last cell. ``egN_ready`` can stay low as long as the framer
+wants; cells arriving meanwhile are held in the slots or discarded by
+admission.
+
+Latency
+-------
+
+With ``egN_ready`` high and nothing else for the same output, table port or
+egress port in that cell time, beat 0 of an unmerged cell that is on the
+ingress pins in cycle c is on the egress pins in cycle c + 8. When several
+cells start in the same cell time, the cell of the port with k lower-numbered
+ports also sending waits k cycles for the table, so the worst case is
+c + 15.
+
+Control cells and registers
+---------------------------
+
+A control cell is a cell of flow ID 1023 on ingress port 0, sent under a
+grant for any output. It is taken by the control unit, and the granted
+output receives no cell in that cell time.
+
+====== ============================================================
+Beat   Content
+====== ============================================================
+0      header with flow ID 1023; ``ig0_eop`` is not read
+1      bits 31:28 opcode, 27:16 tag, 9:0 address
+2      write data
+3-15   not read
+====== ============================================================
+
+====== =============== ========================================================
+Opcode Command         Action
+====== =============== ========================================================
+1      table write     entry at the address = beat 2
+2      table read      reads the entry at the address
+3      register write  register at the address = beat 2
+4      register read   reads the register at the address
+other  --              error, nothing changes
+====== =============== ========================================================
+
+Each accepted control cell gets one reply cell on egress port 0, with
+``eg0_first`` on beat 0 and ``eg0_eop`` on every beat. Its beat 0 is the
+control cell's beat 0 unchanged. Beat 1 repeats opcode, tag and address,
+with bit 15 set for an error (unknown opcode, unknown or read-only address,
+or a write to table entry 1023). Beat 2 holds the data read, or the data
+written, and is 0 after an error. Beats 3 to 15 are 0.
+
+The reply waits in a one-entry reply buffer until output 0's reply slot is
+free. Output 0 is then left out of the next match, and the reply crosses to
+output 0 in the cell time of that match, where it is linked into the
+real-time queue as an admitted unmerged cell without label rewrite,
+outside the thresholds. The buffer is free again once the reply has
+crossed. A control cell that arrives while the buffer is full is refused
+whole: nothing is written, no reply is sent, and ``ctrl_refused``
+increments.
+
+======= =================== ====== ======= ===================================
+Address Register            Access Reset   Meaning
+======= =================== ====== ======= ===================================
+0x00    ``thr_clp``         RW     24      CLP discard threshold
+0x01    ``thr_nrt``         RW     28      non-real-time discard threshold
+0x02    ``thr_clp_cong``    RW     16      CLP threshold while congested
+0x03    ``thr_nrt_cong``    RW     20      non-real-time threshold while
+                                           congested
+0x04    ``thr_serve``       RW     16      non-real-time queue length above
+                                           which that queue is served first
+0x05    ``merge_cap``       RW     8       longest merged packet, in cells
+0x08    ``ctrl_refused``    RO     0       control cells refused
+0x10+N  ``ingress_errors``  RO     0       contract breaches of port N
+0x18+N  ``output_drops``    RO     0       cells discarded at output N
+======= =================== ====== ======= ===================================
+
+The six threshold registers are 7 bits wide (bits 6:0 of the write data).
+The counters are 16 bits wide and stop at 65535.
+
+Ingress contract breaches
+-------------------------
+
+==================================== ===========================================
+Breach                               Outcome
+==================================== ===========================================
+``igN_valid`` high in a cell time    beats ignored; ``ingress_errors`` of the
+without a grant for the port, or     port increments once for that cell time
+without ``igN_valid`` on beat 0
+``igN_valid`` low on some of beats   the missing beats cross as zero words; the
+1 to 15 of a granted cell            counter increments once for the cell
+second open packet for an output     the cell is discarded at the output and
+and class                            counted in ``output_drops``
+==================================== ===========================================
+
+Reset
+-----
+
+The block has one clock and one reset. While ``rst_n`` is low, every
+output is 0 and every input is ignored. When the internal reset ends, two
+clock edges after ``rst_n`` rises, all slots are free, all packet states
+closed, all counters and pointers 0, the registers at their reset values
+and the table is cleared. A reset in mid-traffic ends a cell in progress on
+an egress port without its remaining beats, and every buffered cell is
+lost. A request or beat in the first cycle after reset is ignored, like
+every request before the first cell time.
+
+Test
+----
+
+With ``test_mode`` at 1 the reset synchronizer is bypassed, so ``rst_n``
+acts directly. With ``scan_en`` at 1 every flip-flop shifts in one of 16
+chains from ``scan_in`` to ``scan_out``, and the clock gates are open. In
+functional mode both are 0.
