@@ -12,30 +12,31 @@ Ports
 N runs from 0 to 7. Every input is sampled on the rising edge of ``clk``
 and every output is driven from a register, except ``scan_out``.
 
-============== ===== ===== =====================================================
-Port           Dir   Width Meaning
-============== ===== ===== =====================================================
-``clk``        in    1     core clock, 10 ns (9.615 ns in the ECO revision)
-``rst_n``      in    1     reset, asserted low asynchronously, released through
-                           a two-stage synchronizer
-``test_mode``  in    1     1 during scan test: bypasses the reset synchronizer
-``scan_en``    in    1     1 during scan shift
-``scan_in``    in    16    scan chain inputs
-``scan_out``   out   16    scan chain outputs, 0 in functional mode
-``igN_data``   in    32    cell beat from ingress manager N
-``igN_valid``  in    1     beat valid
-``igN_eop``    in    1     the cell is the last of its packet, sampled with beat 0
-``igN_req``    in    16    requests: bit o real-time for output o, bit 8+o
-                           non-real-time for output o
-``igN_gnt``    out   1     one-cycle grant pulse
-``igN_gnt_out`` out  3     granted output, valid with ``igN_gnt``
-``igN_gnt_rt`` out   1     the grant is for a real-time request
-``egN_data``   out   32    cell beat to egress framer N
-``egN_valid``  out   1     beat valid
-``egN_first``  out   1     beat 0 of a cell
-``egN_eop``    out   1     every beat of the last cell of a packet
-``egN_ready``  in    1     the framer takes a beat in this cycle
-============== ===== ===== =====================================================
+================ ===== ===== =====================================================
+Port             Dir   Width Meaning
+================ ===== ===== =====================================================
+``clk``          in    1     core clock, 10 ns (9.615 ns in the ECO revision)
+``rst_n``        in    1     reset, asserted low asynchronously, released through
+                             a two-stage synchronizer
+``test_mode``    in    1     1 during scan test: bypasses the reset synchronizer
+``scan_en``      in    1     1 during scan shift
+``scan_in``      in    16    scan chain inputs
+``scan_out``     out   16    scan chain outputs; not defined in functional
+                             mode
+``igN_data``     in    32    cell beat from ingress manager N
+``igN_valid``    in    1     beat valid
+``igN_eop``      in    1     the cell is the last of its packet, sampled with beat 0
+``igN_req``      in    16    requests: bit o real-time for output o, bit 8+o
+                             non-real-time for output o
+``igN_gnt``      out   1     one-cycle grant pulse
+``igN_gnt_out``  out   3     granted output, valid with ``igN_gnt``
+``igN_gnt_rt``   out   1     the grant is for a real-time request
+``egN_data``     out   32    cell beat to egress framer N
+``egN_valid``    out   1     beat valid
+``egN_first``    out   1     beat 0 of a cell
+``egN_eop``      out   1     every beat of the last cell of a packet
+``egN_ready``    in    1     the framer takes a beat in this cycle
+================ ===== ===== =====================================================
 
 Cell format
 -----------

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan of ``xbar`` was reviewed against the statement of work before
+design work started. Each finding below was shown with a concrete case
+worked through the plan, and the plan was fixed for each of them. The
+last column names the testbench run (``+test=NAME``), protocol model, flow
+stage or sign-off check that covers the finding. The protocol models are
+described on the protocol models page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With 32 slots, inputs 1 and 2 each send a 32-cell merged packet to
+       output 5. After 32 cell times the two reassembly queues hold 16 cells
+       each and fill every slot, so no end-of-packet cell can be stored and
+       output 5 drops all traffic until reset.
+     - serious
+     - Partial packet discard frees the reassembly queue at the first lost
+       cell. Merged packets are admitted under ``merge_cap``, beats are
+       written only into allocated slots, and the longest merged packet is
+       stated.
+     - ``+test=admission`` (two long merged packets into one output, and
+       one longer than ``merge_cap``), the message model and the pipeline
+       model
+   * - DR2
+     - A control cell clears the merge or valid bit of flow F after cell 2
+       of a 4-cell merged packet. The rest of the packet cuts through or is
+       dropped, and its reassembly queue never closes.
+     - serious
+     - Each packet state keeps the table entry of its first cell, so a
+       table write takes effect from the next packet.
+     - ``+test=control`` (writes of merge, valid, class and label in
+       mid-packet)
+   * - DR3
+     - Input 2 has an open non-real-time merged packet to output 5 when a
+       real-time cell of input 2 for output 5 is granted. With one packet
+       state per input, that cell either joins the wrong queue or closes
+       the open packet.
+     - serious
+     - Packet states and reassembly queues per input and class, 16 per
+       output module, with one open packet per input, output and class.
+     - ``+test=merge`` and the message model
+   * - DR4
+     - Inputs 0 to 7 each send one unmerged cell to a different output in
+       one cell time. The single table port serves the eight lookups one
+       per cycle, so seven of the first beats leave after more than 8
+       cycles.
+     - serious
+     - The 8-cycle bound is stated for a cell with no other cell for its
+       output, table port or egress port in that cell time. The worst case
+       of 15 cycles is stated too.
+     - ``+test=latency`` (both figures)
+   * - DR5
+     - Eight 512x32 macros stacked singly with 95 um channels need
+       2,518 um against a core height of about 2,542 um, and a 5% smaller
+       netlist leaves them short. At 64 slots they need 3,843 um against
+       about 3,240 um.
+     - serious
+     - The floorplan is drawn for 32 slots with the macros in back-to-back
+       pairs around shared channels (2,278 um). The slot count is fixed
+       before the floorplan.
+     - floorplan stage and the floorplan target check
+   * - DR6
+     - The control reply enters output 0 without a lookup result, so it is
+       written but never linked, and its slot leaks. A reply is also lost
+       when output 0 is full or past its thresholds.
+     - minor
+     - The reply carries its own admission result. Output 0 keeps one slot
+       for replies outside the thresholds, and a control cell that finds
+       the reply buffer full is refused whole and counted.
+     - ``+test=control`` (egress 0 held not ready, output 0 full)
+   * - DR7
+     - Merged flows A (real-time) and B (non-real-time) share label 77 at
+       output 2. The egress sends B's first cell, then A's packet, then the
+       rest of B, and the framer sees one packet of B1, A1 and A2.
+     - minor
+     - The egress stays on a queue from the first to the last cell of a
+       merged packet.
+     - ``+test=merge`` (two classes on one merged label across the
+       ``thr_serve`` crossing) and the message model
+   * - DR8
+     - The egress pipeline and descriptor file have no reset, so
+       ``egN_first`` and ``egN_eop`` are unknown until the first cell
+       leaves.
+     - minor
+     - Every register behind a control output is reset.
+     - four-state reset simulation and ``+test=reset``
+   * - DR9
+     - A clock trunk ending at the centre of the output lanes brings the
+       ingress ports' clock back over about 5.4 mm, and about 0.2 ns of the
+       insertion margin is lost.
+     - minor
+     - The trunk ends at the die centre, with an early branch to the west
+       column.
+     - clock tree insertion and skew script at every corner
+   * - DR10
+     - The plan quoted the first Liberty entries for SRAM clock to output.
+       At 0.19 ns clock slew and 10 fF with the 5% derate they are 7.87 ns
+       (1024x32) and 6.97 ns (512x32), and the address and data inputs need
+       about 1 ns of hold at the slow corner.
+     - minor
+     - The derated figures are used, read data is registered beside the
+       macro pins, and hold delay cells are planned at both corners.
+     - sign-off slack check at the slow and fast corners
+   * - DR11
+     - The unit table's totals were wrong and left out the tie cells, hold
+       delay cells, clock buffers and port buffers, about 3,860 cells that
+       put the placed count at 36,000 to 44,000.
+     - minor
+     - The table is corrected and counts the cells added in the layout.
+     - cell counts in the runs table, at synthesis and after placement
+   * - DR12
+     - The 440 west port registers are clocked at L and the 288 egress
+       registers at L + 0.55 ns. Skew is met, but the egress registers sit
+       0.33 ns from the mean arrival and fail the 300 ps port check.
+     - minor
+     - The port registers are balanced as one group within 0.25 ns of their
+       mean.
+     - sign-off clocks check and the clock tree skew script

@@ -1,0 +1,170 @@
+Integration
+===========
+
+``xbar`` is a hard block of about 32,000 cells and nine SRAM macros in
+IHP SG13G2. It sits between the eight ingress traffic managers on its west
+side and the eight egress framers on its east side. It is delivered in
+two revisions with the same outline, pins and power grid: the base
+revision at 100 MHz (10 ns) and the ECO revision at 104 MHz (9.615 ns).
+You can change from one to the other by swapping the views, without
+touching the chip floorplan.
+
+The behaviour at the ports is given on the Interface page, and the
+layout and its margins on the Specification page.
+
+Outline and pins
+----------------
+
+The block is a rectangle 1.3 times as tall as it is wide, with a core
+about 1.95 mm wide and 2.54 mm tall. The LEF view gives the exact size and the layer
+and position of every pin.
+
+======== ============================================================ =====
+Edge     Pins, in order                                               Count
+======== ============================================================ =====
+west     ingress ports 0 to 7 from south to north, all pins of one    440
+         port together (``igN_*``, 55 each)
+east     egress ports 0 to 7 from south to north (``egN_*``, 36       288
+         each), two ports in the channel inside each SRAM pair
+south    ``clk`` at the west end, then ``rst_n``, ``test_mode``,      36
+         ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+======== ============================================================ =====
+
+Place the ingress managers to the west and the framers to the east, each
+facing the pins of its port. The framers have half the period outside the
+block, so they can be farther away than the managers (see Timing budgets).
+
+Clock
+-----
+
+``clk`` enters at the south-west corner of the block. Place the block so
+that this corner lies just above the chip's clock pad, and drive ``clk``
+from the pad with as short a route as you can.
+
+The clock tree inside the block has an insertion delay of at most 2.7 ns
+from the ``clk`` pin at every corner, with at most 0.6 ns of skew. The
+Liberty views give the latency of the built tree. Balance the chip clock
+tree so that the registers of the ingress managers and the framers are
+clocked at the mean clock arrival of the port registers in the block,
+which is the pin arrival plus that latency. The port registers in the
+block lie within 0.25 ns of their mean.
+
+Reset and test
+--------------
+
+``rst_n`` is active low. It is asserted asynchronously and released
+through a two-stage synchronizer inside the block, so you can drive it
+from the chip's reset without synchronizing it to ``clk``. The outputs
+are 0 while ``rst_n`` is low, and the internal reset ends two clock edges
+after ``rst_n`` rises. The block then clears its label table for 1024
+cycles, and the first cell time starts when the clear ends.
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0. For scan test:
+
+- ``test_mode`` at 1 bypasses the reset synchronizer, so the tester drives
+  the internal reset directly through ``rst_n``.
+- ``scan_en`` at 1 shifts 16 chains of at most 1,000 flip-flops from
+  ``scan_in[k]`` to ``scan_out[k]`` and opens the clock gates.
+- Shift runs at 25 MHz (40 ns) on ``clk``.
+
+The chain list (chain, position, instance) is written beside the placed
+database.
+
+Supplies and grid
+-----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAM supplies are joined to it inside the block. The supply pins are the
+vertical TopMetal1 straps of the block grid, which sit on horizontal
+Metal5 straps and Metal1 rails.
+
+======================= =========================================
+Layer                   Use inside the block
+======================= =========================================
+Metal1 to Metal5        signals, Metal1 rails and Metal5 straps
+TopMetal1               vertical supply straps, the supply pins
+TopMetal2               free for the chip
+======================= =========================================
+
+Connect your TopMetal2 straps to the TopMetal1 straps of the block
+wherever they cross. Route chip signals over the block on TopMetal2 only.
+The block keeps its static drop within 3% per rail from its TopMetal1
+pins inward. The drop in the chip grid adds to it, so the chip must plan
+its own part of the supply budget with the 3% of the block taken out.
+
+Timing budgets
+--------------
+
+All figures count from the mean clock arrival at the registers of the
+block.
+The outside share is the part of the period left to the logic and wires
+outside the block. Setup is checked at the slow corner (1.08 V, 125 C)
+and hold at the slow and fast corners, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 14 14 10
+
+   * - Ports
+     - Dir
+     - Outside share
+     - Base (10 ns)
+     - ECO (9.615 ns)
+     - Load
+   * - ``igN_data``, ``igN_valid``, ``igN_eop``, ``igN_req``
+     - in
+     - 40%
+     - 4.0 ns
+     - 3.85 ns
+     -
+   * - ``igN_gnt``, ``igN_gnt_out``, ``igN_gnt_rt``
+     - out
+     - 45%
+     - 4.5 ns
+     - 4.33 ns
+     - 10 fF
+   * - ``egN_ready``
+     - in
+     - 50%
+     - 5.0 ns
+     - 4.81 ns
+     -
+   * - ``egN_data``, ``egN_valid``, ``egN_first``, ``egN_eop``
+     - out
+     - 50%
+     - 5.0 ns
+     - 4.81 ns
+     - 20 fF
+
+The outside time of an input is the latest that its value may arrive
+after the mean clock arrival, and that of an output is the time that the
+chip needs after the output is valid. The block is timed with every input
+driven by an ``sg13g2_buf_4`` and with the loads in the table. In scan
+shift all inputs have 40% and all outputs 45% of the 40 ns period
+outside. Setup uncertainty is 0.3 ns at both functional periods, and hold
+uncertainty 0.05 ns.
+
+Views
+-----
+
+``make views`` builds both revisions from a clean checkout and writes the
+views under ``build/flow/base/views/`` (100 MHz) and
+``build/flow/eco/views/`` (104 MHz). These folders are not part of the
+repository.
+
+================================ ==============================================
+File                             Content
+================================ ==============================================
+``xbar.gds``                     layout with the SRAM macros merged in
+``xbar.lef``                     abstract: outline, pins, obstructions, grid
+``xbar_slow.lib``                timing model at 1.08 V, 125 C, maximum RC
+``xbar_fast.lib``                timing model at 1.32 V, minimum RC
+``xbar.v``                       final netlist with scan, supplies not shown
+``xbar_slow.spef``,              parasitics extracted from the final layout
+``xbar_fast.spef``               at maximum and minimum RC
+``xbar_func.sdc``,               constraints of the functional and scan shift
+``xbar_shift.sdc``               modes
+================================ ==============================================
+
+The fast Liberty view carries the fast-corner clock-to-output figures.
+Use it for hold checks at the chip level.
