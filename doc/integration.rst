@@ -63,7 +63,7 @@ In functional mode ``test_mode`` and ``scan_en`` must be 0. For scan test:
 
 - ``test_mode`` at 1 bypasses the reset synchronizer, so the tester drives
   the internal reset directly through ``rst_n``.
-- ``scan_en`` at 1 shifts 16 chains of at most 1,000 flip-flops from
+- ``scan_en`` at 1 shifts 20 chains of at most 1,000 flip-flops from
   ``scan_in[k]`` to ``scan_out[k]`` and opens the clock gates.
 - Shift runs at 25 MHz (40 ns) on ``clk``.
 

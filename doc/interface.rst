@@ -20,8 +20,8 @@ Port             Dir   Width Meaning
                              a two-stage synchronizer
 ``test_mode``    in    1     1 during scan test: bypasses the reset synchronizer
 ``scan_en``      in    1     1 during scan shift
-``scan_in``      in    16    scan chain inputs
-``scan_out``     out   16    scan chain outputs; not defined in functional
+``scan_in``      in    20    scan chain inputs
+``scan_out``     out   20    scan chain outputs; not defined in functional
                              mode
 ``igN_data``     in    32    cell beat from ingress manager N
 ``igN_valid``    in    1     beat valid
@@ -160,9 +160,10 @@ packet is admitted or discarded at its first cell, against these registers:
 
 While the output's congestion flag is set, ``thr_clp_cong`` and
 ``thr_nrt_cong`` take the place of the first two. The flag is the CI bit of
-the last cell that arrived at that output, whatever became of the cell.
-The occupancy counts every slot in use when the decision is made, the
-arriving cell's own slot included.
+the last cell that arrived at that output, whatever became of the cell,
+control replies included. The occupancy counts every slot in use when the
+decision is made, the arriving cell's own slot and a reply slot in use
+included.
 
 Every cell of an admitted packet needs a free slot. A merged packet also
 needs its reassembly queue to hold fewer than ``merge_cap`` cells, so the
@@ -189,6 +190,22 @@ interleave.
 An input may have at most one open packet for each output and class. A cell
 that would open a second one is discarded, and the open packet is left as
 it was.
+
+A packet that is discarded at its first cell stays open, in the class that
+its table entry gives, until its end-of-packet cell, and all its cells are
+discarded. ``output_drops`` counts every discarded cell once, including the
+cells of a reassembly queue freed by partial packet discard.
+
+Where two events meet on one queue or slot, the outcome is fixed:
+
+- Two links into one output queue in one cycle cannot happen, because an
+  output receives at most one cell per cell time and links a cut-through
+  cell after its lookup and a merged packet after its last beat.
+- A link into a queue and the egress taking a cell from it in one cycle:
+  the egress takes the old head, and a cell linked into an empty queue
+  becomes its head.
+- A slot is freed when the read of its beat 15 is issued, up to four beats
+  before that beat leaves the pins.
 
 Egress
 ------
@@ -303,6 +320,6 @@ Test
 ----
 
 With ``test_mode`` at 1 the reset synchronizer is bypassed, so ``rst_n``
-acts directly. With ``scan_en`` at 1 every flip-flop shifts in one of 16
+acts directly. With ``scan_en`` at 1 every flip-flop shifts in one of 20
 chains from ``scan_in`` to ``scan_out``, and the clock gates are open. In
 functional mode both are 0.

@@ -244,10 +244,11 @@ Test
 
 The block has full scan. Each flip-flop is replaced by the scan flip-flop
 of the same drive and reset kind after the floorplan is made, and the
-flip-flops are stitched by placement into 16 chains from ``scan_in[k]`` to
-``scan_out[k]``. A chain holds at most 1,000 flip-flops, so the chains
-take up to 16,000 in all, and they are balanced in length. The placed
-count is in the runs table. No chain ends on the first stage of
+flip-flops are stitched by placement into 20 chains from ``scan_in[k]`` to
+``scan_out[k]``. A chain holds at most 1,000 flip-flops. The plan had 16
+chains, but the synthesized design has about 18,900 flip-flops, more than
+16 chains of 1,000 can hold, so 20 chains of about 950 are used, balanced
+in length. The placed count is in the runs table. No chain ends on the first stage of
 the reset synchronizer.
 
 Scan shift runs at 25 MHz (40 ns). Loading a full chain of 1,000 takes

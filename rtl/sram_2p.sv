@@ -1,0 +1,96 @@
+// Cell buffer macro wrapper
+
+module sram_2p #(
+  parameter int DEPTH = 512
+) (
+  input  logic                     clk,
+  input  logic                     write_enable,
+  input  logic [$clog2(DEPTH)-1:0] write_address,
+  input  logic [31:0]              write_data,
+  input  logic                     read_enable,
+  input  logic [$clog2(DEPTH)-1:0] read_address,
+  output logic [31:0]              read_data
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  logic [31:0] port_a_unused;
+
+  // port A writes, port B reads; BIST held off, full bit mask
+  if (DEPTH == 1024) begin : g_1024
+    RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (write_enable),
+      .A_WEN       (write_enable),
+      .A_REN       (1'b0),
+      .A_ADDR      (write_address),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (port_a_unused),
+      .A_BM        ({32{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR ({AW{1'b0}}),
+      .A_BIST_DIN  (32'd0),
+      .A_BIST_BM   (32'd0),
+      .B_CLK       (clk),
+      .B_MEN       (read_enable),
+      .B_WEN       (1'b0),
+      .B_REN       (read_enable),
+      .B_ADDR      (read_address),
+      .B_DIN       (32'd0),
+      .B_DLY       (1'b1),
+      .B_DOUT      (read_data),
+      .B_BM        ({32{1'b1}}),
+      .B_BIST_CLK  (1'b0),
+      .B_BIST_EN   (1'b0),
+      .B_BIST_MEN  (1'b0),
+      .B_BIST_WEN  (1'b0),
+      .B_BIST_REN  (1'b0),
+      .B_BIST_ADDR ({AW{1'b0}}),
+      .B_BIST_DIN  (32'd0),
+      .B_BIST_BM   (32'd0)
+    );
+  end else begin : g_512
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (write_enable),
+      .A_WEN       (write_enable),
+      .A_REN       (1'b0),
+      .A_ADDR      (write_address),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (port_a_unused),
+      .A_BM        ({32{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR ({AW{1'b0}}),
+      .A_BIST_DIN  (32'd0),
+      .A_BIST_BM   (32'd0),
+      .B_CLK       (clk),
+      .B_MEN       (read_enable),
+      .B_WEN       (1'b0),
+      .B_REN       (read_enable),
+      .B_ADDR      (read_address),
+      .B_DIN       (32'd0),
+      .B_DLY       (1'b1),
+      .B_DOUT      (read_data),
+      .B_BM        ({32{1'b1}}),
+      .B_BIST_CLK  (1'b0),
+      .B_BIST_EN   (1'b0),
+      .B_BIST_MEN  (1'b0),
+      .B_BIST_WEN  (1'b0),
+      .B_BIST_REN  (1'b0),
+      .B_BIST_ADDR ({AW{1'b0}}),
+      .B_BIST_DIN  (32'd0),
+      .B_BIST_BM   (32'd0)
+    );
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Crossbar testbench build and runs
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=${BUILD_DIR:-build/tb}
+threads=${THREADS:-2}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# Read the file lists and runs from design.json, or take runs as arguments
+mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+# Build
+echo "building the bench in $build"
+mkdir -p "$build"
+verilator --binary --timing -j "$threads" \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+  +define+FUNCTIONAL \
+  --top-module xbar_tb \
+  --Mdir "$build/obj" -o xbar_tb \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  tb/cells/sg13g2_slgcp_1.v \
+  "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
+    tail -40 "$build/build.log"
+    echo "build failed, see $build/build.log"
+    exit 1
+  }
+
+# Runs
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  if "$build/obj/xbar_tb" $run +period_ns=10 > "$log" 2>&1 && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+    verdict=pass
+  else
+    verdict=FAIL
+    failed=1
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  printf '%-28s %s  %5.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 '^FIGURE' "$log" || true)"
+done
+exit $failed

@@ -1,0 +1,1274 @@
+// Crossbar testbench
+
+`timescale 1ns/1ps
+
+module xbar_tb;
+  import xbar_ref_pkg::*;
+
+  localparam int LIMIT = 14;
+  localparam int MAX_ERRORS = 25;
+
+  // Pins
+  logic clk = 0;
+  logic rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+  logic [31:0] ig_data [PORTS];
+  logic ig_valid [PORTS];
+  logic ig_eop [PORTS];
+  logic [15:0] ig_req [PORTS];
+  wire ig_gnt [PORTS];
+  wire [2:0] ig_gnt_out [PORTS];
+  wire ig_gnt_rt [PORTS];
+  wire [31:0] eg_data [PORTS];
+  wire eg_valid [PORTS];
+  wire eg_first [PORTS];
+  wire eg_eop [PORTS];
+  logic eg_ready [PORTS];
+
+  xbar dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ig0_data(ig_data[0]),
+    .ig0_valid(ig_valid[0]),
+    .ig0_eop(ig_eop[0]),
+    .ig0_req(ig_req[0]),
+    .ig0_gnt(ig_gnt[0]),
+    .ig0_gnt_out(ig_gnt_out[0]),
+    .ig0_gnt_rt(ig_gnt_rt[0]),
+    .ig1_data(ig_data[1]),
+    .ig1_valid(ig_valid[1]),
+    .ig1_eop(ig_eop[1]),
+    .ig1_req(ig_req[1]),
+    .ig1_gnt(ig_gnt[1]),
+    .ig1_gnt_out(ig_gnt_out[1]),
+    .ig1_gnt_rt(ig_gnt_rt[1]),
+    .ig2_data(ig_data[2]),
+    .ig2_valid(ig_valid[2]),
+    .ig2_eop(ig_eop[2]),
+    .ig2_req(ig_req[2]),
+    .ig2_gnt(ig_gnt[2]),
+    .ig2_gnt_out(ig_gnt_out[2]),
+    .ig2_gnt_rt(ig_gnt_rt[2]),
+    .ig3_data(ig_data[3]),
+    .ig3_valid(ig_valid[3]),
+    .ig3_eop(ig_eop[3]),
+    .ig3_req(ig_req[3]),
+    .ig3_gnt(ig_gnt[3]),
+    .ig3_gnt_out(ig_gnt_out[3]),
+    .ig3_gnt_rt(ig_gnt_rt[3]),
+    .ig4_data(ig_data[4]),
+    .ig4_valid(ig_valid[4]),
+    .ig4_eop(ig_eop[4]),
+    .ig4_req(ig_req[4]),
+    .ig4_gnt(ig_gnt[4]),
+    .ig4_gnt_out(ig_gnt_out[4]),
+    .ig4_gnt_rt(ig_gnt_rt[4]),
+    .ig5_data(ig_data[5]),
+    .ig5_valid(ig_valid[5]),
+    .ig5_eop(ig_eop[5]),
+    .ig5_req(ig_req[5]),
+    .ig5_gnt(ig_gnt[5]),
+    .ig5_gnt_out(ig_gnt_out[5]),
+    .ig5_gnt_rt(ig_gnt_rt[5]),
+    .ig6_data(ig_data[6]),
+    .ig6_valid(ig_valid[6]),
+    .ig6_eop(ig_eop[6]),
+    .ig6_req(ig_req[6]),
+    .ig6_gnt(ig_gnt[6]),
+    .ig6_gnt_out(ig_gnt_out[6]),
+    .ig6_gnt_rt(ig_gnt_rt[6]),
+    .ig7_data(ig_data[7]),
+    .ig7_valid(ig_valid[7]),
+    .ig7_eop(ig_eop[7]),
+    .ig7_req(ig_req[7]),
+    .ig7_gnt(ig_gnt[7]),
+    .ig7_gnt_out(ig_gnt_out[7]),
+    .ig7_gnt_rt(ig_gnt_rt[7]),
+    .eg0_data(eg_data[0]),
+    .eg0_valid(eg_valid[0]),
+    .eg0_first(eg_first[0]),
+    .eg0_eop(eg_eop[0]),
+    .eg0_ready(eg_ready[0]),
+    .eg1_data(eg_data[1]),
+    .eg1_valid(eg_valid[1]),
+    .eg1_first(eg_first[1]),
+    .eg1_eop(eg_eop[1]),
+    .eg1_ready(eg_ready[1]),
+    .eg2_data(eg_data[2]),
+    .eg2_valid(eg_valid[2]),
+    .eg2_first(eg_first[2]),
+    .eg2_eop(eg_eop[2]),
+    .eg2_ready(eg_ready[2]),
+    .eg3_data(eg_data[3]),
+    .eg3_valid(eg_valid[3]),
+    .eg3_first(eg_first[3]),
+    .eg3_eop(eg_eop[3]),
+    .eg3_ready(eg_ready[3]),
+    .eg4_data(eg_data[4]),
+    .eg4_valid(eg_valid[4]),
+    .eg4_first(eg_first[4]),
+    .eg4_eop(eg_eop[4]),
+    .eg4_ready(eg_ready[4]),
+    .eg5_data(eg_data[5]),
+    .eg5_valid(eg_valid[5]),
+    .eg5_first(eg_first[5]),
+    .eg5_eop(eg_eop[5]),
+    .eg5_ready(eg_ready[5]),
+    .eg6_data(eg_data[6]),
+    .eg6_valid(eg_valid[6]),
+    .eg6_first(eg_first[6]),
+    .eg6_eop(eg_eop[6]),
+    .eg6_ready(eg_ready[6]),
+    .eg7_data(eg_data[7]),
+    .eg7_valid(eg_valid[7]),
+    .eg7_first(eg_first[7]),
+    .eg7_eop(eg_eop[7]),
+    .eg7_ready(eg_ready[7])
+  );
+
+  // Run settings
+  real period_ns = 10.0;
+  string test_name = "workload";
+  int seed = 1;
+  longint watchdog = 40000;
+
+  // Bench state
+  xbar_ref model;
+  longint now = 0;
+  int failures = 0;
+  bit finished = 0;
+  bit [63:0] rng_state = 64'h2545_f491_4f6c_dd1d;
+  ingress_cell voq [PORTS][PORTS][2][$];
+  ingress_cell plan [PORTS][int];
+  ingress_cell by_uid [int];
+  longint seen_at [int];
+  bit [15:0] req_extra [PORTS];
+  bit [15:0] req_ring [PORTS][CELL_CYCLES];
+  bit [15:0] req_sampled [PORTS];
+  bit aligned = 0;
+  longint first_phase0;
+  longint release_edge = 0;
+  bit reset_low = 1;
+  int ready_mode [PORTS];
+  int ready_pct [PORTS];
+  bit throttle = 0;
+  int committed [PORTS];
+  int uid_count = 0;
+  int ctrl_out = 7;
+  int replies_seen = 0;
+  int controls_pushed = 0;
+  int cells_out = 0;
+  int current_cell_time = -1;
+  bit raw_drive = 0;
+
+  // Egress monitor state
+  int eg_beat [PORTS];
+  bit eg_seen [PORTS];
+  longint eg_first_seen [PORTS];
+  word_t eg_got [PORTS][BEATS];
+  longint eg_time [PORTS][BEATS];
+  bit eg_cell_eop [PORTS];
+  longint eg_floor [PORTS];
+  bit prev_valid [PORTS];
+  bit prev_ready [PORTS];
+  bit prev_first [PORTS];
+  bit prev_eop [PORTS];
+  word_t prev_data [PORTS];
+
+  // Random numbers
+  function automatic int unsigned random_word();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int pick(int range);
+    return int'(random_word() % range);
+  endfunction
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= MAX_ERRORS)
+      $display("ERROR cycle %0d: %s", now, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", now, test_name, text);
+  endfunction
+
+  // Clock
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = 0;
+    end
+  end
+
+  // Cells and packets
+
+  function automatic ingress_cell new_cell(int port, int flow, bit eop, bit clp, bit ci);
+    ingress_cell item = new();
+    word_t head = random_word();
+    item.uid = uid_count++;
+    item.port = port;
+    item.eop = eop;
+    item.beats[0] = {clp, ci, head[29:10], flow[9:0]};
+    for (int b = 1; b < BEATS; b++)
+      item.beats[b] = random_word();
+    by_uid[item.uid] = item;
+    return item;
+  endfunction
+
+  function automatic void push_packet(int port, int out, int cls, int flow, int length, bit clp = 0, bit ci = 0);
+    for (int k = 0; k < length; k++) begin
+      ingress_cell item = new_cell(port, flow, k == length - 1, clp, ci);
+      item.packet_len = length;
+      item.packet_index = k;
+      voq[port][out][cls].push_back(item);
+    end
+  endfunction
+
+  function automatic ingress_cell control_cell(int opcode, int tag, int addr, word_t data);
+    ingress_cell item = new_cell(0, CTRL_FLOW, 1, 0, 0);
+    controls_pushed++;
+    item.beats[1] = {opcode[3:0], tag[11:0], 6'd0, addr[9:0]};
+    item.beats[2] = data;
+    return item;
+  endfunction
+
+  function automatic bit sources_empty();
+    for (int p = 0; p < PORTS; p++)
+      for (int o = 0; o < PORTS; o++)
+        for (int c = 0; c < 2; c++)
+          if (voq[p][o][c].size() > 0)
+            return 0;
+    return 1;
+  endfunction
+
+  // Requests
+
+  function automatic int started_cells(int out);
+    int count = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < 2; c++)
+        if (voq[p][out][c].size() > 0 && voq[p][out][c][0].packet_index > 0)
+          foreach (voq[p][out][c][k]) begin
+            count++;
+            if (voq[p][out][c][k].eop)
+              break;
+          end
+    return count;
+  endfunction
+
+  function automatic void update_committed();
+    for (int o = 0; o < PORTS; o++)
+      committed[o] = model.waiting_cells(o) + started_cells(o);
+    for (int p = 0; p < PORTS; p++)
+      foreach (plan[p][t])
+        if (t >= current_cell_time && plan[p][t].granted)
+          committed[plan[p][t].out]++;
+  endfunction
+
+  // Hold back new packets while an output could pass its lowest threshold.
+  // Admission then never depends on when the egress frees a slot, which the
+  // interface leaves open, so random runs stay exact. Control cells take no
+  // slot and are never held back.
+  function automatic bit request_allowed(int port, int out, int cls);
+    ingress_cell head = voq[port][out][cls][0];
+    if (!throttle || head.packet_index > 0 || (port == 0 && head.flow() == CTRL_FLOW))
+      return 1;
+    return committed[out] + head.packet_len <= LIMIT;
+  endfunction
+
+  function automatic bit [15:0] requests(int port);
+    bit [15:0] value = req_extra[port];
+    for (int o = 0; o < PORTS; o++) begin
+      if (voq[port][o][RT].size() > 0 && request_allowed(port, o, RT))
+        value[o] = 1;
+      if (voq[port][o][NRT].size() > 0 && request_allowed(port, o, NRT))
+        value[PORTS + o] = 1;
+    end
+    return value;
+  endfunction
+
+  // Reset checks
+
+  function automatic void check_outputs_low();
+    for (int p = 0; p < PORTS; p++) begin
+      if (ig_gnt[p] !== 0 || ig_gnt_out[p] !== 0 || ig_gnt_rt[p] !== 0)
+        fail($sformatf("ig%0d grant outputs not 0 while rst_n is low", p));
+      if (eg_valid[p] !== 0 || eg_first[p] !== 0 || eg_eop[p] !== 0 || eg_data[p] !== 0)
+        fail($sformatf("eg%0d outputs not 0 while rst_n is low (valid %0d first %0d eop %0d data %08h)", p, eg_valid[p], eg_first[p], eg_eop[p], eg_data[p]));
+    end
+  endfunction
+
+  function automatic void check_known();
+    for (int p = 0; p < PORTS; p++) begin
+      if ($isunknown(ig_gnt[p]) || $isunknown(ig_gnt_out[p]) || $isunknown(ig_gnt_rt[p]))
+        fail($sformatf("ig%0d grant outputs unknown", p));
+      if ($isunknown(eg_valid[p]) || $isunknown(eg_first[p]) || $isunknown(eg_eop[p]))
+        fail($sformatf("eg%0d control outputs unknown", p));
+      if (eg_valid[p] && $isunknown(eg_data[p]))
+        fail($sformatf("eg%0d data unknown with valid", p));
+    end
+  endfunction
+
+  // Egress monitor
+
+  function automatic void egress_monitor(int o);
+    bit valid = eg_valid[o];
+    bit ready = eg_ready[o];
+    word_t data = eg_data[o];
+    bit first = eg_first[o];
+    bit eop = eg_eop[o];
+
+    if (prev_valid[o] && !prev_ready[o]) begin
+      if (!valid)
+        fail($sformatf("eg%0d: valid dropped while ready was low", o));
+      else if (data != prev_data[o] || first != prev_first[o] || eop != prev_eop[o])
+        fail($sformatf("eg%0d: beat changed while ready was low (%08h to %08h)", o, prev_data[o], data));
+    end
+
+    if (valid) begin
+      if (!eg_seen[o]) begin
+        eg_seen[o] = 1;
+        eg_first_seen[o] = now;
+      end
+      if (first != (eg_beat[o] == 0))
+        fail($sformatf("eg%0d: first is %0d on beat %0d", o, first, eg_beat[o]));
+      if (eg_beat[o] == 0)
+        eg_cell_eop[o] = eop;
+      else if (eop != eg_cell_eop[o])
+        fail($sformatf("eg%0d: eop changes within a cell at beat %0d", o, eg_beat[o]));
+      if (ready) begin
+        eg_got[o][eg_beat[o]] = data;
+        eg_time[o][eg_beat[o]] = now;
+        eg_beat[o]++;
+        if (eg_beat[o] == BEATS) begin
+          model.egress_cell_done(o, eg_got[o], eg_cell_eop[o], eg_first_seen[o], eg_floor[o]);
+          eg_floor[o] = eg_time[o][BEATS - 1 - EGRESS_DEPTH];
+          model.egress_finished(o, model.last_reply, now);
+          if (model.last_reply)
+            replies_seen++;
+          seen_at[model.last_uid] = eg_first_seen[o];
+          cells_out++;
+          eg_beat[o] = 0;
+          eg_seen[o] = 0;
+        end
+      end
+    end
+    model.egress_progress(o, eg_seen[o], eg_seen[o] ? (eg_beat[o] == 0 ? data : eg_got[o][0]) : 0, eg_beat[o], ready, now);
+
+    prev_valid[o] = valid;
+    prev_ready[o] = ready;
+    prev_data[o] = data;
+    prev_first[o] = first;
+    prev_eop[o] = eop;
+  endfunction
+
+  // Grants
+
+  function automatic void serve_grant(int port, int out, bit rt, int cell_time);
+    int cls = rt ? RT : NRT;
+    ingress_cell item;
+    if (voq[port][out][cls].size() == 0)
+      return;
+    item = voq[port][out][cls].pop_front();
+    item.granted = 1;
+    item.out = out;
+    item.grant_rt = rt;
+    plan[port][cell_time] = item;
+  endfunction
+
+  function automatic void grant_monitor();
+    bit got [PORTS];
+    int got_out [PORTS];
+    bit got_rt [PORTS];
+    bit any = 0;
+    longint start;
+    longint base;
+    int cell_time;
+
+    for (int p = 0; p < PORTS; p++) begin
+      got[p] = ig_gnt[p];
+      got_out[p] = int'(ig_gnt_out[p]);
+      got_rt[p] = ig_gnt_rt[p];
+      any |= got[p];
+    end
+
+    if (!aligned) begin
+      if (!any)
+        return;
+      start = now - GRANT_PHASE;
+      base = release_edge + 2 + CLEAR_CYCLES;
+      if (start >= base && (start - base) % CELL_CYCLES == 0)
+        first_phase0 = base;
+      else if (start >= base + 1 && (start - base - 1) % CELL_CYCLES == 0)
+        first_phase0 = base + 1;
+      else begin
+        fail($sformatf("first grant in cycle %0d, not in phase %0d of a cell time that starts %0d or %0d cycles after rst_n rose", now, GRANT_PHASE, CLEAR_CYCLES + 2, CLEAR_CYCLES + 3));
+        first_phase0 = start;
+      end
+      aligned = 1;
+      model.align(first_phase0);
+      for (int p = 0; p < PORTS; p++)
+        req_sampled[p] = req_ring[p][(now - GRANT_PHASE) % CELL_CYCLES];
+      note($sformatf("cell time 0 starts in cycle %0d", first_phase0));
+    end
+
+    if ((now - first_phase0) % CELL_CYCLES != GRANT_PHASE || now < first_phase0) begin
+      if (any)
+        fail($sformatf("grant outside phase %0d", GRANT_PHASE));
+      return;
+    end
+    cell_time = int'((now - first_phase0) / CELL_CYCLES);
+    model.check_grants(cell_time, req_sampled, got, got_out, got_rt);
+    for (int p = 0; p < PORTS; p++)
+      if (got[p])
+        serve_grant(p, got_out[p], got_rt[p], cell_time + 1);
+  endfunction
+
+  function automatic void start_cell_time(int cell_time);
+    ingress_cell cells [PORTS];
+    current_cell_time = cell_time;
+    for (int p = 0; p < PORTS; p++) begin
+      cells[p] = plan[p].exists(cell_time) ? plan[p][cell_time] : null;
+      req_sampled[p] = ig_req[p];
+      if (plan[p].exists(cell_time - 1))
+        plan[p].delete(cell_time - 1);
+    end
+    model.begin_cell_time(cell_time, cells);
+  endfunction
+
+  // Pin drive for the next cycle
+
+  function automatic void drive_next();
+    longint next = now + 1;
+    int cell_time;
+    int beat;
+    ingress_cell item;
+
+    update_committed();
+    for (int p = 0; p < PORTS; p++) begin
+      bit valid = 0;
+      word_t data = 0;
+      bit eop = 0;
+      if (aligned && next >= first_phase0 && !raw_drive) begin
+        cell_time = int'((next - first_phase0) / CELL_CYCLES);
+        beat = int'((next - first_phase0) % CELL_CYCLES);
+        if (plan[p].exists(cell_time)) begin
+          item = plan[p][cell_time];
+          if (item.valid[beat]) begin
+            valid = 1;
+            data = item.beats[beat];
+            eop = beat == 0 ? item.eop : random_word() % 2;
+          end else begin
+            data = random_word();
+            eop = random_word() % 2;
+          end
+        end
+      end
+      if (raw_drive) begin
+        valid = 1;
+        data = random_word();
+        eop = 1;
+      end
+      ig_valid[p] <= valid;
+      ig_data[p] <= data;
+      ig_eop[p] <= eop;
+      ig_req[p] <= raw_drive ? 16'hffff : requests(p);
+    end
+    for (int o = 0; o < PORTS; o++)
+      case (ready_mode[o])
+        0: eg_ready[o] <= 1;
+        1: eg_ready[o] <= 0;
+        default: eg_ready[o] <= pick(100) < ready_pct[o];
+      endcase
+  endfunction
+
+  // Every rising edge
+  always @(posedge clk) begin
+    now++;
+    if (!rst_n) begin
+      check_outputs_low();
+      reset_low = 1;
+    end else begin
+      if (reset_low) begin
+        release_edge = now - 1;
+        reset_low = 0;
+      end
+      check_known();
+      for (int p = 0; p < PORTS; p++)
+        req_ring[p][now % CELL_CYCLES] = ig_req[p];
+      for (int o = 0; o < PORTS; o++)
+        egress_monitor(o);
+      grant_monitor();
+      if (aligned && now >= first_phase0 && (now - first_phase0) % CELL_CYCLES == 0)
+        start_cell_time(int'((now - first_phase0) / CELL_CYCLES));
+      model.tick(now);
+      while (model.errors.size() > 0)
+        fail(model.errors.pop_front());
+      while (model.notes.size() > 0)
+        note(model.notes.pop_front());
+    end
+    drive_next();
+    if (now >= watchdog && !finished) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", now));
+      finish_run();
+    end
+  end
+
+  // Test steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_cells(int count);
+    wait_cycles(count * CELL_CYCLES);
+  endtask
+
+  task automatic wait_aligned();
+    while (!aligned)
+      @(negedge clk);
+  endtask
+
+  function automatic void flush_bench();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < PORTS; o++)
+        for (int c = 0; c < 2; c++)
+          voq[p][o][c].delete();
+      plan[p].delete();
+      req_extra[p] = 0;
+      eg_beat[p] = 0;
+      eg_seen[p] = 0;
+      eg_floor[p] = -1000;
+      prev_valid[p] = 0;
+      prev_ready[p] = 1;
+    end
+    model.reset();
+    aligned = 0;
+    current_cell_time = -1;
+    replies_seen = 0;
+    controls_pushed = 0;
+  endfunction
+
+  // Assert rst_n in the middle of a cycle and release it on a falling edge
+  task automatic apply_reset(int low_cycles);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    flush_bench();
+    wait_cycles(low_cycles);
+    rst_n = 1;
+  endtask
+
+  // Send one control cell and wait until it is answered or refused
+  task automatic control(int opcode, int addr, word_t data, bit wait_reply = 1);
+    int done = model.controls;
+    int tag = pick(4096);
+    longint limit = now + 2000;
+    voq[0][ctrl_out][RT].push_back(control_cell(opcode, tag, addr, data));
+    while (model.controls == done && now < limit)
+      @(negedge clk);
+    while (wait_reply && replies_seen < model.replies_sent && now < limit)
+      @(negedge clk);
+    if (now >= limit)
+      fail($sformatf("control cell opcode %0d address %0h not answered", opcode, addr));
+  endtask
+
+  task automatic table_write(int flow, bit valid, bit rt, bit merge, int label);
+    control(OP_TABLE_WRITE, flow, {9'd0, valid, rt, merge, label[19:0]});
+  endtask
+
+  task automatic register_write(int addr, int value);
+    control(OP_REG_WRITE, addr, value);
+  endtask
+
+  task automatic register_read(int addr);
+    control(OP_REG_READ, addr, random_word());
+  endtask
+
+  task automatic read_counters();
+    register_read(REG_CTRL_REFUSED);
+    for (int p = 0; p < PORTS; p++) begin
+      register_read(REG_INGRESS_ERRORS + p);
+      register_read(REG_OUTPUT_DROPS + p);
+    end
+  endtask
+
+  // Wait until every cell has left and nothing more is expected
+  task automatic drain(int limit_cells = 200);
+    longint limit = now + limit_cells * CELL_CYCLES;
+    int quiet = 0;
+    while (quiet < 3 * CELL_CYCLES && now < limit) begin
+      @(negedge clk);
+      if (sources_empty() && model.idle() && !eg_seen_any() && plans_done())
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (now >= limit) begin
+      for (int o = 0; o < PORTS; o++)
+        if (model.pending[o].size() > 0)
+          fail($sformatf("eg%0d: %0d cells expected but never sent, first %s", o, model.waiting_cells(o), model.pending[o][0].cells[0].text()));
+      if (!sources_empty())
+        fail("cells still queued at the ingress, not granted");
+      if (model.reply_waiting)
+        fail("control reply never crossed");
+    end
+  endtask
+
+  function automatic bit control_idle();
+    return model.controls == controls_pushed && replies_seen == model.replies_sent;
+  endfunction
+
+  function automatic bit eg_seen_any();
+    for (int o = 0; o < PORTS; o++)
+      if (eg_seen[o])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit plans_done();
+    for (int p = 0; p < PORTS; p++)
+      foreach (plan[p][t])
+        if (t >= current_cell_time)
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic void set_ready(int mode, int pct = 100);
+    for (int o = 0; o < PORTS; o++) begin
+      ready_mode[o] = mode;
+      ready_pct[o] = pct;
+    end
+  endfunction
+
+  function automatic int flow_label(int flow);
+    return 20'h40000 + flow * 20'h00731;
+  endfunction
+
+  function automatic void finish_run();
+    finished = 1;
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+    for (int o = 0; o < PORTS; o++)
+      if (model.admitted[o] + model.drops_lo[o] + model.ingress_errors[o] > 0)
+        note($sformatf("eg%0d: %0d cells admitted, %0d discarded, ig%0d: %0d contract breaches", o, model.admitted[o], model.drops_lo[o], o, model.ingress_errors[o]));
+    $display("[%0d] %s: %0d matches and %0d cells checked, %0d control cells, %0d errors", now, test_name, model.match_count, cells_out, model.controls, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Workload
+
+  task automatic run_workload();
+    int start_cells;
+    longint start_cycle;
+    real figure;
+
+    for (int o = 0; o < PORTS; o++)
+      table_write(16 + o, 1, o % 2 == 0, 0, flow_label(16 + o));
+    note("table written, saturating every input");
+
+    for (int t = 0; t < 190; t++) begin
+      for (int i = 0; i < PORTS; i++)
+        for (int o = 0; o < PORTS; o++) begin
+          int cls = o % 2 == 0 ? RT : NRT;
+          if (voq[i][o][cls].size() < 3)
+            push_packet(i, o, cls, 16 + o, 1 + pick(4), pick(2), pick(2));
+        end
+      if (t == 30) begin
+        start_cells = cells_out;
+        start_cycle = now;
+      end
+      if (t % 40 == 0)
+        note($sformatf("cell time %0d of 190, %0d cells out", t, cells_out));
+      wait_cells(1);
+    end
+    figure = real'(cells_out - start_cells) * CELL_CYCLES / real'(now - start_cycle);
+    $display("FIGURE cells_per_cell_time %0.3f", figure);
+    if (figure < 8.0)
+      fail($sformatf("throughput %0.3f cells per cell time, 8 required", figure));
+    drain();
+    read_counters();
+  endtask
+
+  // Latency
+
+  task automatic check_latency(int uid, int expected);
+    ingress_cell item = by_uid[uid];
+    if (!seen_at.exists(uid))
+      fail($sformatf("latency: cell %0d from ig%0d never left", uid, item.port));
+    else if (seen_at[uid] - item.first_cycle != expected)
+      fail($sformatf("latency: cell from ig%0d to eg%0d took %0d cycles, expected %0d", item.port, item.out, seen_at[uid] - item.first_cycle, expected));
+    else
+      note($sformatf("ig%0d to eg%0d: %0d cycles", item.port, item.out, expected));
+  endtask
+
+  task automatic run_latency();
+    int uids [PORTS];
+    int senders;
+    int order;
+
+    for (int o = 0; o < PORTS; o++)
+      table_write(32 + o, 1, o % 2 == 0, 0, flow_label(32 + o));
+
+    // One cell alone in its cell time
+    for (int i = 0; i < PORTS; i++) begin
+      int out = (i + 3) % PORTS;
+      uids[i] = uid_count;
+      push_packet(i, out, out % 2 == 0 ? RT : NRT, 32 + out, 1);
+      drain();
+      check_latency(uids[i], LATENCY);
+    end
+
+    // Several cells starting in one cell time
+    for (int round = 0; round < 4; round++) begin
+      bit sending [PORTS];
+      for (int i = 0; i < PORTS; i++)
+        sending[i] = round == 0 || pick(3) != 0;
+      for (int i = 0; i < PORTS; i++)
+        if (sending[i]) begin
+          int out = (i + 5 + round) % PORTS;
+          uids[i] = uid_count;
+          push_packet(i, out, out % 2 == 0 ? RT : NRT, 32 + out, 1 + pick(2));
+        end
+      drain();
+      order = 0;
+      for (int i = 0; i < PORTS; i++)
+        if (sending[i]) begin
+          check_latency(uids[i], LATENCY + order);
+          order++;
+        end
+    end
+
+    // Merged packet and a cut-through cell behind it
+    table_write(40, 1, 1, 1, flow_label(40));
+    push_packet(2, 6, RT, 40, 3);
+    push_packet(4, 6, RT, 38, 2);
+    drain();
+    read_counters();
+  endtask
+
+  // Merging
+
+  task automatic run_merge();
+    int first_uid;
+
+    table_write(100, 1, 0, 1, 20'h00077);
+    table_write(101, 1, 1, 1, 20'h00077);
+    table_write(102, 1, 1, 0, 20'h00300);
+    table_write(103, 1, 0, 1, 20'h00088);
+    table_write(104, 1, 0, 0, 20'h00104);
+
+    note("merged packets from three inputs to eg4");
+    for (int round = 0; round < 3; round++)
+      for (int i = 1; i <= 3; i++)
+        push_packet(i, 4, NRT, 100, 2 + pick(4));
+    drain();
+
+    note("real-time packet into an open non-real-time merged packet");
+    push_packet(2, 5, NRT, 103, 6);
+    wait_cells(4);
+    push_packet(2, 5, RT, 102, 3);
+    wait_cells(1);
+    push_packet(2, 5, RT, 101, 2);
+    drain();
+
+    note("two classes on one merged label, egress held");
+    register_write(REG_THR_SERVE, 3);
+    ready_mode[2] = 1;
+    push_packet(1, 2, NRT, 100, 6);
+    wait_cells(10);
+    push_packet(3, 2, RT, 101, 2);
+    wait_cells(3);
+    push_packet(4, 2, NRT, 104, 5);
+    push_packet(5, 2, RT, 102, 3);
+    wait_cells(14);
+    ready_mode[2] = 0;
+    drain();
+
+    note("merged packet held open on the egress while real-time cells arrive");
+    register_write(REG_THR_SERVE, 16);
+    push_packet(1, 2, NRT, 100, 8);
+    wait_cells(9);
+    push_packet(3, 2, RT, 102, 4);
+    push_packet(5, 2, RT, 101, 3);
+    drain();
+
+    note("third threshold crossing with live traffic");
+    register_write(REG_THR_SERVE, 2);
+    ready_mode[3] = 2;
+    ready_pct[3] = 40;
+    for (int round = 0; round < 6; round++) begin
+      push_packet(round % 7 + 1, 3, NRT, 104, 1 + pick(3));
+      push_packet((round + 3) % 7 + 1, 3, RT, 102, 1 + pick(2));
+      push_packet((round + 5) % 7 + 1, 3, NRT, 100, 1 + pick(3));
+      wait_cells(3);
+    end
+    ready_mode[3] = 0;
+    drain();
+    register_write(REG_THR_SERVE, 16);
+
+    note("merged packets one cell over merge_cap for every input, output and class");
+    table_write(105, 1, 1, 1, 20'h00105);
+    table_write(106, 1, 0, 1, 20'h00106);
+    register_write(REG_MERGE_CAP, 17);
+    for (int round = 0; round < 2 * PORTS; round++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        int cls = (round / PORTS + i) % 2;
+        push_packet(i, (i + round) % PORTS, cls, cls == RT ? 105 : 106, 18);
+      end
+      while (!sources_empty())
+        @(negedge clk);
+      wait_cells(1);
+    end
+    drain();
+
+    note("every output filled to its last slot after the discards");
+    register_write(REG_MERGE_CAP, 8);
+    set_ready(1);
+    for (int i = 0; i < PORTS; i++)
+      for (int k = 0; k < SLOTS + 2; k++)
+        push_packet(i, (i + 3) % PORTS, RT, 102, 1);
+    while (!sources_empty())
+      @(negedge clk);
+    wait_cells(2);
+    set_ready(0);
+    drain();
+    read_counters();
+  endtask
+
+  // Admission
+
+  task automatic push_one(int port, int out, int cls, int flow, int length, bit clp, bit ci);
+    push_packet(port, out, cls, flow, length, clp, ci);
+    while (voq[port][out][cls].size() > 0)
+      @(negedge clk);
+    wait_cells(2);
+  endtask
+
+  task automatic run_admission();
+    table_write(200, 1, 1, 0, 20'h00200);
+    table_write(201, 1, 0, 0, 20'h00201);
+    table_write(202, 1, 1, 1, 20'h00202);
+    table_write(203, 1, 0, 1, 20'h00203);
+
+    note("thresholds on eg3 held not ready");
+    ready_mode[3] = 1;
+    for (int k = 0; k < 20; k++)
+      push_packet(1 + k % 7, 3, RT, 200, 1);
+    while (voq[1][3][RT].size() + voq[7][3][RT].size() > 0)
+      @(negedge clk);
+    wait_cells(3);
+    for (int k = 0; k < 6; k++) begin
+      push_one(2, 3, RT, 200, 2, 1, 0);
+      push_one(3, 3, RT, 200, 1, 0, 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      push_one(4, 3, NRT, 201, 2, 0, 0);
+      push_one(5, 3, RT, 200, 1, 0, 0);
+    end
+    push_one(6, 3, NRT, 201, 3, 0, 0);
+    push_one(6, 3, RT, 200, 3, 0, 0);
+    push_one(6, 3, RT, 200, 2, 0, 0);
+    push_one(2, 3, RT, 202, 2, 0, 0);
+    note("draining eg3");
+    ready_mode[3] = 0;
+    drain();
+
+    note("congestion thresholds on eg5");
+    ready_mode[5] = 1;
+    for (int k = 0; k < 15; k++)
+      push_one(1 + k % 7, 5, RT, 200, 1, 0, 1);
+    push_one(2, 5, RT, 200, 2, 1, 1);
+    push_one(3, 5, RT, 200, 1, 0, 1);
+    push_one(2, 5, RT, 200, 2, 1, 1);
+    push_one(4, 5, NRT, 201, 2, 0, 1);
+    push_one(4, 5, NRT, 201, 2, 0, 1);
+    push_one(3, 5, RT, 200, 1, 0, 1);
+    push_one(4, 5, NRT, 201, 1, 0, 1);
+    push_one(4, 5, NRT, 201, 1, 0, 1);
+    push_one(5, 5, RT, 200, 1, 0, 0);
+    push_one(2, 5, RT, 200, 1, 1, 0);
+    push_one(4, 5, NRT, 201, 1, 0, 0);
+    push_one(5, 5, RT, 200, 1, 0, 1);
+    push_one(2, 5, RT, 200, 1, 1, 1);
+    ready_mode[5] = 0;
+    drain();
+
+    note("lowered thresholds on eg6");
+    register_write(REG_THR_CLP, 3);
+    register_write(REG_THR_NRT, 5);
+    register_write(REG_THR_CLP_CONG, 1);
+    register_write(REG_THR_NRT_CONG, 2);
+    ready_mode[6] = 1;
+    for (int k = 0; k < 5; k++) begin
+      push_one(1 + k, 6, NRT, 201, 1, k % 2, 0);
+      push_one(2 + k, 6, NRT, 201, 2, 1, 0);
+      push_one(7 - k, 6, RT, 200, 1, 1, 0);
+    end
+    push_one(3, 6, RT, 200, 1, 0, 1);
+    for (int k = 0; k < 4; k++) begin
+      push_one(1 + k, 6, NRT, 201, 1, k % 2, 1);
+      push_one(7 - k, 6, RT, 200, 1, 1, 1);
+      push_one(6 - k, 6, RT, 200, 1, 0, 1);
+    end
+    ready_mode[6] = 0;
+    drain();
+    register_write(REG_THR_CLP, 24);
+    register_write(REG_THR_NRT, 28);
+    register_write(REG_THR_CLP_CONG, 16);
+    register_write(REG_THR_NRT_CONG, 20);
+
+    note("two long merged packets into eg4");
+    register_write(REG_MERGE_CAP, 20);
+    push_packet(1, 4, RT, 202, 18);
+    push_packet(2, 4, RT, 202, 18);
+    drain();
+    push_packet(1, 4, RT, 202, 5);
+    push_packet(3, 4, NRT, 203, 4);
+    drain();
+
+    note("merged packets against merge_cap");
+    register_write(REG_MERGE_CAP, 8);
+    push_packet(5, 7, RT, 202, 10);
+    drain();
+    push_packet(5, 7, RT, 202, 8);
+    push_packet(6, 7, NRT, 203, 9);
+    drain();
+    register_write(REG_MERGE_CAP, 0);
+    push_packet(6, 7, NRT, 203, 1);
+    push_packet(6, 7, RT, 200, 1);
+    drain();
+    register_write(REG_MERGE_CAP, 8);
+    read_counters();
+  endtask
+
+  // Control
+
+  task automatic run_control();
+    note("table and register access");
+    table_write(300, 1, 0, 1, 20'habcde);
+    control(OP_TABLE_WRITE, 301, 32'hff80_1234);
+    control(OP_TABLE_READ, 300, 0);
+    control(OP_TABLE_READ, 301, 0);
+    control(OP_TABLE_READ, 302, 0);
+    control(OP_TABLE_WRITE, CTRL_FLOW, 32'h0040_0001);
+    control(OP_TABLE_READ, CTRL_FLOW, 0);
+    for (int r = 0; r <= REG_MERGE_CAP; r++) begin
+      register_read(r);
+      register_write(r, 32'h5a5a_5a00 | (r * 7 + 3));
+      register_read(r);
+    end
+    register_write(REG_THR_CLP, 24);
+    register_write(REG_THR_NRT, 28);
+    register_write(REG_THR_CLP_CONG, 16);
+    register_write(REG_THR_NRT_CONG, 20);
+    register_write(REG_THR_SERVE, 16);
+    register_write(REG_MERGE_CAP, 8);
+    foreach (read_only_or_unknown[k]) begin
+      register_write(read_only_or_unknown[k], 32'h1234);
+      register_read(read_only_or_unknown[k]);
+    end
+    control(0, 5, 1);
+    control(5, 5, 1);
+    control(15, 5, 1);
+    for (int o = 0; o < PORTS; o++) begin
+      ctrl_out = o;
+      control(OP_TABLE_READ, 300, 0);
+    end
+    ctrl_out = 7;
+
+    note("table writes in mid-packet");
+    table_write(400, 1, 1, 1, 20'h00400);
+    table_write(401, 1, 1, 0, 20'h00401);
+    table_write(402, 1, 0, 0, 20'h00402);
+    for (int k = 0; k < 40; k++)
+      push_packet(4, 7, RT, 401, 1);
+    push_packet(3, 6, RT, 400, 6);
+    push_packet(5, 6, NRT, 402, 6);
+    wait_cells(3);
+    table_write(400, 1, 1, 0, 20'h00400);
+    table_write(401, 1, 1, 0, 20'h09999);
+    table_write(402, 1, 1, 0, 20'h00777);
+    table_write(401, 0, 1, 0, 20'h09999);
+    table_write(400, 0, 0, 1, 20'h00401);
+    table_write(401, 1, 1, 1, 20'h01111);
+    push_packet(3, 6, RT, 400, 2);
+    push_packet(5, 6, RT, 402, 2);
+    drain();
+    table_write(400, 1, 1, 0, 20'h00455);
+    push_packet(3, 6, RT, 400, 2);
+    push_packet(4, 7, RT, 401, 3);
+    drain();
+
+    note("replies with eg0 not ready and output 0 full");
+    table_write(200, 1, 1, 0, 20'h00200);
+    ready_mode[0] = 1;
+    ctrl_out = 3;
+    for (int k = 0; k < 40; k++)
+      push_packet(5, 0, RT, 200, 1);
+    wait_cells(36);
+    control(OP_REG_READ, REG_THR_CLP, 0, 0);
+    wait_cells(3);
+    control(OP_REG_READ, REG_CTRL_REFUSED, 0, 0);
+    wait_cells(3);
+    control(OP_TABLE_WRITE, 310, 32'h0040_0310, 0);
+    wait_cells(3);
+    note("releasing eg0");
+    ready_mode[0] = 0;
+    drain();
+    ctrl_out = 0;
+    register_read(REG_CTRL_REFUSED);
+    control(OP_TABLE_READ, 310, 0);
+    ctrl_out = 7;
+    read_counters();
+  endtask
+
+  int read_only_or_unknown [$] = '{'h06, 'h07, 'h08, 'h09, 'h0f, 'h10, 'h15, 'h17, 'h18, 'h1c, 'h1f, 'h20, 'h3ff};
+
+  // Ingress contract breaches
+
+  task automatic inject(int port, int ahead, bit [15:0] mask);
+    ingress_cell item = new_cell(port, 201, 1, 0, 0);
+    item.valid = mask;
+    plan[port][current_cell_time + ahead] = item;
+  endtask
+
+  task automatic run_breach();
+    ingress_cell item;
+
+    table_write(200, 1, 1, 0, 20'h00200);
+    table_write(201, 1, 0, 0, 20'h00201);
+    table_write(203, 1, 0, 1, 20'h00203);
+
+    note("beats without a grant");
+    inject(3, 3, 16'h03f0);
+    inject(6, 3, 16'hffff);
+    wait_cells(4);
+    inject(6, 2, 16'h8000);
+    inject(1, 2, 16'h0001);
+    wait_cells(4);
+
+    note("granted cells with missing beats");
+    item = new_cell(2, 200, 1, 0, 0);
+    item.valid = 16'hfffe;
+    voq[2][4][RT].push_back(item);
+    item = new_cell(5, 200, 1, 0, 0);
+    item.valid = 16'h7f77;
+    voq[5][4][RT].push_back(item);
+    item = new_cell(5, 200, 1, 0, 0);
+    item.valid = 16'h0003;
+    voq[5][4][RT].push_back(item);
+    item = control_cell(OP_TABLE_WRITE, 0, 250, 32'h0040_0250);
+    item.valid = 16'hfffd;
+    voq[0][2][RT].push_back(item);
+    drain();
+    wait_cells(4);
+
+    note("unused grants");
+    req_extra[4] = 16'h0101;
+    wait_cells(3);
+    req_extra[4] = 0;
+    wait_cells(2);
+
+    note("second open packet for one output and class");
+    push_packet(1, 4, NRT, 201, 1);
+    voq[1][4][NRT][0].eop = 0;
+    push_packet(1, 4, NRT, 202, 1);
+    push_packet(1, 4, NRT, 204, 2);
+    push_packet(1, 4, NRT, 201, 1);
+    drain();
+    push_packet(2, 5, NRT, 203, 2);
+    voq[2][5][NRT][1].eop = 0;
+    push_packet(2, 5, NRT, 201, 1);
+    push_packet(2, 5, NRT, 203, 1);
+    drain();
+
+    note("second open packet at every output");
+    table_write(205, 1, 0, 1, 20'h00205);
+    table_write(206, 1, 0, 1, 20'h00206);
+    table_write(207, 1, 1, 0, 20'h00207);
+    table_write(208, 1, 1, 1, 20'h00208);
+    for (int o = 0; o < PORTS; o++) begin
+      push_packet((o + 1) % PORTS, o, NRT, 205, 1);
+      voq[(o + 1) % PORTS][o][NRT][$].eop = 0;
+      push_packet((o + 1) % PORTS, o, NRT, 206, 1);
+      push_packet((o + 1) % PORTS, o, NRT, 205, 1);
+      push_packet((o + 2) % PORTS, o, RT, 208, 1);
+      voq[(o + 2) % PORTS][o][RT][$].eop = 0;
+      push_packet((o + 2) % PORTS, o, RT, 207, 1);
+      push_packet((o + 2) % PORTS, o, RT, 208, 2);
+    end
+    drain();
+
+    note("unknown flows and flow 1023 on data ports");
+    push_packet(4, 2, NRT, CTRL_FLOW, 1);
+    push_packet(7, 2, RT, CTRL_FLOW, 2);
+    push_packet(3, 1, NRT, 222, 3);
+    push_packet(3, 1, NRT, 201, 1);
+    drain();
+    read_counters();
+  endtask
+
+  // Random traffic
+
+  int flow_entry [int];
+
+  task automatic random_flows();
+    for (int f = 64; f < 80; f++) begin
+      bit rt = pick(2);
+      bit merge = pick(3) == 0;
+      flow_entry[f] = {9'd0, 1'b1, rt, merge, 20'(random_word())};
+      table_write(f, 1, rt, merge, int'(flow_entry[f][19:0]));
+    end
+  endtask
+
+  task automatic random_traffic(int cell_times, int load, bit extras);
+    for (int t = 0; t < cell_times; t++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        int queued = 0;
+        for (int o = 0; o < PORTS; o++)
+          queued += voq[i][o][RT].size() + voq[i][o][NRT].size();
+        if (queued < 8 && pick(100) < load) begin
+          int flow = 64 + pick(16);
+          int out = pick(PORTS);
+          int cls = flow_entry[flow][ENTRY_RT] ? RT : NRT;
+          int length = flow_entry[flow][ENTRY_MERGE] ? 1 + pick(4) : 1 + pick(5);
+          if (extras && pick(40) == 0)
+            flow = pick(2) ? 80 + pick(4) : (i == 0 ? 81 : CTRL_FLOW);
+          push_packet(i, out, cls, flow, length, pick(2), pick(2));
+          if (extras && pick(30) == 0)
+            voq[i][out][cls][$].valid = 16'hffff ^ (16'h1 << (1 + pick(15)));
+        end
+      end
+      if (extras && pick(25) == 0)
+        req_extra[pick(PORTS)] = 16'h1 << pick(16);
+      else if (t % 4 == 0)
+        for (int p = 0; p < PORTS; p++)
+          req_extra[p] = 0;
+      if (extras && t % 20 == 10 && control_idle()) begin
+        int flow = 64 + pick(16);
+        flow_entry[flow][19:0] = 20'(random_word());
+        voq[0][pick(PORTS)][RT].push_back(control_cell(OP_TABLE_WRITE, 0, flow, flow_entry[flow]));
+      end
+      if (extras && t % 20 == 0 && t > 0 && control_idle())
+        voq[0][pick(PORTS)][RT].push_back(control_cell(OP_REG_READ, pick(4096), REG_OUTPUT_DROPS + pick(PORTS), 0));
+      for (int o = 0; o < PORTS; o++)
+        if (ready_mode[o] == 2 && t % 8 == 0)
+          ready_pct[o] = 10 + pick(91);
+      if (t % 50 == 0)
+        note($sformatf("cell time %0d of %0d, %0d cells out", t, cell_times, cells_out));
+      wait_cells(1);
+    end
+    for (int p = 0; p < PORTS; p++)
+      req_extra[p] = 0;
+  endtask
+
+  task automatic run_backpressure();
+    random_flows();
+    throttle = 1;
+    set_ready(2, 60);
+    random_traffic(220, 70, 0);
+    set_ready(0);
+    drain();
+    read_counters();
+  endtask
+
+  task automatic run_random();
+    random_flows();
+    throttle = 1;
+    for (int o = 0; o < PORTS; o++) begin
+      ready_mode[o] = pick(3) == 0 ? 2 : 0;
+      ready_pct[o] = 80;
+    end
+    random_traffic(220, 60, 1);
+    set_ready(0);
+    drain();
+    read_counters();
+  endtask
+
+  // Reset in mid-traffic
+
+  task automatic run_reset();
+    random_flows();
+    throttle = 1;
+    random_traffic(40, 80, 0);
+    note("reset in mid-traffic");
+    apply_reset(3);
+
+    // Requests and beats in the first cycles after reset
+    raw_drive = 1;
+    wait_cycles(4);
+    raw_drive = 0;
+    note("table cleared, flows now unknown");
+    for (int f = 64; f < 72; f++)
+      push_packet(f % 7 + 1, f % PORTS, RT, f, 1);
+    wait_aligned();
+    drain();
+    control(OP_TABLE_READ, 64, 0);
+    read_counters();
+    note("traffic after reset");
+    random_flows();
+    random_traffic(40, 80, 0);
+    drain();
+    read_counters();
+  endtask
+
+  // Run selection
+  initial begin
+    model = new();
+    for (int p = 0; p < PORTS; p++) begin
+      ig_data[p] = 0;
+      ig_valid[p] = 0;
+      ig_eop[p] = 0;
+      ig_req[p] = 0;
+      eg_ready[p] = 1;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state ^= 64'(seed) * 64'h9e37_79b9_7f4a_7c15;
+    flush_bench();
+    set_ready(0);
+    note($sformatf("seed %0d, clock %0.3f ns", seed, period_ns));
+
+    // Assert reset at its level, then release it between edges
+    wait_cycles(4);
+    rst_n = 1;
+    note("reset released");
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "merge": run_merge();
+      "admission": run_admission();
+      "control": run_control();
+      "breach": run_breach();
+      "backpressure": run_backpressure();
+      "reset": run_reset();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    for (int o = 0; o < PORTS; o++)
+      if (model.open_reassembly() > 0)
+        fail("reassembly queues still hold cells at the end");
+    finish_run();
+  end
+
+endmodule
