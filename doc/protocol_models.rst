@@ -1,0 +1,172 @@
+Protocol models
+===============
+
+The buffer manager of the output module decides which cell owns which SRAM
+slot, in which order cells leave and when a merged packet may be linked. Two
+Murphi models check these rules as the Interface page states them, before the
+output module's RTL is relied on. Both model one output module fed by two
+inputs, with three slots, so that two arriving cells and one cell on the
+egress port already use every slot. You run them with ``make model``, which
+installs the checker (Debian package ``rumur``) when it is missing, compiles
+each generated verifier with ``cc -O2 -mcx16`` and fails on any error or
+stuck state. The models are not part of CI.
+
+Common setup
+------------
+
+Both models use the same table and the same sizes:
+
+================= ===== =====================================================
+Item              Value Reason
+================= ===== =====================================================
+slots             3     two cells arriving and one leaving
+``merge_cap``     2     a merged packet of three cells hits the cap
+longest packet    3     one cell past the cap
+``thr_nrt``       2     a non-real-time packet is refused when all slots
+                        are in use
+``thr_serve``     1     two waiting non-real-time cells take the egress
+================= ===== =====================================================
+
+Input 0 sends merged packets in both classes. Input 1 sends merged real-time
+packets and unmerged non-real-time packets. Every merged flow has the same
+outgoing label, so merged packets of both inputs and both classes meet on
+one label (the case of design review finding DR7), and input 0 can have a
+real-time and a non-real-time packet open at once (DR3). Packet length, class
+and the interleaving of the inputs are free. Each input obeys the ingress
+contract, so it never opens a second packet for the output and class.
+
+Every run checks these properties after every step:
+
+- Every slot is in exactly one place: the free list, one reassembly queue,
+  one output queue, the egress port, or held by a cell whose lookup result
+  has not arrived.
+- Every queue is a sound linked list whose length matches its count, and no
+  reassembly queue holds more than ``merge_cap`` cells.
+- A cell leaves with the outgoing label of its own flow.
+- The cells of a packet leave in order, and a packet never starts on the
+  egress port before the previous packet of the same input and class ended,
+  except after a partial packet discard (see below).
+- Two packets on the merged label never interleave, and the egress never
+  waits on an empty queue while it is locked on a merged packet.
+- An input that has sent its last end-of-packet cell leaves no packet state
+  open at the output.
+- A packet is never opened by a cell other than its first.
+
+Fields that are idle (a free slot's descriptor, a closed packet state, an
+empty queue's pointers) are undefined, so the checker does not count them as
+distinct states.
+
+Message model
+-------------
+
+``model/murphi/buffer_messages.m`` treats each cell as two messages to the
+output module: beat 0 from the crossbar, which takes a slot from the free
+list if one is free, and the lookup result, which opens or joins the packet
+state of its input and class, admits or discards the packet at its first
+cell, links an unmerged cell into its output queue, appends a merged cell to
+its reassembly queue and, on a merged end-of-packet cell, links the whole
+queue. A cell of an admitted packet that finds no slot, or finds its
+reassembly queue at the cap, discards the rest of the packet and frees a
+merged packet's queue. The egress takes one cell at a time from its queue
+under the real-time, ``thr_serve`` and merged-lock rules, and frees the slot
+when the cell has left. A message that the output module does not expect in
+its state (a result without a cell, beat 0 during a cell) is an error.
+
+The model leaves out the CLP and congestion thresholds, because they use the
+same admission step as ``thr_nrt``, and unknown flows, table writes and
+control replies.
+
+Pipeline model
+--------------
+
+``model/murphi/buffer_pipeline.m`` steps one clock cycle per rule. A cell time
+is shrunk to four cycles and four beats. Beat k is written in phase k, the
+lookup result reaches the output module in phase 1 for input 0 and phase 2
+for input 1 (the table serves the ports in order), and a merged end-of-packet
+cell is linked after its last beat. The egress reads one beat a cycle while
+``egN_ready`` is high and frees the slot after the last beat. Inside a cycle
+the egress sees the queues as they stood at the end of the previous cycle,
+and a slot freed in a cycle returns to the free list at the end of that
+cycle, so it can be allocated from the next cycle on. No other bypass or stall
+is modelled. The model also checks that a beat is written only into a slot
+allocated to its cell, and that the egress never reads a beat in or before
+the cycle in which it is written.
+
+It leaves out the same features as the message model, and with four beats
+per cell the lookup of input 1 comes one phase before the last beat rather
+than four or more.
+
+Decisions made in the models
+----------------------------
+
+The Interface page leaves these points open. Both models take the choice
+below, and the RTL and testbench must do the same.
+
+1. A packet that is discarded at its first cell (by a threshold, or because
+   no slot was free) still opens its packet state, marked for discard, until
+   its end-of-packet cell. Otherwise its second cell would open a packet and
+   the tail of a refused packet would leave.
+2. Every cell takes a slot at beat 0, before its lookup result is known, and
+   a discarded cell returns it when the result arrives. A first cell that
+   finds no free slot discards its packet. A cell waiting for its result
+   counts in the occupancy seen by other cells.
+3. The reassembly cap refuses a merged cell when its queue already holds
+   ``merge_cap`` cells, so a packet of ``merge_cap`` cells passes.
+4. When an unmerged packet loses a cell after earlier cells have been
+   linked, those cells still leave, and the end-of-packet cell is discarded
+   with the rest. The framer therefore sees a packet without an end of
+   packet, followed by the next packet of the same flow. The models accept
+   this only after such a discard.
+5. All inputs write their last beat in the same cycle, so several merged
+   packets can be linked into one output queue in one cycle. The pipeline
+   model links them one after another in input order, 0 first, and the RTL
+   must do the same within the cycle.
+6. A cell linked in a cycle can be taken by the egress from the next cycle
+   on, and a link and an egress read of the same queue in one cycle are
+   both applied.
+
+Results
+-------
+
+Neither model completes the full search in five minutes, so ``make model``
+runs each to a depth of 16 steps, with two threads.
+
+=============== ======== ========== ======== ================
+Model           Depth    States     Time     Result
+=============== ======== ========== ======== ================
+message         16       873,215    89 s     no error found
+pipeline        16       1,092,952  56 s     no error found
+=============== ======== ========== ======== ================
+
+The figures are for one thread. With two threads, as ``make model`` runs them, the models take 44 s and 29 s, and their state counts come out about 2% lower.
+
+An earlier, larger version of the message model, with four flows per input
+and free CLP and congestion bits, ran for 29 minutes without a depth limit
+and reached 15 million states without an error before it was stopped.
+
+The depth limit leaves out drain as a liveness property. A liveness check
+run on the depth-limited pipeline model reported a violation at a state on
+the depth limit, whose successors were not explored, so it proves nothing
+and is not used. Drain is covered only by the stuck-state check and the
+egress lock assertion.
+
+No property failed, so there is no counterexample to turn into a test. These
+cases from the decisions above should still be run on the testbench:
+
+- Merged packet longer than the cap. Input 1 sends a merged packet of
+  ``merge_cap`` + 1 cells to output 5 with nothing else for output 5. No
+  cell of it leaves, ``output_drops`` of output 5 counts
+  ``merge_cap`` + 1, and every slot is free afterwards.
+- Unmerged packet cut short. With ``egN_ready`` high, input 1 sends a
+  three-cell unmerged non-real-time packet to output 5 while inputs 2 to 7
+  keep output 5 full, so that its second cell finds no free slot. Its first
+  cell leaves without ``eg5_eop``, its second and third cells are dropped,
+  and the next packet of that flow starts with ``eg5_first`` on its first
+  cell.
+- Refused packet stays refused. Output 5 is held above ``thr_nrt`` with
+  ``eg5_ready`` low while input 1 sends the first cell of a non-real-time
+  packet, then ``eg5_ready`` goes high so that the occupancy falls before its
+  second cell. No cell of that packet leaves.
+- Two merged packets end together. Inputs 0 and 1 send the end-of-packet
+  cells of merged packets of one class on one label to output 5 in the same
+  cell time. Both packets leave whole, input 0's first.
