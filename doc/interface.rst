@@ -79,8 +79,8 @@ in cycle g + 9 and beat 15 in cycle g + 24. The requests in cycle g + 9 are
 the ones sampled for the following cell time, so a manager has eight cycles
 after a grant to withdraw a request that the grant used up.
 
-The first phase 0 comes after the table clear, 1024 cycles after the
-internal reset ends. Requests before it are not sampled and no grant is
+The first phase 0 comes after the table clear (1024 cycles), 1025 cycles
+after the internal reset ends. Requests before it are not sampled and no grant is
 given. A manager can take the first grant as the start of cell time.
 
 Scheduling
@@ -161,7 +161,8 @@ packet is admitted or discarded at its first cell, against these registers:
 While the output's congestion flag is set, ``thr_clp_cong`` and
 ``thr_nrt_cong`` take the place of the first two. The flag is the CI bit of
 the last cell that arrived at that output, whatever became of the cell,
-control replies included. The occupancy counts every slot in use when the
+control replies included, so a cell's own CI bit already applies to its
+own admission. The occupancy counts every slot in use when the
 decision is made, the arriving cell's own slot and a reply slot in use
 included.
 
@@ -232,8 +233,8 @@ Control cells and registers
 ---------------------------
 
 A control cell is a cell of flow ID 1023 on ingress port 0, sent under a
-grant for any output. It is taken by the control unit, and the granted
-output receives no cell in that cell time.
+grant for any output. It is taken by the control unit, it is not looked up in the table, and
+the granted output receives no cell in that cell time.
 
 ====== ============================================================
 Beat   Content
@@ -258,8 +259,8 @@ Each accepted control cell gets one reply cell on egress port 0, with
 ``eg0_first`` on beat 0 and ``eg0_eop`` on every beat. Its beat 0 is the
 control cell's beat 0 unchanged. Beat 1 repeats opcode, tag and address,
 with bit 15 set for an error (unknown opcode, unknown or read-only address,
-or a write to table entry 1023). Beat 2 holds the data read, or the data
-written, and is 0 after an error. Beats 3 to 15 are 0.
+or a write to table entry 1023). Beat 2 holds the data read, or the write
+data as it arrived, and is 0 after an error. Beats 3 to 15 are 0.
 
 The reply waits in a one-entry reply buffer until output 0's reply slot is
 free. Output 0 is then left out of the next match, and the reply crosses to

@@ -65,7 +65,7 @@ module ctrl_unit (
   logic [15:0] register_value;
   logic [31:0] reply_beat1;
 
-  // a cell arriving while the reply buffer is in use is refused
+  // refuse a cell while the reply buffer is in use
   assign accept = control_start & (state == IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +131,7 @@ module ctrl_unit (
   assign table_address = address;
   assign table_wdata = data[22:0];
 
-  // registers
+  // write the registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       thr_clp <= 7'd24;
@@ -152,8 +152,8 @@ module ctrl_unit (
     end
   end
 
+  // read the registers
   always_comb begin
-    register_value = '0;
     if (address[4]) begin
       register_value = address[3] ? output_drops[address[2:0]] : ingress_errors[address[2:0]];
     end else if (address[3]) begin
@@ -170,7 +170,7 @@ module ctrl_unit (
     end
   end
 
-  // reply beats, one a cycle in phases 1 to 0 of the crossing cell time
+  // send the reply beats in phases 1 to 0 of the crossing cell time
   assign reply_wait = (state == WAITING) && reply_slot_free;
   assign reply_valid = state == CROSSING;
   assign reply_first = (state == CROSSING) && (phase == 4'd1);

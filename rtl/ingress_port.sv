@@ -57,7 +57,7 @@ module ingress_port #(
   logic        in_control;
   logic        breach;
 
-  // pin registers
+  // register the pins
   always_ff @(posedge clk) begin
     data_q <= in_data;
     eop_q <= in_eop;
@@ -75,14 +75,14 @@ module ingress_port #(
     end
   end
 
-  // flow ID straight from the pins with beat 0
+  // take the flow ID from the pins with beat 0
   always_ff @(posedge clk) begin
     if (phase == 4'd0) begin
       flow_id <= in_data[9:0];
     end
   end
 
-  // grant pins in phase 7, kept for the cell time that follows
+  // drive the grant in phase 7 and keep it for the next cell time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant <= 1'b0;
@@ -128,7 +128,7 @@ module ingress_port #(
     end
   end
 
-  // missing beats cross as zero words
+  // replace missing beats by zero words
   assign cell_valid = in_cell & ~in_control;
   assign cell_first = start & ~is_control;
   assign cell_eop = beat0 ? eop_q : cell_eop_q;

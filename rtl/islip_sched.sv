@@ -9,10 +9,11 @@ module islip_sched (
   output logic [7:0]       match_valid,
   output logic [7:0][2:0]  match_output,
   output logic [7:0]       match_rt,
-  output logic [7:0][7:0]  switch_select
+  output logic [7:0]       switch_valid,
+  output logic [7:0][2:0]  switch_source
 );
 
-  // first set bit at or after the pointer, wrapping around
+  // pick the first candidate at or after the pointer
   function automatic logic [7:0] round_robin(input logic [7:0] candidates, input logic [2:0] pointer);
     logic [7:0] upper;
     logic [7:0] pick_upper;
@@ -31,6 +32,7 @@ module islip_sched (
     return (|upper) ? pick_upper : pick_any;
   endfunction
 
+  // encode a one-hot vector
   function automatic logic [2:0] encode(input logic [7:0] one_hot);
     logic [2:0] index;
     index = 3'd0;
@@ -100,7 +102,7 @@ module islip_sched (
     end
   end
 
-  // grant arbiters, real-time class ahead
+  // grant per output, real-time requests first
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       logic [7:0] rt_column;
@@ -115,7 +117,7 @@ module islip_sched (
     end
   end
 
-  // accept arbiters, real-time grants ahead
+  // accept per input, real-time grants first
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       for (int o = 0; o < 8; o++) begin
@@ -166,7 +168,7 @@ module islip_sched (
     end
   end
 
-  // grant outputs for the ingress ports
+  // report the match to the ingress ports
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       match_valid[i] = |matched[i];
@@ -178,12 +180,16 @@ module islip_sched (
   // hold the match to steer the crossbar through the next cell time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      switch_select <= '0;
+      switch_valid <= '0;
+      switch_source <= '0;
     end else if (phase == 4'd0) begin
       for (int o = 0; o < 8; o++) begin
+        logic [7:0] column;
         for (int i = 0; i < 8; i++) begin
-          switch_select[o][i] <= matched[i][o];
+          column[i] = matched[i][o];
         end
+        switch_valid[o] <= |column;
+        switch_source[o] <= encode(column);
       end
     end
   end

@@ -77,7 +77,8 @@ module label_lookup (
     end
   end
 
-  // table port, control in its own phase after the lookups
+  // Control accesses come only in phase 9, after the last lookup of the
+  // cell time, so the table port needs no arbitration between them.
   assign sram_enable = clearing | (|candidates) | control_enable;
   assign sram_write = clearing | (control_enable & control_write);
   assign sram_address = clearing ? clear_count[9:0] : (control_enable ? control_address : lookup_address);
@@ -92,11 +93,12 @@ module label_lookup (
     .rdata   (sram_rdata)
   );
 
-  // table data register right at the macro outputs
+  // register the read data at the macro pins
   always_ff @(posedge clk) begin
     table_rdata <= sram_rdata[22:0];
   end
 
+  // carry the port number beside the read to the broadcast register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;

@@ -9,7 +9,7 @@ module sram_1p (
   output logic [31:0] rdata
 );
 
-  // BIST held off, full bit mask, default read timing
+  // hold BIST off and write all bits
   RM_IHPSG13_1P_1024x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),

@@ -130,7 +130,8 @@ module xbar #(
   logic [7:0]        match_valid;
   logic [7:0][2:0]   match_output;
   logic [7:0]        match_rt;
-  logic [7:0][7:0]   switch_select;
+  logic [7:0]        switch_valid;
+  logic [7:0][2:0]   switch_source;
   logic [7:0]        cell_valid;
   logic [7:0]        cell_first;
   logic [7:0]        cell_eop;
@@ -166,10 +167,10 @@ module xbar #(
   logic [6:0]        thr_serve;
   logic [6:0]        merge_cap;
 
-  // scan chains are stitched in the layout
+  // tie off the scan outputs, the chains being stitched in the layout
   assign scan_out = '0;
 
-  // reset
+  // synchronize the reset
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -177,7 +178,7 @@ module xbar #(
     .rst_sync_n (rst_sync_n)
   );
 
-  // phase counter, started once the table is clear
+  // count phases once the table is clear
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       phase <= '0;
@@ -421,27 +422,29 @@ module xbar #(
     .match_valid   (match_valid),
     .match_output  (match_output),
     .match_rt      (match_rt),
-    .switch_select (switch_select)
+    .switch_valid  (switch_valid),
+    .switch_source (switch_source)
   );
 
   // crossbar
   xbar_switch u_switch (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .select      (switch_select),
-    .in_valid    (cell_valid),
-    .in_first    (cell_first),
-    .in_eop      (cell_eop),
-    .in_data     (cell_data),
-    .reply_valid (reply_valid),
-    .reply_first (reply_first),
-    .reply_data  (reply_data),
-    .leg_valid   (leg_valid),
-    .leg_first   (leg_first),
-    .leg_eop     (leg_eop),
-    .leg_reply   (leg_reply),
-    .leg_source  (leg_source),
-    .leg_data    (leg_data)
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .select_valid  (switch_valid),
+    .select_source (switch_source),
+    .in_valid      (cell_valid),
+    .in_first      (cell_first),
+    .in_eop        (cell_eop),
+    .in_data       (cell_data),
+    .reply_valid   (reply_valid),
+    .reply_first   (reply_first),
+    .reply_data    (reply_data),
+    .leg_valid     (leg_valid),
+    .leg_first     (leg_first),
+    .leg_eop       (leg_eop),
+    .leg_reply     (leg_reply),
+    .leg_source    (leg_source),
+    .leg_data      (leg_data)
   );
 
   // label table

@@ -3,7 +3,8 @@
 module xbar_switch (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [7:0][7:0]  select,
+  input  logic [7:0]       select_valid,
+  input  logic [7:0][2:0]  select_source,
 
   input  logic [7:0]       in_valid,
   input  logic [7:0]       in_first,
@@ -25,28 +26,19 @@ module xbar_switch (
   logic [7:0]       mux_valid;
   logic [7:0]       mux_first;
   logic [7:0]       mux_eop;
-  logic [7:0][2:0]  mux_source;
   logic [7:0][31:0] mux_data;
 
-  // and-or multiplexer per output on the held match
+  // select each output's source from the held match
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      mux_valid[o] = 1'b0;
-      mux_first[o] = 1'b0;
-      mux_eop[o] = 1'b0;
-      mux_source[o] = '0;
-      mux_data[o] = '0;
-      for (int i = 0; i < 8; i++) begin
-        mux_valid[o] = mux_valid[o] | (select[o][i] & in_valid[i]);
-        mux_first[o] = mux_first[o] | (select[o][i] & in_first[i]);
-        mux_eop[o] = mux_eop[o] | (select[o][i] & in_eop[i]);
-        mux_source[o] = mux_source[o] | (select[o][i] ? 3'(i) : 3'd0);
-        mux_data[o] = mux_data[o] | (select[o][i] ? in_data[i] : 32'd0);
-      end
+      mux_valid[o] = select_valid[o] & in_valid[select_source[o]];
+      mux_first[o] = select_valid[o] & in_first[select_source[o]];
+      mux_eop[o] = in_eop[select_source[o]];
+      mux_data[o] = in_data[select_source[o]];
     end
   end
 
-  // control legs; the reply takes output 0, which the match left free
+  // register the control bits, the reply taking output 0 that the match left free
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       leg_valid <= '0;
@@ -61,7 +53,7 @@ module xbar_switch (
     end
   end
 
-  // data legs
+  // register the data
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (o == 0) begin
@@ -71,7 +63,7 @@ module xbar_switch (
         leg_eop[o] <= mux_eop[o];
         leg_data[o] <= mux_data[o];
       end
-      leg_source[o] <= mux_source[o];
+      leg_source[o] <= select_source[o];
     end
   end
 

@@ -19,3 +19,19 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+# Clock, reset and test pins in functional mode: driven like every other port
+[[timing.port]]
+name = ["clk", "rst_n", "test_mode", "scan_en"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Scan pins in functional mode keep the shift mode's budgets
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 45]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
