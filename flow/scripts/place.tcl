@@ -1,0 +1,75 @@
+# Placement
+
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+source flow/scripts/read_libraries.tcl
+read_db $::env(INPUT_DB)
+read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+set block [ord::get_db_block]
+
+# Check the constraints
+check_setup -verbose
+
+# Place globally
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the scan chains by location
+set scan_chain_file $stage_dir/scan_chains.tsv
+if {[file exists flow/scripts/scan_stitch.tcl]} {
+    source flow/scripts/scan_stitch.tcl
+} else {
+    puts "place: no scan stitch script, chains stay open"
+}
+
+# Buffer the ports
+# buffer_ports passes over inputs under case analysis, so test_mode gets its buffer here.
+buffer_ports
+set test_mode [[$block findBTerm test_mode] getNet]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [$test_mode getName] -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Repair slew, load and setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Legalize and check
+detailed_placement
+check_placement -verbose
+global_connect
+set grid_check_options {}
+source flow/scripts/check_supplies.tcl
+estimate_parasitics -placement
+
+# Write the reports
+set counts {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict incr counts macros
+    } elseif {[string match sg13g2_sdf* [$master getName]]} {
+        dict incr counts scan_flops
+    }
+    dict incr counts instances
+}
+set report [open $stage_dir/place.rpt w]
+dict for {name count} $counts {
+    puts $report "$name $count"
+}
+puts $report "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $report "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+close $report
+report_design_area
+report_design_area > $stage_dir/area.rpt
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $stage_dir/setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/setup_paths.rpt
+report_checks -path_delay max -fields {fanout} -digits 3
+puts "place: counts $counts"
+
+# Write the checkpoint
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def
+write_verilog $stage_dir/$::env(DESIGN).v

@@ -1,0 +1,8 @@
+# Settings off target
+
+# Floorplan
+CORE_UTILIZATION = 55
+CORE_ASPECT = 1.0
+ROUTING_LAYERS = Metal2-TopMetal1
+
+export CORE_UTILIZATION CORE_ASPECT ROUTING_LAYERS
