@@ -20,11 +20,20 @@ help:
 
 # Function checks of the sign-off command
 function:
-	signoff run signoff/xbar.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run signoff/xbar.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/function
 
 # Constraints and taps on the placed design
 early: place
 	signoff run signoff/xbar.toml --early $(PLACE_DEF) --out $(BUILD)/ci/early
 
-ci: function place early equiv checks
-	@echo "ci: all steps passed"
+# Every CI step runs, and the last line counts them.
+CI_STEPS = function place early equiv checks
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: step $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: step $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

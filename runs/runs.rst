@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner with 5% OCV and the 0.3 ns uncertainty, with ideal clocks before
+the clock tree. Hold, overflow and DRC wait for the clock tree and routing.
+Area is the standard cell area after the stage, macros not included.
+
+========== ======== ================ ======== ======== ====== ======== ==== ========== ========
+Run        Commit   Stage reached    WNS (ns) TNS (ns) Hold   Overflow DRC  Area (mm2) Cells
+========== ======== ================ ======== ======== ====== ======== ==== ========== ========
+trial-64   35a1c42  synthesis        --       --       --     --       --   1.94       82,086
+base-p1    e76fe6d  global placement --       --       --     --       --   --         --
+base-p2    35a1c42  placement        +1.715   0.000    --     --       --   1.67       71,124
+========== ======== ================ ======== ======== ====== ======== ==== ========== ========
+
+Records:
+
+- Trial synthesis and slot count: trial-64 and the 32-slot decision.
+- Base placement, runs base-p1 and base-p2: the scan chain count and the
+  first placed design.
+
+base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
+area of trial-64 is the synthesized cell area without macros, taken from
+the synthesis report (4.19 mm2 with its 2.25 mm2 of macros).
