@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 ROOT := $(CURDIR)
 BUILD := build
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 
 include flow/flow.mk
 include flow/checks.mk

@@ -35,3 +35,27 @@ input_pct = [0, 40]
 output_pct = [0, 45]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Reset: asynchronous at the pin, released through the two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through u_reset_sync"
+
+# In scan the tester drives reset through the test_mode bypass and holds it still
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer so that the tester owns reset; rst_n is static during shift"
+
+# Scan is stitched in the layout; the RTL has the ports with scan_out tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"

@@ -71,11 +71,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 
 # Swap in scan flip-flops
 # The kit's scan replacement crashes once the power grid exists, so it runs here.
-if {[file exists flow/scripts/scan_swap.tcl]} {
-    source flow/scripts/scan_swap.tcl
-} else {
-    puts "floorplan: no scan swap script, flip-flops stay plain"
-}
+source flow/scripts/scan_swap.tcl
 
 # Find the macros
 set buffers {}

@@ -17,11 +17,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Stitch the scan chains by location
 set scan_chain_file $stage_dir/scan_chains.tsv
-if {[file exists flow/scripts/scan_stitch.tcl]} {
-    source flow/scripts/scan_stitch.tcl
-} else {
-    puts "place: no scan stitch script, chains stay open"
-}
+source flow/scripts/scan_stitch.tcl
 
 # Buffer the ports
 # buffer_ports passes over inputs under case analysis, so test_mode gets its buffer here.
