@@ -44,6 +44,7 @@
       "+test=admission",
       "+test=control",
       "+test=breach",
+      "+test=models",
       "+test=backpressure +seed=1",
       "+test=reset",
       "+test=random +seed=2",

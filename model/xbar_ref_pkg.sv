@@ -12,7 +12,6 @@ package xbar_ref_pkg;
   // Interface numbers
   localparam int CLEAR_CYCLES = 1024;
   localparam int GRANT_PHASE = 7;
-  localparam int GRANT_TO_BEAT0 = 9;
   localparam int LATENCY = 8;
   localparam int ITERATIONS = 4;
   localparam int COUNTER_MAX = 65535;
@@ -70,7 +69,6 @@ package xbar_ref_pkg;
     bit eop;
     bit granted;
     int out;
-    bit grant_rt;
     int order_lo;
     int order_hi;
     int packet_len = 1;
@@ -88,7 +86,6 @@ package xbar_ref_pkg;
     word_t beats[BEATS];
     bit eop;
     word_t beat2_alt[$];
-    longint seen_first;
 
     function bit same_as(word_t got[BEATS], bit got_eop);
       bit alt_ok;
@@ -189,7 +186,6 @@ package xbar_ref_pkg;
     bit eg_active[PORTS];
     word_t eg_beat0[PORTS];
     int eg_count[PORTS];
-    longint eg_deep[PORTS];
     longint eg_done[PORTS];
     bit eg_done_reply[PORTS];
     longint eg_ready_since[PORTS];
@@ -237,7 +233,6 @@ package xbar_ref_pkg;
         locked[p] = null;
         eg_active[p] = 0;
         eg_count[p] = 0;
-        eg_deep[p] = -1000;
         eg_done[p] = -1000;
         eg_done_reply[p] = 0;
         eg_ready_since[p] = 0;
@@ -700,12 +695,6 @@ package xbar_ref_pkg;
 
     // Control unit
 
-    function bit reply_buffer_known_free(int cell_time);
-      if (reply_waiting)
-        return 0;
-      return reply_cross_time < cell_time;
-    endfunction
-
     function void control(ingress_cell item);
       int cell_time = item.cell_time;
       int opcode = int'(item.beats[1][31:28]);
@@ -949,8 +938,6 @@ package xbar_ref_pkg;
     function void egress_progress(int o, bit active, word_t beat0, int count, bit ready, longint now);
       if (!ready)
         eg_ready_since[o] = now + 1;
-      if (active && count == BEATS - EGRESS_DEPTH && eg_count[o] != count)
-        eg_deep[o] = now;
       eg_active[o] = active;
       eg_beat0[o] = beat0;
       eg_count[o] = count;

@@ -11,9 +11,10 @@ threads=${THREADS:-2}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Read the file lists and runs from design.json, or take runs as arguments
-mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
-mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
-mapfile -t runs < <(python3 -c 'import json; [print(r) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
+design=${DESIGN:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; [print(r) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -44,7 +45,8 @@ for run in "${runs[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  if "$build/obj/xbar_tb" $run +period_ns=10 > "$log" 2>&1 && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+  # The simulator's own report lines start with a dash and follow the verdict
+  if "$build/obj/xbar_tb" $run +period_ns=10 > "$log" 2>&1 && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]; then
     verdict=pass
   else
     verdict=FAIL

@@ -149,6 +149,7 @@ module xbar_tb;
   ingress_cell plan [PORTS][int];
   ingress_cell by_uid [int];
   longint seen_at [int];
+  bit left_eop [int];
   bit [15:0] req_extra [PORTS];
   bit [15:0] req_ring [PORTS][CELL_CYCLES];
   bit [15:0] req_sampled [PORTS];
@@ -165,6 +166,9 @@ module xbar_tb;
   int replies_seen = 0;
   int controls_pushed = 0;
   int cells_out = 0;
+  int data_cells [PORTS];
+  word_t reply_beat1;
+  word_t reply_beat2;
   int current_cell_time = -1;
   bit raw_drive = 0;
 
@@ -358,9 +362,14 @@ module xbar_tb;
           model.egress_cell_done(o, eg_got[o], eg_cell_eop[o], eg_first_seen[o], eg_floor[o]);
           eg_floor[o] = eg_time[o][BEATS - 1 - EGRESS_DEPTH];
           model.egress_finished(o, model.last_reply, now);
-          if (model.last_reply)
+          if (model.last_reply) begin
             replies_seen++;
+            reply_beat1 = eg_got[o][1];
+            reply_beat2 = eg_got[o][2];
+          end else
+            data_cells[o]++;
           seen_at[model.last_uid] = eg_first_seen[o];
+          left_eop[model.last_uid] = eg_cell_eop[o];
           cells_out++;
           eg_beat[o] = 0;
           eg_seen[o] = 0;
@@ -386,7 +395,6 @@ module xbar_tb;
     item = voq[port][out][cls].pop_front();
     item.granted = 1;
     item.out = out;
-    item.grant_rt = rt;
     plan[port][cell_time] = item;
   endfunction
 
@@ -839,6 +847,26 @@ module xbar_tb;
     end
     drain();
 
+    note("merged packets discarded behind held cells of the same input and class");
+    register_write(REG_MERGE_CAP, 17);
+    set_ready(1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        int i = (o + 5 + pass) % PORTS;
+        int cls = (o + pass) % 2;
+        for (int k = 0; k < 15; k++)
+          push_packet(i, o, cls, cls == RT ? 102 : 104, 1);
+        push_packet(i, o, cls, cls == RT ? 105 : 106, 18);
+      end
+      while (!sources_empty())
+        @(negedge clk);
+      wait_cells(2);
+      set_ready(0);
+      drain();
+      set_ready(1);
+    end
+    set_ready(0);
+
     note("every output filled to its last slot after the discards");
     register_write(REG_MERGE_CAP, 8);
     set_ready(1);
@@ -1126,6 +1154,204 @@ module xbar_tb;
     read_counters();
   endtask
 
+  // Protocol model cases
+
+  // Read a register and return beat 2 of its reply
+  task automatic read_value(int addr, output word_t value);
+    register_read(addr);
+    if (reply_beat1[9:0] != addr[9:0] || reply_beat1[15])
+      fail($sformatf("register %0h: reply beat 1 is %08h", addr, reply_beat1));
+    value = reply_beat2;
+  endtask
+
+  task automatic expect_drops(int out, word_t earlier, int added, string what);
+    word_t value;
+    read_value(REG_OUTPUT_DROPS + out, value);
+    if (value != earlier + added)
+      fail($sformatf("%s: output_drops of eg%0d went from %0d to %0d, expected %0d", what, out, earlier, value, earlier + added));
+    else
+      note($sformatf("%s: eg%0d counted %0d discarded cells", what, out, added));
+  endtask
+
+  task automatic wait_sent();
+    while (!sources_empty())
+      @(negedge clk);
+    wait_cells(2);
+  endtask
+
+  // Take the last cells of a queued packet back, to send them later
+  function automatic void hold_back(int port, int out, int cls, int count, ref ingress_cell held [$]);
+    repeat (count)
+      held.push_front(voq[port][out][cls].pop_back());
+  endfunction
+
+  function automatic void release_held(int port, int out, int cls, ref ingress_cell held [$]);
+    while (held.size() > 0)
+      voq[port][out][cls].push_back(held.pop_front());
+  endfunction
+
+  function automatic void expect_left(int first_uid, int count, bit left, string what);
+    for (int uid = first_uid; uid < first_uid + count; uid++)
+      if (seen_at.exists(uid) != left)
+        fail($sformatf("%s: cell %0d of %0d %s", what, uid - first_uid + 1, count, left ? "never left" : "left the egress"));
+  endfunction
+
+  // Single unmerged cells from the inputs other than skip, round robin
+  function automatic void fill_output(int out, int count, int skip, int flow);
+    int port = 0;
+    for (int k = 0; k < count; k++) begin
+      if (port == skip)
+        port = (port + 1) % PORTS;
+      push_packet(port, out, RT, flow, 1);
+      port = (port + 1) % PORTS;
+    end
+  endfunction
+
+  // Hold every egress, send one cell more than an output holds to each, and
+  // check that exactly the slot count is kept
+  task automatic fill_every_output(int flow, string what);
+    word_t drops [PORTS];
+    int sent [PORTS];
+
+    for (int o = 0; o < PORTS; o++) begin
+      read_value(REG_OUTPUT_DROPS + o, drops[o]);
+      sent[o] = data_cells[o];
+    end
+    set_ready(1);
+    for (int i = 0; i < PORTS; i++)
+      for (int k = 0; k <= SLOTS; k++)
+        push_packet(i, (i + 3) % PORTS, RT, flow, 1);
+    wait_sent();
+    set_ready(0);
+    drain();
+    for (int o = 0; o < PORTS; o++) begin
+      int capacity = o == 0 ? SLOTS - 1 : SLOTS;
+      if (data_cells[o] - sent[o] != capacity)
+        fail($sformatf("%s: eg%0d sent %0d cells after a fill, %0d slots expected", what, o, data_cells[o] - sent[o], capacity));
+      expect_drops(o, drops[o], SLOTS + 1 - capacity, what);
+    end
+  endtask
+
+  task automatic run_models();
+    ingress_cell held [$];
+    word_t drops;
+    int first;
+    int sent;
+    int over_cap = model.merge_cap + 1;
+
+    table_write(500, 1, 1, 0, 20'h00500);
+    table_write(501, 1, 0, 0, 20'h00501);
+    table_write(502, 1, 1, 1, 20'h00502);
+    table_write(503, 1, 0, 1, 20'h00503);
+
+    // Send a merged packet over the cap
+    note("merged packet one cell over merge_cap alone on eg5");
+    read_value(REG_OUTPUT_DROPS + 5, drops);
+    first = uid_count;
+    push_packet(1, 5, NRT, 503, over_cap);
+    drain();
+    expect_left(first, over_cap, 0, "merged packet over the cap");
+    expect_drops(5, drops, over_cap, "merged packet over the cap");
+
+    // Fill eg5 to one cell past its slots
+    note("eg5 filled to its slot count after the discard");
+    read_value(REG_OUTPUT_DROPS + 5, drops);
+    sent = data_cells[5];
+    ready_mode[5] = 1;
+    fill_output(5, SLOTS + 1, 1, 500);
+    wait_sent();
+    ready_mode[5] = 0;
+    drain();
+    if (data_cells[5] - sent != SLOTS)
+      fail($sformatf("eg5 sent %0d cells after a fill, %0d slots expected", data_cells[5] - sent, SLOTS));
+    expect_drops(5, drops, 1, "eg5 fill");
+
+    // Let the first cell leave, then fill eg5
+    note("unmerged packet cut short after its first cell left eg5");
+    read_value(REG_OUTPUT_DROPS + 5, drops);
+    first = uid_count;
+    push_packet(1, 5, NRT, 501, 3);
+    hold_back(1, 5, NRT, 2, held);
+    wait_sent();
+    if (!seen_at.exists(first))
+      fail("cut-short packet: first cell has not left before eg5 is held");
+    ready_mode[5] = 1;
+    fill_output(5, SLOTS, 1, 500);
+    wait_sent();
+
+    // Send the rest into the full output
+    release_held(1, 5, NRT, held);
+    wait_sent();
+    ready_mode[5] = 0;
+    drain();
+    expect_left(first, 1, 1, "cut-short packet");
+    if (left_eop.exists(first) && left_eop[first])
+      fail("cut-short packet: first cell left with eg5_eop");
+    expect_left(first + 1, 2, 0, "cut-short packet");
+    expect_drops(5, drops, 2, "cut-short packet");
+
+    // Check the next packet of the flow
+    first = uid_count;
+    push_packet(1, 5, NRT, 501, 2);
+    drain();
+    expect_left(first, 2, 1, "packet after the cut-short one");
+    if (left_eop.exists(first) && left_eop.exists(first + 1) && (left_eop[first] || !left_eop[first + 1]))
+      fail("packet after the cut-short one: eg5_eop not on its last cell alone");
+
+    // Refuse a first cell above thr_nrt
+    note("packet refused at its first cell while eg5 is above thr_nrt");
+    read_value(REG_OUTPUT_DROPS + 5, drops);
+    ready_mode[5] = 1;
+    fill_output(5, 30, 1, 500);
+    wait_sent();
+    first = uid_count;
+    push_packet(1, 5, NRT, 501, 3);
+    hold_back(1, 5, NRT, 2, held);
+    wait_sent();
+
+    // Empty eg5, then send the rest
+    ready_mode[5] = 0;
+    drain();
+    release_held(1, 5, NRT, held);
+    drain();
+    expect_left(first, 3, 0, "refused packet");
+    expect_drops(5, drops, 3, "refused packet");
+    first = uid_count;
+    push_packet(1, 5, NRT, 501, 1);
+    drain();
+    expect_left(first, 1, 1, "packet after the refused one");
+
+    // A cut-through cell admitted between the cells of a merged packet must
+    // leave the packet's slots marked for its partial packet discard.
+    note("merged packets discarded behind a cut-through cell at every output");
+    for (int o = 0; o < PORTS; o++) begin
+      int depth = 2 * o + 8;
+
+      // Hold cells ahead of the packet
+      read_value(REG_OUTPUT_DROPS + o, drops);
+      ready_mode[o] = 1;
+      for (int k = 0; k < depth; k++)
+        push_packet((o + 1) % PORTS, o, RT, 500, 1);
+      wait_sent();
+
+      // Send the merged cells, one cut-through cell, then the cell over the cap
+      first = uid_count;
+      push_packet((o + 2) % PORTS, o, RT, 502, over_cap);
+      hold_back((o + 2) % PORTS, o, RT, 1, held);
+      wait_sent();
+      push_packet((o + 3) % PORTS, o, RT, 500, 1);
+      wait_sent();
+      release_held((o + 2) % PORTS, o, RT, held);
+      wait_sent();
+      ready_mode[o] = 0;
+      drain();
+      expect_left(first, over_cap, 0, "merged packet behind a cut-through cell");
+      expect_drops(o, drops, over_cap, "merged packet behind a cut-through cell");
+    end
+    fill_every_output(500, "fill after the discards");
+    read_counters();
+  endtask
+
   // Random traffic
 
   int flow_entry [int];
@@ -1259,6 +1485,7 @@ module xbar_tb;
       "admission": run_admission();
       "control": run_control();
       "breach": run_breach();
+      "models": run_models();
       "backpressure": run_backpressure();
       "reset": run_reset();
       "random": run_random();
