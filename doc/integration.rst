@@ -75,13 +75,13 @@ Supplies and grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
 SRAM supplies are joined to it inside the block. The supply pins are the
-vertical TopMetal1 straps of the block grid, which sit on horizontal
-Metal5 straps and Metal1 rails.
+vertical TopMetal1 straps of the block grid, which reach the Metal1 rails
+by via stacks and the SRAMs through Metal5 straps over each macro.
 
 ======================= =========================================
 Layer                   Use inside the block
 ======================= =========================================
-Metal1 to Metal5        signals, Metal1 rails and Metal5 straps
+Metal1 to Metal5        signals, Metal1 rails, Metal5 straps over SRAMs
 TopMetal1               vertical supply straps, the supply pins
 TopMetal2               free for the chip
 ======================= =========================================

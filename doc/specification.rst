@@ -429,10 +429,15 @@ difference between the tree step and sign-off.
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows, horizontal Metal5 straps and
-vertical TopMetal1 straps. The Metal5 straps cross the SRAMs' Metal4
-supply pins and connect to them there. The TopMetal1 straps carry the
-block's supply pins. Signals are routed on Metal1 to Metal5 only, and
+The grid has Metal1 rails along the rows and vertical TopMetal1 straps
+(3 um wide at a 60 um pitch), joined by via stacks wherever they cross.
+Over each SRAM, horizontal Metal5 straps (2 um at a 20 um pitch) cross the
+macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and carry
+them up to TopMetal1. The plan had Metal5 straps across the whole core,
+but straps parallel to the Metal1 rails never cross them, and the grid
+generator refused them, so the core takes its supply straight from
+TopMetal1. The TopMetal1 straps carry the block's supply
+pins. Signals are routed on Metal1 to Metal5 only, and
 TopMetal2 is left to the chip. The static drop on each rail must stay at
 or below 3% of the supply (36 mV of the 1.2 V nominal supply) at the power
 of the sustained workload. The drop in the chip grid adds to it above the

@@ -1,0 +1,80 @@
+Verification
+============
+
+The block is verified by a self-checking testbench written from the
+Interface page, against a reference model written from the same page
+before the RTL. The sign-off command runs the bench on the RTL and on the
+netlists, measures coverage and draws mutants. The Murphi models of the
+buffer manager are described on the Protocol models page.
+
+Testbench
+---------
+
+The bench top is ``xbar_tb`` with the design as ``dut``. Ingress managers
+and egress framers are modelled in the bench, and every grant and every
+egress beat is compared with the reference model: grants exactly, cycle by
+cycle, and egress cells by data, first and end-of-packet marks, order and
+the hold of a beat while ``egN_ready`` is low. Every run ends in
+``BENCH PASS`` and has a watchdog.
+
+====================== =======================================================
+Run                    What it checks
+====================== =======================================================
+``workload``           table written by control cells, all inputs saturated
+                       with uniform traffic; prints
+                       ``FIGURE cells_per_cell_time`` (8.000)
+``latency``            first-beat latency of 8 cycles alone, 8 to 15 with
+                       eight cells starting in one cell time (DR4)
+``merge``              merged packets reassembled and linked whole, a
+                       real-time packet inside an open non-real-time one
+                       (DR3), two classes on one merged label with
+                       ``thr_serve`` (DR7)
+``admission``          thresholds, congestion, early and partial packet
+                       discard, long merged packets and ``merge_cap`` (DR1)
+``control``            every opcode and error, replies, refusal with output
+                       0 full and egress 0 held (DR6), table writes in
+                       mid-packet (DR2)
+``breach``             every ingress contract breach and its counter
+``models``             the protocol models' cases: a merged packet over
+                       ``merge_cap``, an unmerged packet cut short, a packet
+                       refused at its first cell; slots all free afterwards
+``backpressure``       random ``egN_ready`` with random traffic
+``reset``              reset in mid-traffic, requests and beats in the first
+                       cycles after reset, table cleared, outputs at 0 in
+                       reset (DR8)
+``random`` (2 seeds)   mixed random traffic
+====================== =======================================================
+
+Where the Interface page leaves a choice open, the bench accepts each
+reading it allows. The random runs hold an output below 15 cells, so that
+admission never depends on the cycle in which a slot is freed.
+
+Coverage and mutants
+--------------------
+
+All runs together reach 100% of the RTL's lines (537) and 99.3% of its
+branches. The two branches not reached are the ``test_mode`` arm of the
+reset synchronizer's bypass, which the bench holds at 0, and the
+saturation arm of the output module's drop counter, which needs 65,535
+drops at one output.
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic. Its last run caught 30 of the first draw (two were proved
+equivalent and one set aside by the command) and 19 of the control draw.
+The one survivor inverts ``state_new`` in the enable of a clock gate in
+front of a reassembly queue's count and tail. It changes no output: the
+registers behind that gate are read only for a matched cell of a merged
+packet that is still admitted, and every such packet has had both written
+by its accepted first cell and by each later accepted cell, which the
+mutant writes too. The writes that the mutant loses or adds fall on
+unmerged packets, which never read them, or on packets that are already
+being discarded. The command's own proof did not settle it within its time,
+so it is listed as a survivor.
+
+What is not covered here
+------------------------
+
+The bench runs on the RTL. Gate-level runs, scan shift through the chains,
+and the four-state reset run are separate: the sign-off command runs the
+bench on the synthesized and final netlists, and the project's own scripts
+run the scan shift and the four-state simulation.
