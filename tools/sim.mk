@@ -1,0 +1,12 @@
+# Simulator commands
+
+SIM_THREADS ?= 4
+
+# simulate: file list, top, plusargs, log, test name
+# The simulator exits 1 on $fatal, and a run passes only when the last line of its log is
+# the verdict "NAME PASS" as well.
+simulate = set -o pipefail; \
+	poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) $(3) 2>&1 | tee $(4); \
+	status=$$?; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(4))" != "$(5) PASS" ]; then \
+		echo "FAIL $(5): simulation ended with exit $$status, see $(4)"; exit 1; fi
