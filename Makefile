@@ -8,6 +8,7 @@ export PDK_ROOT
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/own_checks.mk
 include tools/equiv.mk
 include model/model.mk
 
@@ -17,6 +18,7 @@ help:
 	@echo "make ci        the CI suite: lock, design, bench, mutants, flow to placement, early sign-off, equivalence, target checks"
 	@echo "make bench     the testbench runs on the RTL"
 	@echo "make place     synthesis, floorplan, power grid, scan and placement"
+	@echo "make own-checks  scan shift, reset, clock tree and utilization checks of our own"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   the whole sign-off"
 

@@ -1,4 +1,4 @@
-# Flow through placement
+# Flow from synthesis to the hand-off views
 
 include flow/config.mk
 include tools/tools.mk
@@ -13,6 +13,12 @@ FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
 PLACE_DIR = $(FLOW_DIR)/place
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 PLACE_DEF = $(PLACE_DIR)/$(DESIGN).def
+CTS_DIR = $(FLOW_DIR)/cts
+ROUTE_DIR = $(FLOW_DIR)/route
+FINAL_DIR = $(FLOW_DIR)/final
+VIEWS_DIR = $(FLOW_DIR)/views
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
 LAYOUT_HOOK = tools/layout_stage.tcl
 
 # run_stage: stage, output, input files, settings, command
@@ -36,7 +42,7 @@ endef
 
 stage_settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: synth floorplan place picture
+.PHONY: synth floorplan place cts route final gds views picture picture-routed
 
 # Synthesis
 synth:
@@ -66,6 +72,66 @@ place: floorplan
 		STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DIR)/$(DESIGN).odb \
 		$(call run_layout,flow/scripts/place.tcl,$(PLACE_DIR)/place.log,$(PLACE_CHECKS)))
 
+# Clock tree, repair at both corners
+CTS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/cts.tcl flow/scripts/report_corners.tcl \
+	flow/scripts/check_supplies.tcl)
+cts: place
+	$(call run_stage,cts,$(CTS_DIR)/$(DESIGN).odb, \
+		$(PLACE_DIR)/$(DESIGN).odb $(FUNC_SDC) $(CTS_SCRIPTS) $(LAYOUT_HOOK), \
+		$(call stage_settings,$(CTS_SETTINGS)) $(LAYOUT_VERSION), \
+		STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/$(DESIGN).odb \
+		$(call run_layout,flow/scripts/cts.tcl,$(CTS_DIR)/cts.log,$(CTS_CHECKS),$(CORNERS_ALLOW)))
+
+# Global and detailed routing, fill and extracted timing
+ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/report_corners.tcl \
+	flow/scripts/check_supplies.tcl)
+route: cts
+	$(call run_stage,route,$(ROUTE_DIR)/$(DESIGN).odb, \
+		$(CTS_DIR)/$(DESIGN).odb $(FUNC_SDC) $(ROUTE_SCRIPTS) $(LAYOUT_HOOK), \
+		$(call stage_settings,$(ROUTE_SETTINGS)) $(LAYOUT_VERSION), \
+		STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/$(DESIGN).odb \
+		$(call run_layout,flow/scripts/route.tcl,$(ROUTE_DIR)/route.log,$(ROUTE_CHECKS),$(ROUTE_ALLOW)))
+	@grep -E '^route: ' $(ROUTE_DIR)/route.log | grep -E 'wns|tns|latency|skew|violations|gcell'
+
+# Database, DEF and netlist for sign-off
+FINAL_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/final.tcl flow/scripts/check_supplies.tcl)
+final: route
+	$(call run_stage,final,$(FINAL_DEF), \
+		$(ROUTE_DIR)/$(DESIGN).odb $(FUNC_SDC) $(FINAL_SCRIPTS) $(LAYOUT_HOOK), \
+		$(call stage_settings,$(FINAL_SETTINGS)) $(LAYOUT_VERSION), \
+		STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ROUTE_DIR)/$(DESIGN).odb \
+		$(call run_layout,flow/scripts/final.tcl,$(FINAL_DIR)/final.log,$(FINAL_CHECKS),$(ROUTE_ALLOW)))
+
+# GDS of the routed design with the cells' and macros' layouts
+PYTHON_EXE ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+gds: final
+	$(call run_stage,gds,$(FINAL_GDS), \
+		$(FINAL_DEF) flow/scripts/gds.py $(GDS_LEF) $(GDS_CELLS) $(PLATFORM_DIR)/sg13g2.map, \
+		$(call stage_settings,DESIGN MACROS), \
+		$(PYTHON_EXE) flow/scripts/gds.py --def $(FINAL_DEF) --lef $(GDS_LEF) --cells $(GDS_CELLS) \
+			--map $(PLATFORM_DIR)/sg13g2.map --out $(FINAL_GDS) > $(FLOW_DIR)/gds/gds.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/gds/gds.log; exit 1; }; grep -E '^gds: (wrote|top)' $(FLOW_DIR)/gds/gds.log)
+
+# LEF, Liberty and SPEF at each corner, netlist and constraints
+# Each corner's timing model is written in a session of its own, because with both
+# corners loaded the fast model takes the slow clock-to-output times.
+VIEWS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/views.tcl)
+views: final
+	$(call run_stage,views,$(VIEWS_DIR)/$(DESIGN)_fast.lib, \
+		$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).v $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SCRIPTS) $(LAYOUT_HOOK), \
+		$(call stage_settings,$(VIEWS_SETTINGS)) $(LAYOUT_VERSION), \
+		VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb VIEW_CORNER=slow VIEW_ABSTRACT=1 \
+		$(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/views_slow.log,$(VIEWS_CHECKS)); \
+		VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb VIEW_CORNER=fast VIEW_ABSTRACT=0 \
+		$(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/views_fast.log,$(VIEWS_CHECKS)); \
+		cp $(FINAL_DIR)/$(DESIGN).v $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/)
+	@ls $(VIEWS_DIR)
+
 # Picture of the placed layout
 PICTURE = runs/$(DESIGN)_placed.png
 picture: place
@@ -74,3 +140,13 @@ picture: place
 		openroad -exit -no_splash flow/scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PICTURE), $$(du -k $(PICTURE) | cut -f1) kB"
+
+# Picture of the routed layout
+ROUTED_PICTURE = runs/$(DESIGN)_routed.png
+picture-routed: final
+	@echo "picture: drawing $(FINAL_DEF)"
+	@QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=500 \
+		openroad -exit -no_splash flow/scripts/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	@size=$$(du -k $(ROUTED_PICTURE) | cut -f1); echo "picture: $(ROUTED_PICTURE), $$size kB"; \
+		test $$size -lt 300 || { echo "picture: over 300 kB"; exit 1; }

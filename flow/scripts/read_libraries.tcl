@@ -11,7 +11,7 @@ foreach macro $::env(MACROS) {
 }
 
 # Read the slow corner
-# Liberty is left out where only a picture is drawn.
+# Liberty is left out where only a picture is drawn or each corner is read apart.
 if {![info exists skip_liberty]} {
     read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     foreach macro $::env(MACROS) {

@@ -1,0 +1,106 @@
+# Routing
+
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+source flow/scripts/read_corners.tcl
+source flow/scripts/repair_hold.tcl
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+source flow/scripts/report_corners.tcl
+set block [ord::get_db_block]
+
+# Route globally
+# Capacity held back on the lower layers keeps detailed routing short. Without
+# -allow_congestion an edge over its real track count ends the stage. Edges over the
+# adjusted count alone are listed in the congestion report.
+foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+file delete $stage_dir/congestion.rpt
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+set crowded 0
+if {[file exists $stage_dir/congestion.rpt]} {
+    set stream [open $stage_dir/congestion.rpt]
+    set crowded [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+}
+puts "route: $crowded gcell edges over the adjusted capacity, none over the real one"
+
+# Repair timing on the global routes
+# Wires along the routes time hold into the SRAMs far better than the placement did, so
+# hold is repaired again here with the same margins as after the tree.
+estimate_parasitics -global_routing
+report_corners global_route $stage_dir
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold_with_sram_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners repaired $stage_dir
+
+# Repair antennas
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+
+# Route in detail
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] end] \
+    -output_drc $stage_dir/route_drc.rpt -verbose 1
+
+# Fill the rows
+# Fill cells alone, because the decap cells break the kit's rule M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set grid_check_options {}
+source flow/scripts/check_supplies.tcl
+
+# Count antennas and router violations
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+detailed_route -check_only -output_drc $stage_dir/route_check.rpt -verbose 0
+puts "route: antenna violations $antennas"
+set stream [open $stage_dir/route_check.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+puts "route: router violations $markers"
+
+# Write the checkpoint
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def
+
+# Time the extracted wires
+# The rules are nominal, so each corner scales the capacitance by the spread of the
+# kit's other rule sets, as sign-off does.
+extract_parasitics -ext_model_file $rules
+write_spef $stage_dir/nominal.spef
+set stream [open $stage_dir/nominal.spef]
+set spef [read $stream]
+close $stream
+foreach corner {slow fast} scale [list $::env(RC_SCALE_SLOW) $::env(RC_SCALE_FAST)] {
+    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
+        error "route: the extracted SPEF has no capacitance unit of 1 PF"
+    }
+    set stream [open $stage_dir/$corner.spef w]
+    puts -nonewline $stream $scaled
+    close $stream
+    read_spef -corner $corner $stage_dir/$corner.spef
+}
+unset spef scaled
+file delete $stage_dir/nominal.spef
+report_corners route $stage_dir
+set report [open $stage_dir/route.rpt a]
+puts $report "adjusted_overflow_edges $crowded"
+puts $report "antennas $antennas"
+puts $report "router_violations $markers"
+close $report
+report_design_area
+report_design_area > $stage_dir/area.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/hold_paths.rpt
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
