@@ -22,16 +22,25 @@ help:
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   the whole sign-off"
 
+# Testbench runs on the RTL
+bench:
+	BUILD_DIR=$(BUILD)/tb tb/run_bench.sh
+
+# Whole sign-off: every stage to GDS and views, the command, and our own checks
+signoff: gds views
+	$(MAKE) --no-print-directory own-checks SCAN_STAGE=final
+	signoff run signoff/xbar.toml -j 8
+
 # Function checks of the sign-off command
 function:
-	signoff run signoff/xbar.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/function
+	signoff run signoff/xbar.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/function
 
 # Constraints and taps on the placed design
 early: place
 	signoff run signoff/xbar.toml --early $(PLACE_DEF) --out $(BUILD)/ci/early
 
 # Every CI step runs, and the last line counts them.
-CI_STEPS = function place early equiv checks
+CI_STEPS = function place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -13,6 +13,26 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYE
 source flow/scripts/report_corners.tcl
 set block [ord::get_db_block]
 
+# Keep Metal1 wires off the macro edges
+# The SRAMs draw Metal1 up to their outline, and the kit's M1.e rule wants 0.22 um
+# beside a Metal1 line with a parallel run over 1 um, a rule the router does not carry.
+# A thin Metal1 obstruction around each macro keeps its wires far enough away; the
+# macro pins are on Metal2, so their access is untouched.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set band [expr {int($::env(MACRO_METAL1_BAND) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    odb::dbObstruction_create $block $metal1 [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]
+    odb::dbObstruction_create $block $metal1 $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]
+    odb::dbObstruction_create $block $metal1 $x0 [expr {$y0 - $band}] $x1 $y0
+    odb::dbObstruction_create $block $metal1 $x0 $y1 $x1 [expr {$y1 + $band}]
+}
+
 # Route globally
 # Capacity held back on the lower layers keeps detailed routing short. Without
 # -allow_congestion an edge over its real track count ends the stage. Edges over the
