@@ -304,8 +304,11 @@ bring the placed design nearest 32,000 cells, and the floorplan is drawn
 only after it is fixed. The planned counts above give about 49,600
 synthesized cells at 64 slots and about 32,000 at 32 slots, before the
 4,000 to 10,000 cells added in the layout. Even 32 slots then lands above
-32,000 placed cells, so 32, the lowest count allowed, is nearest. The
-measured counts at 64 and 32 slots are in the trial synthesis run record.
+32,000 placed cells, so 32, the lowest count allowed, is nearest.
+Synthesis gave 82,086 cells at 64 slots and 56,896 at 32, both far above
+the plan because of the packet states per input and class, and the
+routed design at 32 slots has 77,331 instances. The run record "Trial
+synthesis and slot count" gives the breakdown.
 
 The 1024x32 macros do not fit the outline at 64 slots. The 64-slot
 netlist gives a core about 3,240 um tall, and eight of these macros,

@@ -3,8 +3,11 @@ Runs
 
 One row per run that decided something. WNS and TNS are setup at the slow
 corner with 5% OCV and the 0.3 ns uncertainty, with ideal clocks before
-the clock tree. Hold, overflow and DRC wait for the clock tree and routing.
-Area is the standard cell area after the stage, macros not included.
+the clock tree and propagated clocks after it. Hold is the worst hold slack
+over the slow and fast corners. Overflow counts gcell edges over their real
+track count after global routing, and DRC the router's markers. Area is
+the standard cell area after the stage, macros not included. A commit of
+"tree" means a working tree that was not committed.
 
 ========== ======== ================ ======== ======== ====== ======== ==== ========== ========
 Run        Commit   Stage reached    WNS (ns) TNS (ns) Hold   Overflow DRC  Area (mm2) Cells
@@ -12,6 +15,8 @@ Run        Commit   Stage reached    WNS (ns) TNS (ns) Hold   Overflow DRC  Area
 trial-64   35a1c42  synthesis        --       --       --     --       --   1.94       82,086
 base-p1    e76fe6d  global placement --       --       --     --       --   --         --
 base-p2    35a1c42  placement        +1.715   0.000    --     --       --   1.67       71,124
+base-r1    tree     GDS, sign-off    --       --       -0.063 --       --   --         --
+base-r2    ecad323  GDS, sign-off    +1.715   0.000    +0.072 0        0    1.77       77,331
 ========== ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -19,6 +24,9 @@ Records:
 - Trial synthesis and slot count: trial-64 and the 32-slot decision.
 - Base placement, runs base-p1 and base-p2: the scan chain count and the
   first placed design.
+- Base clock tree and routing, runs base-r1 and base-r2: the trunk, the
+  hold repair at global route, and the routed figures.
+- Base sign-off, run base-r2: the whole sign-off run.
 
 base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
 area of trial-64 is the synthesized cell area without macros, taken from
