@@ -56,4 +56,28 @@ mutants caught                 100% of all, 95% of control
 base-r3
 -------
 
-The whole run with ``--record`` on the layout with the Metal1 band.
+The whole run with ``--record`` on the layout with the Metal1 band, built
+from commit 8aa2fd2, ended in SIGNOFF PASS::
+
+   PASS  drc          3 of 3 items passed, 2333 s
+         note: the kit's extra rules were not run: decks.extra_rules is false
+         in a design of over 10,000 cells
+         note: density was not checked
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS xbar: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+Its figures differ from base-r2 by less than 1 ps of slack: setup
++1.641 ns, hold +0.029 ns, shift setup +11.644 ns, 56.7 mW, 0.064% of
+static drop, no DRC marker. The mean clock latency is 2.076 ns, the skew
+0.198 ns and the port register spread 0.104 ns.
+
+Not run in base-r3: the kit's extra DRC rules and its density rules
+(after fill). The four-state, scan shift and clock report checks of the
+project ran on the same layout with ``make own-checks SCAN_STAGE=final``.
+
+An estimate for the ECO revision, timed in OpenROAD on the same layout
+and slow-corner parasitics with the functional SDC's period set to
+9.615 ns: worst setup slack +1.32 ns, no failing endpoint. It is an
+estimate only; the ECO has its own sign-off.

@@ -5,7 +5,9 @@ One row per run that decided something. WNS and TNS are setup at the slow
 corner with 5% OCV and the 0.3 ns uncertainty, with ideal clocks before
 the clock tree and propagated clocks after it. Hold is the worst hold slack
 over the slow and fast corners. Overflow counts gcell edges over their real
-track count after global routing, and DRC the router's markers. Area is
+track count after global routing, and DRC the markers of the kit's deck
+where the whole sign-off ran (the router's otherwise). From the clock tree
+on, WNS and hold are the sign-off figures where it ran. Area is
 the standard cell area after the stage, macros not included. A commit of
 "tree" means a working tree that was not committed.
 
@@ -16,7 +18,8 @@ trial-64   35a1c42  synthesis        --       --       --     --       --   1.94
 base-p1    e76fe6d  global placement --       --       --     --       --   --         --
 base-p2    35a1c42  placement        +1.715   0.000    --     --       --   1.67       71,124
 base-r1    tree     GDS, sign-off    --       --       -0.063 --       --   --         --
-base-r2    ecad323  GDS, sign-off    +1.715   0.000    +0.072 0        0    1.77       77,331
+base-r2    ecad323  GDS, sign-off    +1.641   0.000    +0.029 0        4    1.77       77,322
+base-r3    8aa2fd2  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
 ========== ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -26,7 +29,8 @@ Records:
   first placed design.
 - Base clock tree and routing, runs base-r1 and base-r2: the trunk, the
   hold repair at global route, and the routed figures.
-- Base sign-off, run base-r2: the whole sign-off run.
+- Base sign-off, runs base-r2 and base-r3: the M1.e markers and the
+  passing whole sign-off run.
 
 base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
 area of trial-64 is the synthesized cell area without macros, taken from
