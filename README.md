@@ -77,7 +77,9 @@ Open:
   run. The SIGNOFF PASS came from the build of commit 8aa2fd2, not yet
   from `make signoff` on a clean checkout.
 - The design is about twice the specification's size of 32,000 cells,
-  even at the smallest slot count. The packet state per input and class in
+  even at the smallest slot count: 77,322 cells placed, over the ceiling
+  of 64,000 in the specification's limits, which the sign-off size check
+  holds only to the synthesized count. It stands in `signoff/pending`. The packet state per input and class in
   every output module, which the plan did not count, and the per-slot
   descriptors in flip-flops make up most of it. The run record "Trial
   synthesis and slot count" in `runs/` has the breakdown.
