@@ -11,7 +11,7 @@ threads=${THREADS:-2}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Read the file lists and runs from design.json, or take runs as arguments
-design=${DESIGN:-design.json}
+design=${DESIGN_JSON:-design.json}
 mapfile -t rtl < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
 mapfile -t bench < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design")
 mapfile -t runs < <(python3 -c 'import json, sys; [print(r) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
@@ -39,6 +39,7 @@ verilator --binary --timing -j "$threads" \
   }
 
 # Runs
+passed=0
 failed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
@@ -48,11 +49,13 @@ for run in "${runs[@]}"; do
   # The simulator's own report lines start with a dash and follow the verdict
   if "$build/obj/xbar_tb" $run +period_ns=10 > "$log" 2>&1 && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]; then
     verdict=pass
+    passed=$((passed + 1))
   else
     verdict=FAIL
-    failed=1
+    failed=$((failed + 1))
   fi
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
   printf '%-28s %s  %5.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep -m1 '^FIGURE' "$log" || true)"
 done
-exit $failed
+echo "bench: $passed passed, $failed failed"
+test "$failed" -eq 0
