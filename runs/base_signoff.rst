@@ -1,5 +1,5 @@
-Base sign-off, runs base-r2 and base-r3
-=======================================
+Base sign-off, runs base-r2 to base-r4
+======================================
 
 The whole sign-off command ran on the routed layout of base-r2 at 10 ns,
 in the functional and shift modes, at the slow, typical and fast corners.
@@ -81,3 +81,14 @@ An estimate for the ECO revision, timed in OpenROAD on the same layout
 and slow-corner parasitics with the functional SDC's period set to
 9.615 ns: worst setup slack +1.32 ns, no failing endpoint. It is an
 estimate only; the ECO has its own sign-off.
+
+base-r4
+-------
+
+``make signoff`` on a clean checkout of commit b3503cb, in a new folder:
+every stage from synthesis to GDS and views, the project's own checks
+(scan shift on the final netlist, four-state reset, clock report,
+utilization), then the whole sign-off run. The routed DEF came out equal
+byte for byte to the one of base-r3, and the run ended in
+``SIGNOFF PASS xbar: 30 passed``, the record check now comparing with
+``runs/signoff.csv``. The whole target took 42 minutes on 8 threads.

@@ -20,6 +20,7 @@ base-p2    35a1c42  placement        +1.715   0.000    --     --       --   1.67
 base-r1    tree     GDS, sign-off    --       --       -0.063 --       --   --         --
 base-r2    ecad323  GDS, sign-off    +1.641   0.000    +0.029 0        4    1.77       77,322
 base-r3    8aa2fd2  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
+base-r4    b3503cb  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
 ========== ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -29,8 +30,8 @@ Records:
   first placed design.
 - Base clock tree and routing, runs base-r1 and base-r2: the trunk, the
   hold repair at global route, and the routed figures.
-- Base sign-off, runs base-r2 and base-r3: the M1.e markers and the
-  passing whole sign-off run.
+- Base sign-off, runs base-r2 to base-r4: the M1.e markers, the passing
+  whole sign-off run and its repeat from a clean checkout.
 
 base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
 area of trial-64 is the synthesized cell area without macros, taken from

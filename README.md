@@ -68,14 +68,15 @@ Closed:
 - The base revision at 100 MHz: `signoff run signoff/xbar.toml` gives
   SIGNOFF PASS on the layout of run base-r3 (29 checks passed, DRC and LVS
   included), and the project's own scan shift, four-state reset, clock
-  report and utilization checks pass on the same layout.
+  report and utilization checks pass on the same layout. `make signoff`
+  on a clean checkout of commit b3503cb (run base-r4) rebuilt the same
+  DEF byte for byte and gave SIGNOFF PASS again.
 
 Open:
 
 - The base sign-off leaves out the kit's extra DRC rules, as a release of
   over 10,000 cells does, and the density rules after fill; neither was
-  run. The SIGNOFF PASS came from the build of commit 8aa2fd2, not yet
-  from `make signoff` on a clean checkout.
+  run.
 - The design is about twice the specification's size of 32,000 cells,
   even at the smallest slot count: 77,322 cells placed, over the ceiling
   of 64,000 in the specification's limits, which the sign-off size check
