@@ -90,20 +90,29 @@ Requests are matched with iSLIP, as in "A Study on Implementation of a
 VC-Merge Capable High-Speed Switch on MPLS over ATM" (section 5), with four
 request-grant-accept iterations and a real-time class ahead of the
 non-real-time one. Each output has a grant pointer and each input an accept
-pointer, shared by both classes and reset to 0.
+pointer for each class, four pointer sets in all, reset to 0.
 
 A request of input i for output o is real-time if ``igi_req[o]`` is set,
 else non-real-time if ``igi_req[8+o]`` is set. In each iteration, among the
 inputs and outputs not yet matched:
 
-1. Each output grants the first input, in round-robin order from its grant
-   pointer, that has a real-time request for it. If there is none, it
-   grants the first that has a non-real-time request.
+1. Each output grants the first input, in round-robin order from its
+   real-time grant pointer, that has a real-time request for it. If there
+   is none, it grants the first input, in round-robin order from its
+   non-real-time grant pointer, that has a non-real-time request.
 2. Each input accepts the first granting output, in round-robin order from
-   its accept pointer, whose grant is real-time. If there is none, it
-   accepts the first non-real-time grant.
-3. In the first iteration only, an accepted pair (i, o) sets the grant
-   pointer of o to i + 1 and the accept pointer of i to o + 1, modulo 8.
+   its real-time accept pointer, whose grant is real-time. If there is
+   none, it accepts the first non-real-time grant, in round-robin order
+   from its non-real-time accept pointer.
+3. In the first iteration only, an accepted pair (i, o) of class c sets the
+   class c grant pointer of o to i + 1 and the class c accept pointer of i
+   to o + 1, modulo 8. The pointers of the other class do not move.
+
+Because the classes keep their own pointers, real-time grants cannot move
+the non-real-time pointer past an input. For example, with input 1 sending
+a real-time cell to output 0 in every second cell time and inputs 0 and 2
+always requesting output 0 in the non-real-time class, inputs 0 and 2 take
+turns in the cell times left to the non-real-time class.
 
 ``igN_gnt_rt`` gives the class of the accepted request. While a control
 reply waits to cross (see below), output 0 takes no part in the match.
@@ -166,15 +175,37 @@ own admission. The occupancy counts every slot in use when the
 decision is made, the arriving cell's own slot and a reply slot in use
 included.
 
-Every cell of an admitted packet needs a free slot. A merged packet also
-needs its reassembly queue to hold fewer than ``merge_cap`` cells, so the
-longest merged packet that can pass is ``merge_cap`` cells (8 after reset).
-When a cell of an admitted packet is lost for either reason, the rest of
-the packet is discarded through its end-of-packet cell, and a merged
-packet's reassembly queue is freed (partial packet discard). A beat is
-written only into a slot allocated to its cell, so a lost cell never
-overwrites a slot in use. A slot that is freed in a cycle can be allocated
-from the next cycle on.
+Every cell of an admitted packet, the first included, must also meet these
+rules, or it is lost:
+
+- It needs a free slot.
+- A cell of a non-real-time packet is lost if the occupancy is above
+  ``thr_nrt_cell``. The slots above it are kept for real-time cells.
+- A cell of a merged packet needs its reassembly queue to hold fewer than
+  ``merge_cap`` cells, and the reassembly queues of the output to hold
+  fewer than ``reassembly_cap`` cells together. The longest merged packet
+  that can pass is therefore the smaller of the two (8 cells after reset).
+
+When a cell of an admitted packet is lost, the rest of the packet is
+discarded (partial packet discard):
+
+- A merged packet's reassembly queue is freed, so nothing of the packet
+  leaves. Its later cells are discarded through its end-of-packet cell,
+  which closes it.
+- An unmerged packet with no cell linked yet is discarded through its
+  end-of-packet cell in the same way.
+- An unmerged packet that has linked cells still owes its end mark. Its
+  later cells are discarded, except its end-of-packet cell, which is kept
+  if it meets the rules above and closes the packet. The framer then sees a
+  short packet that ends correctly, and the next packet is not joined to
+  it. If that end-of-packet cell is lost as well (or if it was the lost
+  cell), the packet stays open, and every later cell of the flow at that
+  input, output and class is discarded until an end-of-packet cell of the
+  flow is kept. That cell carries the packet's label and closes it.
+
+A beat is written only into a slot allocated to its cell, so a lost cell
+never overwrites a slot in use. A slot that is freed in a cycle can be
+allocated from the next cycle on.
 
 An admitted unmerged cell is linked into its class's output queue as soon
 as it is admitted, so it leaves before its last beat has arrived. Cells of
@@ -196,6 +227,11 @@ A packet that is discarded at its first cell stays open, in the class that
 its table entry gives, until its end-of-packet cell, and all its cells are
 discarded. ``output_drops`` counts every discarded cell once, including the
 cells of a reassembly queue freed by partial packet discard.
+
+A merged packet that an input leaves unfinished keeps its reassembly queue
+until its end-of-packet cell arrives, because the block has no reassembly
+timeout. ``reassembly_cap`` and ``thr_nrt_cell`` bound what such packets can
+hold, so unmerged and real-time traffic still passes.
 
 Where two events meet on one queue or slot, the outcome is fixed:
 
@@ -252,8 +288,19 @@ Opcode Command         Action
 2      table read      reads the entry at the address
 3      register write  register at the address = beat 2
 4      register read   reads the register at the address
+5      packet status   reads which outputs have an open packet of the flow ID
+                       at the address
 other  --              error, nothing changes
 ====== =============== ========================================================
+
+The packet status read returns in beat 2 bit o set if output o has an open
+unmerged packet of that flow ID, and bit 8 + o set if it has an open merged
+one, from any input and in either class. A packet that is being discarded
+counts as open, and so does one that owes its end mark. Bits 31:16 are 0. The status is taken in the cell time after the control cell
+arrived, at the same time as a table access. It includes every cell sent
+up to and including the cell time of the control cell, and no cell sent
+two or more cell times after it. A cell sent in the cell time in between
+may or may not be included.
 
 Each accepted control cell gets one reply cell on egress port 0, with
 ``eg0_first`` on beat 0 and ``eg0_eop`` on every beat. Its beat 0 is the
@@ -282,13 +329,35 @@ Address Register            Access Reset   Meaning
 0x04    ``thr_serve``       RW     16      non-real-time queue length above
                                            which that queue is served first
 0x05    ``merge_cap``       RW     8       longest merged packet, in cells
+0x06    ``reassembly_cap``  RW     16      cells that the reassembly queues of
+                                           one output can hold together
+0x07    ``thr_nrt_cell``    RW     28      occupancy above which every
+                                           non-real-time cell is lost
 0x08    ``ctrl_refused``    RO     0       control cells refused
 0x10+N  ``ingress_errors``  RO     0       contract breaches of port N
 0x18+N  ``output_drops``    RO     0       cells discarded at output N
 ======= =================== ====== ======= ===================================
 
-The six threshold registers are 7 bits wide (bits 6:0 of the write data).
+The eight threshold registers are 7 bits wide (bits 6:0 of the write data).
 The counters are 16 bits wide and stop at 65535.
+
+Merging a flow onto a label in use
+----------------------------------
+
+A table write takes effect from the next packet of a flow, so a packet
+that is open when the write is made keeps its old merge flag. If a second
+flow is merged onto a label while the first flow still has an unmerged
+packet open there, a complete merged packet of the second flow is linked
+between the cells of the open packet, and both are corrupted. To merge flow
+F2 onto label L, which flow F1 uses unmerged, you must follow this order:
+
+1. Write the entry of F1 with the merge flag set, keeping its label and
+   class.
+2. After its reply has arrived, read the packet status of F1, and repeat
+   the read until the unmerged bit of the output that carries L is 0. Any
+   packet of F1 that opens after the write is merged, so once the bit is 0
+   no unmerged packet of F1 is left.
+3. Write the entry of F2 with the merge flag set.
 
 Ingress contract breaches
 -------------------------

@@ -87,7 +87,11 @@ per cycle, and drives the grants from registers in phase 7. The granted
 port sends its cell in the next cell time, one beat a cycle. Real-time
 requests are arbitrated ahead of non-real-time ones in each grant and
 accept arbiter, and the pointers move on first-iteration accepts only, which
-keeps iSLIP free of starvation. The exact schedule and arbitration rules
+keeps iSLIP free of starvation. Each class has its own grant and accept
+pointers, and an accept moves only the pointers of its class. With one
+pointer for both classes, a real-time input that wins every second cell
+time would set the pointer back each time, and one of the non-real-time
+inputs behind it would never be granted. The exact schedule and arbitration rules
 are on the Interface page, under "Cell time" and "Scheduling".
 
 Each iteration goes through a grant arbiter per output and an accept
@@ -158,15 +162,26 @@ last cell that reached that output. This is the two-threshold buffer
 sharing with congestion-driven thresholds of "A Study on Implementation of
 a VC-Merge Capable High-Speed Switch on MPLS over ATM" (section 3).
 
-A merged packet is admitted only while its reassembly queue stays under
-``merge_cap``, so that free slots remain for other traffic. When an
-admitted packet loses a cell (no free slot, or the cap is reached), the
-rest of that packet is discarded through its end-of-packet cell, and a
-merged packet's reassembly queue returns to the free list (partial packet
-discard). Without this, two long merged packets into one output could fill
-every slot with reassembly queues that cannot close. A beat is written
-only into a slot allocated to its cell, so a dropped cell never overwrites
-a slot in use.
+Every cell of an admitted packet is then checked on its own. It needs a
+free slot. A non-real-time cell is lost above ``thr_nrt_cell``, so the
+slots above that level stay free for real-time cells, whatever the
+non-real-time packets admitted earlier go on to send. A merged cell is lost
+when its reassembly queue holds ``merge_cap`` cells or all reassembly
+queues of the output hold ``reassembly_cap`` cells together. Without the
+total cap, eight interleaved merged packets of six cells each would fill
+all 32 slots with reassembly queues that cannot close, and a real-time
+unmerged cell would then find no slot at an idle egress port.
+
+When an admitted packet loses a cell, the rest of that packet is discarded
+(partial packet discard). A merged packet's reassembly queue returns to the
+free list, so nothing of it leaves. An unmerged packet may already have
+cells on the egress port, and its end-of-packet cell is then still sent
+when it finds room, so that the framer sees the packet end before the next
+one starts. Without this, the next packet of the flow would be joined to
+the truncated one and lost with it. A packet that still owes its end mark
+stays open and discards the flow's cells until an end-of-packet cell is
+kept. A beat is written only into a slot allocated to its cell, so a
+dropped cell never overwrites a slot in use.
 
 An unmerged cell is linked into its output queue as soon as it is
 admitted, so it cuts through. A merged cell joins the reassembly queue of
@@ -181,8 +196,8 @@ label never interleave even when the service order changes. It reads one
 beat a cycle, replaces the label in beat 0 and holds beats in a short
 skid buffer while ``egN_ready`` is low.
 
-The thresholds, ``merge_cap`` and their reset values are listed on the
-Interface page under "Control cells and registers".
+The thresholds, the two reassembly caps and their reset values are listed
+on the Interface page under "Control cells and registers".
 
 Control cells and replies
 -------------------------
@@ -194,6 +209,17 @@ port 0 and carry table and register reads and writes. Each accepted
 control cell gets one reply cell on egress port 0. The formats, commands,
 errors and registers are on the Interface page under "Control cells and
 registers".
+
+A table write takes effect from a flow's next packet, so merging a second
+flow onto a label that another flow uses unmerged needs an order: the first
+flow is set to merged, the control software waits until that flow's old
+unmerged packet has ended, and only then enables the second flow. The
+packet status command reads, for a flow ID, which outputs hold an open
+unmerged or merged packet of it. Each output module compares the flow ID
+with its 16 packet states and registers the result, and the control unit
+samples it in the cell time after the command arrived, beside the table
+access. The procedure is on the Interface page under "Merging a flow onto a
+label in use".
 
 A table access from a control cell is made in the next cell time, in the
 free cycles after that cell time's lookups. The eight lookups use eight
