@@ -23,16 +23,21 @@ module ctrl_unit (
   output logic            reply_first,
   output logic [31:0]     reply_data,
 
-  // counters read back
+  // counters and packet status read back
   input  logic [7:0][15:0] ingress_errors,
   input  logic [7:0][15:0] output_drops,
+  output logic [9:0]      status_flow,
+  input  logic [7:0]      status_unmerged,
+  input  logic [7:0]      status_merged,
 
   output logic [6:0]      thr_clp,
   output logic [6:0]      thr_nrt,
   output logic [6:0]      thr_clp_cong,
   output logic [6:0]      thr_nrt_cong,
   output logic [6:0]      thr_serve,
-  output logic [6:0]      merge_cap
+  output logic [6:0]      merge_cap,
+  output logic [6:0]      reassembly_cap,
+  output logic [6:0]      thr_nrt_cell
 );
 
   typedef enum logic [2:0] {
@@ -48,6 +53,7 @@ module ctrl_unit (
   localparam logic [3:0] OP_TABLE_READ  = 4'd2;
   localparam logic [3:0] OP_REG_WRITE   = 4'd3;
   localparam logic [3:0] OP_REG_READ    = 4'd4;
+  localparam logic [3:0] OP_STATUS      = 4'd5;
 
   state_t      state;
   logic [31:0] header;
@@ -106,12 +112,12 @@ module ctrl_unit (
       data <= control_data;
     end
     if ((state == EXECUTE) && (phase == 4'd11)) begin
-      data <= error ? 32'd0 : (opcode == OP_TABLE_READ) ? {9'd0, table_rdata} : (opcode == OP_REG_READ) ? {16'd0, register_value} : data;
+      data <= error ? 32'd0 : (opcode == OP_TABLE_READ) ? {9'd0, table_rdata} : (opcode == OP_REG_READ) ? {16'd0, register_value} : (opcode == OP_STATUS) ? {16'd0, status_merged, status_unmerged} : data;
     end
   end
 
   // decode the command
-  assign register_writable = (address[9:3] == 7'd0) && (address[2:1] != 2'b11);
+  assign register_writable = address[9:3] == 7'd0;
   assign register_readable = register_writable || (address == 10'h008) || (address[9:4] == 6'h01);
 
   always_comb begin
@@ -120,6 +126,7 @@ module ctrl_unit (
       OP_TABLE_READ:  error = 1'b0;
       OP_REG_WRITE:   error = ~register_writable;
       OP_REG_READ:    error = ~register_readable;
+      OP_STATUS:      error = 1'b0;
       default:        error = 1'b1;
     endcase
   end
@@ -131,6 +138,10 @@ module ctrl_unit (
   assign table_address = address;
   assign table_wdata = data[22:0];
 
+  // The output modules compare the flow with their packet states and
+  // register the result, which is taken in phase 11 with the table data.
+  assign status_flow = address;
+
   // write the registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,6 +151,8 @@ module ctrl_unit (
       thr_nrt_cong <= 7'd20;
       thr_serve <= 7'd16;
       merge_cap <= 7'd8;
+      reassembly_cap <= 7'd16;
+      thr_nrt_cell <= 7'd28;
     end else if (access && (opcode == OP_REG_WRITE)) begin
       case (address[2:0])
         3'd0:    thr_clp <= data[6:0];
@@ -147,7 +160,9 @@ module ctrl_unit (
         3'd2:    thr_clp_cong <= data[6:0];
         3'd3:    thr_nrt_cong <= data[6:0];
         3'd4:    thr_serve <= data[6:0];
-        default: merge_cap <= data[6:0];
+        3'd5:    merge_cap <= data[6:0];
+        3'd6:    reassembly_cap <= data[6:0];
+        default: thr_nrt_cell <= data[6:0];
       endcase
     end
   end
@@ -165,7 +180,9 @@ module ctrl_unit (
         3'd2:    register_value = {9'd0, thr_clp_cong};
         3'd3:    register_value = {9'd0, thr_nrt_cong};
         3'd4:    register_value = {9'd0, thr_serve};
-        default: register_value = {9'd0, merge_cap};
+        3'd5:    register_value = {9'd0, merge_cap};
+        3'd6:    register_value = {9'd0, reassembly_cap};
+        default: register_value = {9'd0, thr_nrt_cell};
       endcase
     end
   end

@@ -48,8 +48,10 @@ module islip_sched (
   logic [7:0][7:0] nrt_request;
   logic [7:0][7:0] matched;
   logic [7:0]      matched_rt;
-  logic [7:0][2:0] grant_pointer;
-  logic [7:0][2:0] accept_pointer;
+  logic [7:0][2:0] rt_grant_pointer;
+  logic [7:0][2:0] nrt_grant_pointer;
+  logic [7:0][2:0] rt_accept_pointer;
+  logic [7:0][2:0] nrt_accept_pointer;
 
   logic            iterate;
   logic            first_iteration;
@@ -111,8 +113,8 @@ module islip_sched (
         rt_column[i] = rt_request[i][o] & ~input_busy[i] & ~output_busy[o];
         nrt_column[i] = nrt_request[i][o] & ~input_busy[i] & ~output_busy[o];
       end
-      rt_grant[o] = round_robin(rt_column, grant_pointer[o]);
-      nrt_grant[o] = round_robin(nrt_column, grant_pointer[o]);
+      rt_grant[o] = round_robin(rt_column, rt_grant_pointer[o]);
+      nrt_grant[o] = round_robin(nrt_column, nrt_grant_pointer[o]);
       grant_is_rt[o] = |rt_column;
     end
   end
@@ -125,7 +127,7 @@ module islip_sched (
         nrt_offer[i][o] = ~grant_is_rt[o] & nrt_grant[o][i];
       end
       accept_is_rt[i] = |rt_offer[i];
-      accept[i] = accept_is_rt[i] ? round_robin(rt_offer[i], accept_pointer[i]) : round_robin(nrt_offer[i], accept_pointer[i]);
+      accept[i] = accept_is_rt[i] ? round_robin(rt_offer[i], rt_accept_pointer[i]) : round_robin(nrt_offer[i], nrt_accept_pointer[i]);
     end
     for (int o = 0; o < 8; o++) begin
       for (int i = 0; i < 8; i++) begin
@@ -149,20 +151,30 @@ module islip_sched (
     end
   end
 
-  // move pointers past first-iteration accepts only
+  // Move the pointers of the accepted class past first-iteration accepts
+  // only. A shared pointer would let real-time accepts pull it back past a
+  // non-real-time input, which could then wait for ever.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_pointer <= '0;
-      accept_pointer <= '0;
+      rt_grant_pointer <= '0;
+      nrt_grant_pointer <= '0;
+      rt_accept_pointer <= '0;
+      nrt_accept_pointer <= '0;
     end else if (first_iteration) begin
       for (int o = 0; o < 8; o++) begin
-        if (|accept_by_output[o]) begin
-          grant_pointer[o] <= encode(accept_by_output[o]) + 3'd1;
+        if ((|accept_by_output[o]) && grant_is_rt[o]) begin
+          rt_grant_pointer[o] <= encode(accept_by_output[o]) + 3'd1;
+        end
+        if ((|accept_by_output[o]) && !grant_is_rt[o]) begin
+          nrt_grant_pointer[o] <= encode(accept_by_output[o]) + 3'd1;
         end
       end
       for (int i = 0; i < 8; i++) begin
-        if (|accept[i]) begin
-          accept_pointer[i] <= encode(accept[i]) + 3'd1;
+        if ((|accept[i]) && accept_is_rt[i]) begin
+          rt_accept_pointer[i] <= encode(accept[i]) + 3'd1;
+        end
+        if ((|accept[i]) && !accept_is_rt[i]) begin
+          nrt_accept_pointer[i] <= encode(accept[i]) + 3'd1;
         end
       end
     end

@@ -22,6 +22,11 @@ module out_module #(
   input  logic [6:0]  thr_nrt_cong,
   input  logic [6:0]  thr_serve,
   input  logic [6:0]  merge_cap,
+  input  logic [6:0]  reassembly_cap,
+  input  logic [6:0]  thr_nrt_cell,
+  input  logic [9:0]  status_flow,
+  output logic        status_unmerged,
+  output logic        status_merged,
   output logic [31:0] eg_data,
   output logic        eg_valid,
   output logic        eg_first,
@@ -72,6 +77,7 @@ module out_module #(
 
   logic             state_open    [16];
   logic             state_discard [16];
+  logic             state_sent    [16];
   logic [9:0]       state_flow    [16];
   logic [19:0]      state_label   [16];
   logic             state_merge   [16];
@@ -97,6 +103,11 @@ module out_module #(
   logic [CW-1:0]    queued_before;
   logic             cell_fits;
   logic             early_discard;
+  logic             early_sent;
+  logic             reassembly_room;
+  logic             owed_end;
+  logic             nrt_cell_over;
+  logic             sent_next;
   logic             early_merge;
   logic [CW-1:0]    early_count;
   logic             early_fits;
@@ -121,6 +132,13 @@ module out_module #(
   logic [CW-1:0]    purge_count;
   logic [CW:0]      drop_increment;
   logic [SLOTS-1:0] queued_flag;
+  logic [CW-1:0]    reassembly_used;
+
+  // Packet status for the control unit
+
+  logic [9:0]       status_flow_held;
+  logic [15:0]      status_hit;
+  logic [15:0]      status_merge;
 
   // Completion of a merged packet
 
@@ -288,27 +306,41 @@ module out_module #(
   // two cycles after the first beat at the earliest.
   always_ff @(posedge clk) begin
     early_discard <= state_discard[read_index];
+    early_sent    <= state_sent[read_index];
     early_merge   <= state_merge[read_index];
     early_count   <= state_count[read_index];
     early_fits    <= in_slot_valid && (!state_merge[read_index] || 8'(state_count[read_index]) < {1'b0, merge_cap});
     early_open    <= {state_open[{in_source, 1'b1}], state_open[{in_source, 1'b0}]};
   end
 
-  // packet verdict and the cell's own slot and cap
+  // The reassembly total cannot change between a cell's first beat and its
+  // decision, so it is compared a cycle early like the packet state.
+  always_ff @(posedge clk) begin
+    reassembly_room <= 8'(reassembly_used) < {1'b0, reassembly_cap};
+  end
+
+  // Packet verdict and the cell's own rules. An unmerged packet that lost a
+  // cell after linking others still owes its end mark, so its
+  // end-of-packet cell is tried like a cell of an admitted packet.
   assign second_open     = !matched && early_open[new_class];
   assign queued_before   = matched ? early_count : '0;
   assign packet_admitted = matched ? !early_discard : (!second_open && !threshold_drop);
+  assign owed_end        = matched && early_discard && early_sent && in_eop;
   assign packet_merge    = matched ? early_merge : lkp_entry[20];
   assign packet_label    = matched ? state_label[read_index] : lkp_entry[19:0];
-  assign cell_fits       = matched ? early_fits : (in_slot_valid && (!lkp_entry[20] || merge_cap != '0));
-  assign accept          = in_reply ? in_slot_valid : (packet_admitted && cell_fits);
+  assign nrt_cell_over   = occupancy > {1'b0, thr_nrt_cell};
+  assign cell_fits       = (matched ? early_fits : (in_slot_valid && (!lkp_entry[20] || merge_cap != '0))) &&
+                           (!packet_merge || reassembly_room) &&
+                           !(cell_class && nrt_cell_over);
+  assign accept          = in_reply ? in_slot_valid : ((packet_admitted || owed_end) && cell_fits);
   assign lost            = !in_reply && packet_admitted && !cell_fits;
   assign purge           = lost && packet_merge && queued_before != '0;
 
-  // update the packet state
+  // update the packet state, keeping it open while an end mark is owed
   assign state_write = decide_data && !second_open;
   assign state_new   = !matched;
   assign count_next  = (accept && packet_merge) ? queued_before + CW'(1) : '0;
+  assign sent_next   = (matched && early_sent) || (accept && !packet_merge);
 
   for (genvar index = 0; index < 16; index++) begin : g_state
     logic          open_clk;
@@ -316,6 +348,7 @@ module out_module #(
     logic          selected;
     logic          open;
     logic          discard;
+    logic          sent;
     logic [9:0]    flow;
     logic [19:0]   label;
     logic          merge;
@@ -329,9 +362,11 @@ module out_module #(
       if (!rst_n) begin
         open    <= 1'b0;
         discard <= 1'b0;
+        sent    <= 1'b0;
       end else if (selected) begin
-        open    <= !in_eop;
+        open    <= !in_eop || (!accept && sent_next);
         discard <= !accept;
+        sent    <= sent_next;
       end
     end
 
@@ -365,6 +400,7 @@ module out_module #(
 
     assign state_open[index]    = open;
     assign state_discard[index] = discard;
+    assign state_sent[index]    = sent;
     assign state_flow[index]    = flow;
     assign state_label[index]   = label;
     assign state_merge[index]   = merge;
@@ -412,6 +448,35 @@ module out_module #(
       drops <= '0;
     end else if (drop_increment != '0) begin
       drops <= (17'(drops) + 17'(drop_increment) > 17'hffff) ? 16'hffff : drops + 16'(drop_increment);
+    end
+  end
+
+  // count the cells held in all reassembly queues
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reassembly_used <= '0;
+    end else begin
+      reassembly_used <= reassembly_used + CW'(decide_data && accept && packet_merge) - (complete ? complete_count : '0) - (purge_valid ? purge_count : '0);
+    end
+  end
+
+  // compare the status flow with the open packets
+  always_ff @(posedge clk) begin
+    status_flow_held <= status_flow;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_status
+    assign status_hit[index]   = state_open[index] && state_flow[index] == status_flow_held;
+    assign status_merge[index] = state_merge[index];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_unmerged <= 1'b0;
+      status_merged   <= 1'b0;
+    end else begin
+      status_unmerged <= |(status_hit & ~status_merge);
+      status_merged   <= |(status_hit & status_merge);
     end
   end
 

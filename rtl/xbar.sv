@@ -166,6 +166,11 @@ module xbar #(
   logic [6:0]        thr_nrt_cong;
   logic [6:0]        thr_serve;
   logic [6:0]        merge_cap;
+  logic [6:0]        reassembly_cap;
+  logic [6:0]        thr_nrt_cell;
+  logic [9:0]        status_flow;
+  logic [7:0]        status_unmerged;
+  logic [7:0]        status_merged;
 
   // tie off the scan outputs, the chains being stitched in the layout
   assign scan_out = '0;
@@ -483,12 +488,17 @@ module xbar #(
     .reply_data      (reply_data),
     .ingress_errors  (ingress_errors),
     .output_drops    (output_drops),
+    .status_flow     (status_flow),
+    .status_unmerged (status_unmerged),
+    .status_merged   (status_merged),
     .thr_clp         (thr_clp),
     .thr_nrt         (thr_nrt),
     .thr_clp_cong    (thr_clp_cong),
     .thr_nrt_cong    (thr_nrt_cong),
     .thr_serve       (thr_serve),
-    .merge_cap       (merge_cap)
+    .merge_cap       (merge_cap),
+    .reassembly_cap  (reassembly_cap),
+    .thr_nrt_cell    (thr_nrt_cell)
   );
 
   // output modules, the reply slot at output 0
@@ -514,6 +524,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[0]),
+    .status_merged     (status_merged[0]),
     .eg_data           (eg0_data),
     .eg_valid          (eg0_valid),
     .eg_first          (eg0_first),
@@ -545,6 +560,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[1]),
+    .status_merged     (status_merged[1]),
     .eg_data           (eg1_data),
     .eg_valid          (eg1_valid),
     .eg_first          (eg1_first),
@@ -576,6 +596,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[2]),
+    .status_merged     (status_merged[2]),
     .eg_data           (eg2_data),
     .eg_valid          (eg2_valid),
     .eg_first          (eg2_first),
@@ -607,6 +632,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[3]),
+    .status_merged     (status_merged[3]),
     .eg_data           (eg3_data),
     .eg_valid          (eg3_valid),
     .eg_first          (eg3_first),
@@ -638,6 +668,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[4]),
+    .status_merged     (status_merged[4]),
     .eg_data           (eg4_data),
     .eg_valid          (eg4_valid),
     .eg_first          (eg4_first),
@@ -669,6 +704,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[5]),
+    .status_merged     (status_merged[5]),
     .eg_data           (eg5_data),
     .eg_valid          (eg5_valid),
     .eg_first          (eg5_first),
@@ -700,6 +740,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[6]),
+    .status_merged     (status_merged[6]),
     .eg_data           (eg6_data),
     .eg_valid          (eg6_valid),
     .eg_first          (eg6_first),
@@ -731,6 +776,11 @@ module xbar #(
     .thr_nrt_cong      (thr_nrt_cong),
     .thr_serve         (thr_serve),
     .merge_cap         (merge_cap),
+    .reassembly_cap    (reassembly_cap),
+    .thr_nrt_cell      (thr_nrt_cell),
+    .status_flow       (status_flow),
+    .status_unmerged   (status_unmerged[7]),
+    .status_merged     (status_merged[7]),
     .eg_data           (eg7_data),
     .eg_valid          (eg7_valid),
     .eg_first          (eg7_first),
