@@ -1,12 +1,14 @@
 -- Output module buffer manager, cycle level
 
 const
-  SLOTS: 3;
+  SLOTS: 4;
   INPUTS: 2;
   MAX_LEN: 3;
   MERGE_CAP: 2;
+  REASSEMBLY_CAP: 3;
   THR_CLP: 1;
-  THR_NRT: 2;
+  THR_NRT: 3;
+  THR_NRT_CELL: 2;
   THR_CLP_CONG: 0;
   THR_NRT_CONG: 1;
   THR_SERVE: 1;
@@ -39,6 +41,7 @@ type
     class: class_t;
     flow: flow_t;
     seq: seq_t;
+    closes_truncated: boolean;
     written: 0..BEATS;
   end;
 
@@ -79,7 +82,6 @@ type
   stream_t: record
     open: boolean;
     next: seq_t;
-    truncated: count_t;
   end;
 
 var
@@ -210,6 +212,54 @@ begin
   return n;
 end;
 
+function reassembly_total(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: input_t do
+    for c: class_t do
+      n := n + packet[i][c].reassembly.count;
+    end;
+  end;
+  return n;
+end;
+
+-- an unmerged packet that lost a cell after linking one still owes its end mark
+function owes_end_mark(p: packet_t): boolean;
+begin
+  return p.open & !p.merged & p.linked & p.discard;
+end;
+
+function kept_non_real_time(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if !isundefined(descriptor[s].class) then
+      if descriptor[s].class = NRT then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- count a slot taken at beat 0 by a non-real-time cell as held before its lookup
+function held_by_non_real_time(s: slot_t): boolean;
+begin
+  if !isundefined(descriptor[s].class) then
+    return descriptor[s].class = NRT;
+  end;
+  for i: input_t do
+    if arrival[i].phase = HEAD & !isundefined(arrival[i].slot) then
+      if arrival[i].slot = s then
+        return arrival[i].class = NRT;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- ownership walk
 function in_queue(q: queue_t; s: slot_t): 0..1;
 var cursor: slot_t;
@@ -279,12 +329,28 @@ begin
   return cursor = q.tail & isundefined(descriptor[cursor].next);
 end;
 
+-- check the rules that every cell of an admitted packet must meet
+function cell_fits(i: input_t; c: class_t): boolean;
+begin
+  if isundefined(arrival[i].slot) then
+    return false;
+  end;
+  if c = NRT & occupancy() > THR_NRT_CELL then
+    return false;
+  end;
+  if packet[i][c].merged then
+    return packet[i][c].reassembly.count < MERGE_CAP & reassembly_total() < REASSEMBLY_CAP;
+  end;
+  return true;
+end;
+
 -- admission, link and partial packet discard on the lookup result
 procedure decide(i: input_t);
 var c: class_t;
     matched: boolean;
     occupied: count_t;
-    lost: boolean;
+    fits: boolean;
+    closing: boolean;
 begin
   matched := false;
   for k: class_t do
@@ -307,31 +373,36 @@ begin
     packet[i][c].label := flow_label(i, arrival[i].flow);
     packet[i][c].linked := false;
     occupied := occupancy();
-    packet[i][c].discard := isundefined(arrival[i].slot)
-      | (c = NRT & occupied > THR_NRT);
+    packet[i][c].discard := c = NRT & occupied > THR_NRT;
   end;
   assert arrival[i].class = c "cell joined a packet of the other class";
 
   -- lost cell of an admitted packet
-  lost := !packet[i][c].discard
-    & (isundefined(arrival[i].slot)
-       | (packet[i][c].merged & packet[i][c].reassembly.count >= MERGE_CAP));
-  if lost then
+  fits := cell_fits(i, c);
+  if !packet[i][c].discard & !fits then
+    cover "non-real-time cell lost above thr_nrt_cell"
+      !isundefined(arrival[i].slot) & c = NRT & occupancy() > THR_NRT_CELL;
+    cover "merged cell lost at reassembly_cap"
+      packet[i][c].merged & packet[i][c].reassembly.count < MERGE_CAP & reassembly_total() >= REASSEMBLY_CAP;
     if packet[i][c].merged then
       release_queue(packet[i][c].reassembly);
-    elsif packet[i][c].linked then
-      stream[i][c].truncated := stream[i][c].truncated + 1;
     end;
     packet[i][c].discard := true;
   end;
 
-  if packet[i][c].discard then
+  -- keep the next end-of-packet cell that fits while the end mark is owed
+  closing := owes_end_mark(packet[i][c]) & arrival[i].eop & fits;
+  cover "end mark kept after a partial packet discard" closing;
+  cover "truncated packet closed by a later packet" closing & arrival[i].seq = 0;
+
+  if packet[i][c].discard & !closing then
+    cover "end mark lost" owes_end_mark(packet[i][c]) & arrival[i].eop;
     if !isundefined(arrival[i].slot) then
       release(arrival[i].slot);
       undefine arrival[i].slot;
     end;
     arrival[i].phase := DROPPED;
-    if arrival[i].eop then
+    if arrival[i].eop & !owes_end_mark(packet[i][c]) then
       close_packet(i, c);
     end;
     return;
@@ -347,6 +418,7 @@ begin
     d.class := c;
     d.flow := arrival[i].flow;
     d.seq := arrival[i].seq;
+    d.closes_truncated := closing;
     if packet[i][c].merged then
       append(packet[i][c].reassembly, s);
       arrival[i].close_merged := arrival[i].eop;
@@ -416,6 +488,14 @@ begin
       descriptor[s].written := 0;
     end;
   end;
+
+  -- Both inputs reach the output in one cell time here, so the other input's cell may hold a
+  -- slot while it waits for its lookup. THR_NRT_CELL leaves room for that cell as well.
+  if c = RT & isundefined(arrival[i].slot) then
+    cover "real-time cell finds no free slot" true;
+    assert exists s: slot_t do !held_by_non_real_time(s) end
+      "real-time cell finds every slot taken by non-real-time cells";
+  end;
 end;
 
 -- egress reads one beat a cycle while the framer is ready
@@ -452,11 +532,10 @@ begin
       assert d.label = flow_label(d.source, d.flow) "cell leaves with another packet's label";
 
       -- order within the packet
-      if d.seq = 0 then
-        if st.open then
-          assert st.truncated > 0 "packet starts before the previous one ended";
-          st.truncated := st.truncated - 1;
-        end;
+      if d.closes_truncated then
+        assert st.open "end mark without an open packet";
+      elsif d.seq = 0 then
+        assert !st.open "packet starts before the previous one ended";
       else
         assert st.open "packet leaves without its first cell";
         assert st.next = d.seq "cell out of order";
@@ -521,7 +600,6 @@ begin
       ingress[i][c].active := false;
       undefine stream[i][c];
       stream[i][c].open := false;
-      stream[i][c].truncated := 0;
     end;
     undefine arrival[i];
     arrival[i].phase := IDLE;
@@ -627,8 +705,14 @@ invariant "queues are sound"
 invariant "reassembly stays within the cap"
   forall i: input_t do forall c: class_t do packet[i][c].reassembly.count <= MERGE_CAP end end;
 
-invariant "an idle input leaves no packet open"
+invariant "reassembly queues of the output stay within reassembly_cap"
+  reassembly_total() <= REASSEMBLY_CAP;
+
+invariant "kept non-real-time cells stay within thr_nrt_cell"
+  kept_non_real_time() <= THR_NRT_CELL;
+
+invariant "an idle input leaves open only a packet that owes its end mark"
   forall i: input_t do
     (!ingress_cell[i].busy & !ingress[i][RT].active & !ingress[i][NRT].active)
-    -> (!packet[i][RT].open & !packet[i][NRT].open)
+    -> forall c: class_t do !packet[i][c].open | owes_end_mark(packet[i][c]) end
   end;
