@@ -514,6 +514,12 @@ def run_checks(args, results):
     results.report("outline aspect", abs(aspect - aspect_target) <= 0.02 * aspect_target,
                    f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, height over width {aspect:.3f}, "
                    f"target {aspect_target} +/- 2%")
+    frozen = (float(setting(settings, "CORE_WIDTH", args.settings)),
+              float(setting(settings, "CORE_HEIGHT", args.settings)))
+    rows, core = core_of(floorplan, sites)
+    core_size = ((core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu)
+    results.report("outline frozen", all(abs(got - want) < 0.005 for got, want in zip(core_size, frozen)),
+                   f"core {core_size[0]:.2f} x {core_size[1]:.2f} um, frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
     results.report("outline kept", placed["die"] == floorplan["die"] and placed["dbu"] == dbu,
                    "placed die equals the floorplan die" if placed["die"] == floorplan["die"] else
                    f"placed die {placed['die']} differs from the floorplan die {floorplan['die']}")

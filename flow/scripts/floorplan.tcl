@@ -32,16 +32,17 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
 
 # Size the core
-# The margins keep the core's corner on the cells' grid, which puts the rows on the tracks.
+# The outline is frozen at the size that the first full netlist gave at the utilization and
+# aspect settings, so later netlists keep the macro places and pin order. The margins keep
+# the core's corner on the cells' grid, which puts the rows on the tracks.
 foreach lib [$db getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set width [expr {int(ceil(sqrt($core_target / $::env(CORE_ASPECT)) / $site_width)) * $site_width}]
-set height [expr {int(ceil($::env(CORE_ASPECT) * $width / $row_height)) * $row_height}]
+set width [expr {round($::env(CORE_WIDTH) / $site_width) * $site_width}]
+set height [expr {round($::env(CORE_HEIGHT) / $row_height) * $row_height}]
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 initialize_floorplan -site CoreSite \
