@@ -48,7 +48,8 @@
       "+test=backpressure +seed=1",
       "+test=reset",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,9 +31,11 @@ Run                    What it checks
                        ``thr_serve`` (DR7)
 ``admission``          thresholds, congestion, early and partial packet
                        discard, long merged packets and ``merge_cap`` (DR1)
-``control``            every opcode and error, replies, refusal with output
-                       0 full and egress 0 held (DR6), table writes in
-                       mid-packet (DR2)
+``control``            every opcode and error, every register including
+                       ``reassembly_cap`` and ``thr_nrt_cell``, packet status
+                       of open, discarded and closed packets, replies,
+                       refusal with output 0 full and egress 0 held (DR6),
+                       table writes in mid-packet (DR2)
 ``breach``             every ingress contract breach and its counter
 ``models``             the protocol models' cases: a merged packet over
                        ``merge_cap``, an unmerged packet cut short, a packet
@@ -43,7 +45,48 @@ Run                    What it checks
                        cycles after reset, table cleared, outputs at 0 in
                        reset (DR8)
 ``random`` (2 seeds)   mixed random traffic
+``review``             the four cases below, one after another, each from a
+                       reset; each case also runs alone as ``+test=NAME``
+``ppd_end``            an unmerged packet that loses a cell keeps its
+                       end-of-packet cell (egress A1 A2 A4 B1 B2 on one
+                       label), and one that loses that cell too stays open
+                       until the flow's next end mark, which leaves on the
+                       old label
+``nrt_reserve``        eight interleaved six-cell merged packets into one
+                       output held to ``reassembly_cap`` while a real-time
+                       cell passes (3 packets whole, 30 cells discarded),
+                       and non-real-time cells lost above ``thr_nrt_cell``
+                       while real-time cells take the slots above it
+``class_pointers``     input 1 real-time in every second cell time and
+                       inputs 0 and 2 always non-real-time, all to output
+                       0, where inputs 0 and 2 each get half of the
+                       non-real-time cell times over 200 cell times
+``merge_order``        a second flow merged onto a label in use, in the
+                       order of "Merging a flow onto a label in use", while
+                       the first flow sends two-cell packets, with packet
+                       status reads and no two packets interleaved on the
+                       label
 ====================== =======================================================
+
+The sign-off command takes at most 12 runs, so the four cases of the
+second plan review share the ``review`` run. The cases also check
+themselves directly: the egress order and marks of each cell, the drop
+counters and the grant counts are compared with fixed values, so a case
+fails even where the model and the design agree on a wrong reading.
+
+In the ``models`` run, the unmerged packet cut short keeps its
+end-of-packet cell, as the Interface page requires under "Packets,
+admission and queues". The output is emptied before that cell is sent, so
+it finds a slot and must leave with ``eg5_eop``. The ``merge`` and
+``admission`` runs raise ``reassembly_cap`` to 127 for their long merged
+packets, so that ``merge_cap`` and the slot count stay the limits that they
+check.
+
+You can see the order check of ``merge_order`` fail with
+``+test=merge_order +order=wrong``,
+which writes the second flow's entry before the first flow's unmerged packet
+has ended. That run must end in ``BENCH FAIL`` with an interleave error on
+the shared label, and it is kept out of the run list.
 
 Where the Interface page leaves a choice open, the bench accepts each
 reading it allows. The random runs hold an output below 15 cells, so that

@@ -23,6 +23,8 @@ package xbar_ref_pkg;
   localparam int REG_THR_NRT_CONG = 'h03;
   localparam int REG_THR_SERVE = 'h04;
   localparam int REG_MERGE_CAP = 'h05;
+  localparam int REG_REASSEMBLY_CAP = 'h06;
+  localparam int REG_THR_NRT_CELL = 'h07;
   localparam int REG_CTRL_REFUSED = 'h08;
   localparam int REG_INGRESS_ERRORS = 'h10;
   localparam int REG_OUTPUT_DROPS = 'h18;
@@ -32,6 +34,7 @@ package xbar_ref_pkg;
   localparam int OP_TABLE_READ = 2;
   localparam int OP_REG_WRITE = 3;
   localparam int OP_REG_READ = 4;
+  localparam int OP_PACKET_STATUS = 5;
 
   // Table entry fields
   localparam int ENTRY_VALID = 22;
@@ -86,6 +89,8 @@ package xbar_ref_pkg;
     word_t beats[BEATS];
     bit eop;
     word_t beat2_alt[$];
+    word_t beat2_free;
+    bit unresolved;
 
     function bit same_as(word_t got[BEATS], bit got_eop);
       bit alt_ok;
@@ -93,7 +98,7 @@ package xbar_ref_pkg;
         return 0;
       for (int b = 0; b < BEATS; b++) begin
         if (b == 2 && got[b] != beats[b]) begin
-          alt_ok = 0;
+          alt_ok = ((got[b] ^ beats[b]) & ~beat2_free) == 0;
           foreach (beat2_alt[a])
             if (beat2_alt[a] == got[b])
               alt_ok = 1;
@@ -130,7 +135,16 @@ package xbar_ref_pkg;
     int flow;
     word_t entry;
     bit discarding;
+    bit owes_eop;
+    int linked;
     egress_cell queue[$];
+  endclass
+
+  class status_read;
+    int cell_time;
+    int flow;
+    egress_cell reply;
+    bit taken;
   endclass
 
   class table_write;
@@ -158,18 +172,20 @@ package xbar_ref_pkg;
     int thr_nrt_cong;
     int thr_serve;
     int merge_cap;
+    int reassembly_cap;
+    int thr_nrt_cell;
     int ctrl_refused;
     int ingress_errors[PORTS];
     int drops_lo[PORTS];
     int drops_hi[PORTS];
 
-    // Scheduler
-    int grant_ptr[PORTS];
-    int accept_ptr[PORTS];
+    // Scheduler, pointers per class
+    int grant_ptr[2][PORTS];
+    int accept_ptr[2][PORTS];
     int result_out[2][PORTS];
     bit result_rt[2][PORTS];
-    int result_gp[2][PORTS];
-    int result_ap[2][PORTS];
+    int result_gp[2][2][PORTS];
+    int result_ap[2][2][PORTS];
     int match_count;
 
     // Output modules
@@ -181,6 +197,7 @@ package xbar_ref_pkg;
     int unit_count;
     int delivered[PORTS];
     int admitted[PORTS];
+    int reassembly_peak[PORTS];
 
     // Egress progress, reported by the bench every cycle
     bit eg_active[PORTS];
@@ -204,6 +221,7 @@ package xbar_ref_pkg;
     int controls;
     int last_uid;
     bit last_reply;
+    status_read status_reads[$];
 
     function new();
       reset();
@@ -221,13 +239,17 @@ package xbar_ref_pkg;
       thr_nrt_cong = 20;
       thr_serve = 16;
       merge_cap = 8;
+      reassembly_cap = 16;
+      thr_nrt_cell = 28;
       ctrl_refused = 0;
       for (int p = 0; p < PORTS; p++) begin
         ingress_errors[p] = 0;
         drops_lo[p] = 0;
         drops_hi[p] = 0;
-        grant_ptr[p] = 0;
-        accept_ptr[p] = 0;
+        for (int c = 0; c < 2; c++) begin
+          grant_ptr[c][p] = 0;
+          accept_ptr[c][p] = 0;
+        end
         congested[p] = 0;
         pending[p].delete();
         locked[p] = null;
@@ -241,6 +263,7 @@ package xbar_ref_pkg;
             state[p][i][c] = new();
       end
       decisions.delete();
+      status_reads.delete();
       aligned = 0;
       reply_waiting = 0;
       reply_maybe = 0;
@@ -253,6 +276,7 @@ package xbar_ref_pkg;
       for (int p = 0; p < PORTS; p++) begin
         delivered[p] = 0;
         admitted[p] = 0;
+        reassembly_peak[p] = 0;
       end
     endfunction
 
@@ -290,8 +314,10 @@ package xbar_ref_pkg;
         out_matched[p] = 0;
         result_out[slot][p] = -1;
         result_rt[slot][p] = 0;
-        result_gp[slot][p] = grant_ptr[p];
-        result_ap[slot][p] = accept_ptr[p];
+        for (int c = 0; c < 2; c++) begin
+          result_gp[slot][c][p] = grant_ptr[c][p];
+          result_ap[slot][c][p] = accept_ptr[c][p];
+        end
       end
 
       for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
@@ -302,7 +328,7 @@ package xbar_ref_pkg;
           if (out_matched[o] || (exclude0 && o == 0))
             continue;
           for (int k = 0; k < PORTS; k++) begin
-            i = (grant_ptr[o] + k) % PORTS;
+            i = (grant_ptr[RT][o] + k) % PORTS;
             if (!in_matched[i] && req[i][o]) begin
               grant_to[o] = i;
               grant_rt[o] = 1;
@@ -311,7 +337,7 @@ package xbar_ref_pkg;
           end
           if (grant_to[o] < 0)
             for (int k = 0; k < PORTS; k++) begin
-              i = (grant_ptr[o] + k) % PORTS;
+              i = (grant_ptr[NRT][o] + k) % PORTS;
               if (!in_matched[i] && req[i][PORTS + o]) begin
                 grant_to[o] = i;
                 break;
@@ -326,7 +352,7 @@ package xbar_ref_pkg;
           pick = -1;
           pick_rt = 0;
           for (int k = 0; k < PORTS; k++) begin
-            o = (accept_ptr[i] + k) % PORTS;
+            o = (accept_ptr[RT][i] + k) % PORTS;
             if (grant_to[o] == i && grant_rt[o]) begin
               pick = o;
               pick_rt = 1;
@@ -335,7 +361,7 @@ package xbar_ref_pkg;
           end
           if (pick < 0)
             for (int k = 0; k < PORTS; k++) begin
-              o = (accept_ptr[i] + k) % PORTS;
+              o = (accept_ptr[NRT][i] + k) % PORTS;
               if (grant_to[o] == i) begin
                 pick = o;
                 break;
@@ -347,9 +373,11 @@ package xbar_ref_pkg;
           out_matched[pick] = 1;
           result_out[slot][i] = pick;
           result_rt[slot][i] = pick_rt;
+
+          // Move the pointers of the accepted class only
           if (iteration == 0) begin
-            result_gp[slot][pick] = (i + 1) % PORTS;
-            result_ap[slot][i] = (pick + 1) % PORTS;
+            result_gp[slot][pick_rt ? RT : NRT][pick] = (i + 1) % PORTS;
+            result_ap[slot][pick_rt ? RT : NRT][i] = (pick + 1) % PORTS;
           end
         end
       end
@@ -381,10 +409,11 @@ package xbar_ref_pkg;
     endfunction
 
     function void adopt(int slot);
-      for (int p = 0; p < PORTS; p++) begin
-        grant_ptr[p] = result_gp[slot][p];
-        accept_ptr[p] = result_ap[slot][p];
-      end
+      for (int c = 0; c < 2; c++)
+        for (int p = 0; p < PORTS; p++) begin
+          grant_ptr[c][p] = result_gp[slot][c][p];
+          accept_ptr[c][p] = result_ap[slot][c][p];
+        end
     endfunction
 
     // Reply slot at output 0
@@ -484,11 +513,34 @@ package xbar_ref_pkg;
       reply_maybe = 0;
     endfunction
 
+    // A status read sees every cell sent up to its own cell time k and may
+    // see those of cell time k + 1, so bits that change in k + 1 are free
+    function void take_status(int cell_time);
+      word_t value;
+      for (int r = status_reads.size() - 1; r >= 0; r--) begin
+        status_read read = status_reads[r];
+        if (cell_time < read.cell_time + 1)
+          continue;
+        value = packet_status(read.flow);
+        if (!read.taken) begin
+          read.reply.beats[2] = value;
+          read.taken = 1;
+        end
+        if (cell_time >= read.cell_time + 2) begin
+          read.reply.beat2_free = read.reply.beats[2] ^ value;
+          read.reply.unresolved = 0;
+          status_reads.delete(r);
+        end
+      end
+    endfunction
+
     // Cells of one cell time, in port order
     function void begin_cell_time(int cell_time, ingress_cell cells[PORTS]);
       int order_lo = 0;
       int order_hi = 0;
       pending_decision decision;
+
+      take_status(cell_time);
 
       while (table_writes.size() > 0 && table_writes[0].apply_cell_time <= cell_time) begin
         lookup_table[table_writes[0].addr] = table_writes[0].data;
@@ -579,6 +631,55 @@ package xbar_ref_pkg;
       drops_hi[o] = saturate(drops_hi[o] + 1 + count_hi_only);
     endfunction
 
+    // Cells in the reassembly queues of output o. A merged packet that has
+    // just closed may still be counted until it is linked.
+    function void reassembly_total(int o, longint now, output int low, output int high);
+      low = 0;
+      for (int i = 0; i < PORTS; i++)
+        for (int c = 0; c < 2; c++)
+          low += state[o][i][c].queue.size();
+      high = low;
+      foreach (pending[o][u])
+        if (pending[o][u].merged && pending[o][u] != locked[o] && now < pending[o][u].avail_hi)
+          high += pending[o][u].size();
+    endfunction
+
+    function bit cell_rules_fail(int o, packet_state packet, int held, int reassembly);
+      if (held >= data_capacity(o))
+        return 1;
+      if (!packet.entry[ENTRY_RT] && held + 1 > thr_nrt_cell)
+        return 1;
+      if (packet.entry[ENTRY_MERGE] && (packet.queue.size() >= merge_cap || reassembly >= reassembly_cap))
+        return 1;
+      return 0;
+    endfunction
+
+    // Whether a cell of an admitted packet is lost; low and high bound the
+    // slots in use without the cell
+    function bit cell_lost(int o, packet_state packet, int low, int high, longint now);
+      int reassembly_low;
+      int reassembly_high;
+      bit lost_few;
+      bit lost_many;
+
+      reassembly_total(o, now, reassembly_low, reassembly_high);
+      lost_few = cell_rules_fail(o, packet, low, reassembly_low);
+      lost_many = cell_rules_fail(o, packet, high, reassembly_high);
+      if (lost_few != lost_many)
+        error($sformatf("bench: cell at output %0d in cycle %0d kept or lost depending on timing the interface leaves open (occupancy %0d to %0d, reassembly %0d to %0d)", o, now, low + 1, high + 1, reassembly_low, reassembly_high));
+      return lost_few;
+    endfunction
+
+    function word_t packet_status(int flow);
+      word_t value = 0;
+      for (int o = 0; o < PORTS; o++)
+        for (int i = 0; i < PORTS; i++)
+          for (int c = 0; c < 2; c++)
+            if (state[o][i][c].open && state[o][i][c].flow == flow)
+              value[state[o][i][c].entry[ENTRY_MERGE] ? PORTS + o : o] = 1;
+      return value;
+    endfunction
+
     // Cell at its output module
     function void arrive(ingress_cell item, longint now);
       int o = item.out;
@@ -593,7 +694,6 @@ package xbar_ref_pkg;
       int low;
       int high;
       bit verdict[4];
-      int lost;
       egress_cell expected;
       egress_unit unit;
 
@@ -617,6 +717,8 @@ package xbar_ref_pkg;
         packet.flow = flow;
         packet.entry = entry;
         packet.discarding = 0;
+        packet.owes_eop = 0;
+        packet.linked = 0;
         packet.queue.delete();
         if (!entry[ENTRY_VALID]) begin
           packet.discarding = 1;
@@ -638,23 +740,29 @@ package xbar_ref_pkg;
         return;
       end
 
-      // Slot and reassembly cap
-      if (high < data_capacity(o))
-        lost = 0;
-      else if (low >= data_capacity(o))
-        lost = 1;
-      else begin
-        error($sformatf("bench: free slot at output %0d in cycle %0d depends on egress timing", o, now));
-        lost = 0;
+      // Skip to the end mark that an unmerged packet still owes
+      if (packet.owes_eop && !item.eop) begin
+        drop(o, 0);
+        return;
       end
-      if (packet.entry[ENTRY_MERGE] && packet.queue.size() >= merge_cap)
-        lost = 1;
-      if (lost) begin
-        drop(o, packet.queue.size());
-        packet.queue.delete();
-        packet.discarding = 1;
-        if (item.eop)
-          packet.open = 0;
+
+      // Per-cell rules, then partial packet discard
+      if (cell_lost(o, packet, low, high, now)) begin
+        if (packet.entry[ENTRY_MERGE]) begin
+          drop(o, packet.queue.size());
+          packet.queue.delete();
+          packet.discarding = 1;
+          if (item.eop)
+            packet.open = 0;
+        end else if (packet.linked == 0) begin
+          drop(o, 0);
+          packet.discarding = 1;
+          if (item.eop)
+            packet.open = 0;
+        end else begin
+          drop(o, 0);
+          packet.owes_eop = 1;
+        end
         return;
       end
 
@@ -675,8 +783,12 @@ package xbar_ref_pkg;
         unit.start_cycle = item.first_cycle;
         unit.cells.push_back(expected);
         pending[o].push_back(unit);
+        packet.linked++;
       end else begin
         packet.queue.push_back(expected);
+        reassembly_total(o, now, low, high);
+        if (low > reassembly_peak[o])
+          reassembly_peak[o] = low;
         if (item.eop) begin
           unit = new();
           unit.id = unit_count++;
@@ -702,6 +814,7 @@ package xbar_ref_pkg;
       int addr = int'(item.beats[1][9:0]);
       word_t data = item.beats[2];
       bit fault = 0;
+      bit status = 0;
       word_t result = 0;
       word_t alt[$];
       egress_cell reply;
@@ -737,14 +850,16 @@ package xbar_ref_pkg;
         OP_TABLE_READ:
           result = control_table[addr];
         OP_REG_WRITE: begin
-          if (addr <= REG_MERGE_CAP) begin
+          if (addr <= REG_THR_NRT_CELL) begin
             case (addr)
               REG_THR_CLP: thr_clp = int'(data[6:0]);
               REG_THR_NRT: thr_nrt = int'(data[6:0]);
               REG_THR_CLP_CONG: thr_clp_cong = int'(data[6:0]);
               REG_THR_NRT_CONG: thr_nrt_cong = int'(data[6:0]);
               REG_THR_SERVE: thr_serve = int'(data[6:0]);
-              default: merge_cap = int'(data[6:0]);
+              REG_MERGE_CAP: merge_cap = int'(data[6:0]);
+              REG_REASSEMBLY_CAP: reassembly_cap = int'(data[6:0]);
+              default: thr_nrt_cell = int'(data[6:0]);
             endcase
             result = data;
             if (data[31:7] != 0)
@@ -765,6 +880,10 @@ package xbar_ref_pkg;
             result = thr_serve;
           else if (addr == REG_MERGE_CAP)
             result = merge_cap;
+          else if (addr == REG_REASSEMBLY_CAP)
+            result = reassembly_cap;
+          else if (addr == REG_THR_NRT_CELL)
+            result = thr_nrt_cell;
           else if (addr == REG_CTRL_REFUSED)
             result = ctrl_refused;
           else if (addr >= REG_INGRESS_ERRORS && addr < REG_INGRESS_ERRORS + PORTS)
@@ -776,6 +895,8 @@ package xbar_ref_pkg;
           end else
             fault = 1;
         end
+        OP_PACKET_STATUS:
+          status = 1;
         default:
           fault = 1;
       endcase
@@ -794,6 +915,16 @@ package xbar_ref_pkg;
       reply.beats[1] = {item.beats[1][31:16], fault, 5'd0, item.beats[1][9:0]};
       reply.beats[2] = result;
       reply.beat2_alt = alt;
+
+      // Take the packet status in the next two cell times
+      if (status) begin
+        status_read read = new();
+        read.cell_time = cell_time;
+        read.flow = addr;
+        read.reply = reply;
+        reply.unresolved = 1;
+        status_reads.push_back(read);
+      end
 
       reply_unit = new();
       reply_unit.id = unit_count++;
@@ -925,6 +1056,8 @@ package xbar_ref_pkg;
         error($sformatf("eg%0d: cell %s served from the %s queue at cycle %0d, but the %s queue comes first (%0d to %0d non-real-time cells waiting, thr_serve %0d)", o, chosen.cells[0].text(), chosen.cls == RT ? "real-time" : "non-real-time", first_seen, wanted == RT ? "real-time" : "non-real-time", nrt_min, nrt_max, thr_serve));
 
       item = chosen.cells.pop_front();
+      if (item.unresolved)
+        error($sformatf("eg%0d: status reply %s left at cycle %0d, before the packet status could be taken", o, item.text(), first_seen));
       last_reply = chosen.reply;
       delivered[o]++;
       last_uid = item.uid;

@@ -150,6 +150,7 @@ module xbar_tb;
   ingress_cell by_uid [int];
   longint seen_at [int];
   bit left_eop [int];
+  word_t left_beat0 [int];
   bit [15:0] req_extra [PORTS];
   bit [15:0] req_ring [PORTS][CELL_CYCLES];
   bit [15:0] req_sampled [PORTS];
@@ -171,6 +172,14 @@ module xbar_tb;
   word_t reply_beat2;
   int current_cell_time = -1;
   bit raw_drive = 0;
+  int grants_seen [PORTS][PORTS][2];
+
+  // Packet order on one watched label
+  int watch_out = -1;
+  int watch_label = -1;
+  int watch_source = -1;
+  int watch_packets [int];
+  int interleaves = 0;
 
   // Egress monitor state
   int eg_beat [PORTS];
@@ -329,6 +338,24 @@ module xbar_tb;
 
   // Egress monitor
 
+  // Every packet on the watched label must leave whole before the next one
+  // starts, whatever flow or input it comes from
+  function automatic void check_order(int o, int uid, bit eop);
+    ingress_cell item = by_uid[uid];
+    int source = item.port * TABLE_SIZE + item.flow();
+    if (watch_source >= 0 && source != watch_source) begin
+      interleaves++;
+      fail($sformatf("eg%0d: packets interleave on label %05h, a cell of flow %0d from ig%0d inside an open packet of flow %0d from ig%0d", o, watch_label, item.flow(), item.port, watch_source % TABLE_SIZE, watch_source / TABLE_SIZE));
+    end
+    if (eop) begin
+      watch_source = -1;
+      if (!watch_packets.exists(item.flow()))
+        watch_packets[item.flow()] = 0;
+      watch_packets[item.flow()]++;
+    end else
+      watch_source = source;
+  endfunction
+
   function automatic void egress_monitor(int o);
     bit valid = eg_valid[o];
     bit ready = eg_ready[o];
@@ -370,6 +397,9 @@ module xbar_tb;
             data_cells[o]++;
           seen_at[model.last_uid] = eg_first_seen[o];
           left_eop[model.last_uid] = eg_cell_eop[o];
+          left_beat0[model.last_uid] = eg_got[o][0];
+          if (o == watch_out && !model.last_reply && eg_got[o][0][19:0] == watch_label)
+            check_order(o, model.last_uid, eg_cell_eop[o]);
           cells_out++;
           eg_beat[o] = 0;
           eg_seen[o] = 0;
@@ -442,8 +472,10 @@ module xbar_tb;
     cell_time = int'((now - first_phase0) / CELL_CYCLES);
     model.check_grants(cell_time, req_sampled, got, got_out, got_rt);
     for (int p = 0; p < PORTS; p++)
-      if (got[p])
+      if (got[p]) begin
+        grants_seen[p][got_out[p]][got_rt[p] ? RT : NRT]++;
         serve_grant(p, got_out[p], got_rt[p], cell_time + 1);
+      end
   endfunction
 
   function automatic void start_cell_time(int cell_time);
@@ -832,10 +864,12 @@ module xbar_tb;
     drain();
     register_write(REG_THR_SERVE, 16);
 
+    // Raise reassembly_cap so that merge_cap is the limit that cuts these packets
     note("merged packets one cell over merge_cap for every input, output and class");
     table_write(105, 1, 1, 1, 20'h00105);
     table_write(106, 1, 0, 1, 20'h00106);
     register_write(REG_MERGE_CAP, 17);
+    register_write(REG_REASSEMBLY_CAP, 127);
     for (int round = 0; round < 2 * PORTS; round++) begin
       for (int i = 0; i < PORTS; i++) begin
         int cls = (round / PORTS + i) % 2;
@@ -869,6 +903,7 @@ module xbar_tb;
 
     note("every output filled to its last slot after the discards");
     register_write(REG_MERGE_CAP, 8);
+    register_write(REG_REASSEMBLY_CAP, 16);
     set_ready(1);
     for (int i = 0; i < PORTS; i++)
       for (int k = 0; k < SLOTS + 2; k++)
@@ -963,11 +998,14 @@ module xbar_tb;
     register_write(REG_THR_CLP_CONG, 16);
     register_write(REG_THR_NRT_CONG, 20);
 
+    // Raise reassembly_cap so that the two packets run out of slots
     note("two long merged packets into eg4");
     register_write(REG_MERGE_CAP, 20);
+    register_write(REG_REASSEMBLY_CAP, 127);
     push_packet(1, 4, RT, 202, 18);
     push_packet(2, 4, RT, 202, 18);
     drain();
+    register_write(REG_REASSEMBLY_CAP, 16);
     push_packet(1, 4, RT, 202, 5);
     push_packet(3, 4, NRT, 203, 4);
     drain();
@@ -998,7 +1036,7 @@ module xbar_tb;
     control(OP_TABLE_READ, 302, 0);
     control(OP_TABLE_WRITE, CTRL_FLOW, 32'h0040_0001);
     control(OP_TABLE_READ, CTRL_FLOW, 0);
-    for (int r = 0; r <= REG_MERGE_CAP; r++) begin
+    for (int r = 0; r <= REG_THR_NRT_CELL; r++) begin
       register_read(r);
       register_write(r, 32'h5a5a_5a00 | (r * 7 + 3));
       register_read(r);
@@ -1009,13 +1047,16 @@ module xbar_tb;
     register_write(REG_THR_NRT_CONG, 20);
     register_write(REG_THR_SERVE, 16);
     register_write(REG_MERGE_CAP, 8);
+    register_write(REG_REASSEMBLY_CAP, 16);
+    register_write(REG_THR_NRT_CELL, 28);
     foreach (read_only_or_unknown[k]) begin
       register_write(read_only_or_unknown[k], 32'h1234);
       register_read(read_only_or_unknown[k]);
     end
     control(0, 5, 1);
-    control(5, 5, 1);
+    control(6, 5, 1);
     control(15, 5, 1);
+    run_status_reads();
     for (int o = 0; o < PORTS; o++) begin
       ctrl_out = o;
       control(OP_TABLE_READ, 300, 0);
@@ -1068,7 +1109,63 @@ module xbar_tb;
     read_counters();
   endtask
 
-  int read_only_or_unknown [$] = '{'h06, 'h07, 'h08, 'h09, 'h0f, 'h10, 'h15, 'h17, 'h18, 'h1c, 'h1f, 'h20, 'h3ff};
+  int read_only_or_unknown [$] = '{'h08, 'h09, 'h0a, 'h0e, 'h0f, 'h10, 'h15, 'h17, 'h18, 'h1c, 'h1f, 'h20, 'h3ff};
+
+  // Read the packet status of a flow and return beat 2 of its reply
+  task automatic read_status(int flow, output word_t value);
+    control(OP_PACKET_STATUS, flow, random_word());
+    if (reply_beat1[31:28] != OP_PACKET_STATUS || reply_beat1[9:0] != flow[9:0] || reply_beat1[15])
+      fail($sformatf("packet status of flow %0d: reply beat 1 is %08h", flow, reply_beat1));
+    if (reply_beat2[31:16] != 0)
+      fail($sformatf("packet status of flow %0d: bits 31:16 of %08h are not 0", flow, reply_beat2));
+    value = reply_beat2;
+  endtask
+
+  task automatic expect_status(int flow, word_t expected, string what);
+    word_t value;
+    read_status(flow, value);
+    if (value != expected)
+      fail($sformatf("%s: packet status of flow %0d is %04h, expected %04h", what, flow, value, expected));
+    else
+      note($sformatf("%s: packet status of flow %0d is %04h", what, flow, value));
+  endtask
+
+  task automatic run_status_reads();
+    ingress_cell held_unmerged [$];
+    ingress_cell held_other [$];
+    ingress_cell held_merged [$];
+    ingress_cell held_unknown [$];
+
+    note("packet status of open, discarded and closed packets");
+    table_write(410, 1, 1, 0, 20'h00410);
+    table_write(411, 1, 0, 1, 20'h00411);
+    expect_status(5, 0, "no packet open");
+    expect_status(410, 0, "no packet open");
+
+    // Open packets and hold their last cells back
+    push_packet(3, 6, RT, 410, 3);
+    hold_back(3, 6, RT, 2, held_unmerged);
+    push_packet(6, 1, RT, 410, 2);
+    hold_back(6, 1, RT, 1, held_other);
+    push_packet(5, 2, NRT, 411, 3);
+    hold_back(5, 2, NRT, 1, held_merged);
+    push_packet(4, 5, NRT, 412, 2);
+    hold_back(4, 5, NRT, 1, held_unknown);
+    wait_sent();
+    expect_status(410, 16'h0042, "unmerged packets open at eg1 and eg6");
+    expect_status(411, 16'h0400, "merged packet open at eg2");
+    expect_status(412, 16'h0020, "packet of an unknown flow discarded at eg5");
+
+    // Close them
+    release_held(3, 6, RT, held_unmerged);
+    release_held(6, 1, RT, held_other);
+    release_held(5, 2, NRT, held_merged);
+    release_held(4, 5, NRT, held_unknown);
+    drain();
+    expect_status(410, 0, "packets closed");
+    expect_status(411, 0, "packets closed");
+    expect_status(412, 0, "packets closed");
+  endtask
 
   // Ingress contract breaches
 
@@ -1279,16 +1376,23 @@ module xbar_tb;
     fill_output(5, SLOTS, 1, 500);
     wait_sent();
 
-    // Send the rest into the full output
-    release_held(1, 5, NRT, held);
+    // Send the second cell into the full output
+    voq[1][5][NRT].push_back(held.pop_front());
     wait_sent();
     ready_mode[5] = 0;
+    drain();
+
+    // Send the end-of-packet cell into the empty output
+    release_held(1, 5, NRT, held);
     drain();
     expect_left(first, 1, 1, "cut-short packet");
     if (left_eop.exists(first) && left_eop[first])
       fail("cut-short packet: first cell left with eg5_eop");
-    expect_left(first + 1, 2, 0, "cut-short packet");
-    expect_drops(5, drops, 2, "cut-short packet");
+    expect_left(first + 1, 1, 0, "cut-short packet");
+    expect_left(first + 2, 1, 1, "cut-short packet end");
+    if (left_eop.exists(first + 2) && !left_eop[first + 2])
+      fail("cut-short packet: end-of-packet cell left without eg5_eop");
+    expect_drops(5, drops, 1, "cut-short packet");
 
     // Check the next packet of the flow
     first = uid_count;
@@ -1349,6 +1453,345 @@ module xbar_tb;
       expect_drops(o, drops, over_cap, "merged packet behind a cut-through cell");
     end
     fill_every_output(500, "fill after the discards");
+    read_counters();
+  endtask
+
+  // End mark of a cut-short unmerged packet
+
+  // Check which cells of a flow, counted from first_uid, left and in what
+  // order, with their eop marks and labels
+  task automatic expect_sequence(int flow, int first_uid, int picks [$], bit eops [$], int labels [$], string what);
+    int cells [$];
+    int order [$];
+    int index [int];
+    int uid;
+
+    for (uid = first_uid; uid < uid_count; uid++)
+      if (by_uid[uid].flow() == flow) begin
+        index[uid] = cells.size();
+        cells.push_back(uid);
+        if (seen_at.exists(uid))
+          order.push_back(uid);
+      end
+    for (int a = 1; a < order.size(); a++)
+      for (int b = a; b > 0 && seen_at[order[b]] < seen_at[order[b - 1]]; b--) begin
+        uid = order[b];
+        order[b] = order[b - 1];
+        order[b - 1] = uid;
+      end
+
+    if (order.size() != picks.size()) begin
+      fail($sformatf("%s: %0d of %0d cells left, expected %0d", what, order.size(), cells.size(), picks.size()));
+      return;
+    end
+    foreach (picks[k]) begin
+      uid = order[k];
+      if (index[uid] != picks[k])
+        fail($sformatf("%s: egress cell %0d is cell %0d, expected cell %0d", what, k + 1, index[uid] + 1, picks[k] + 1));
+      else if (left_eop[uid] != eops[k])
+        fail($sformatf("%s: cell %0d left with eop %0d, expected %0d", what, picks[k] + 1, left_eop[uid], eops[k]));
+      else if (left_beat0[uid][19:0] != labels[k])
+        fail($sformatf("%s: cell %0d left with label %05h, expected %05h", what, picks[k] + 1, left_beat0[uid][19:0], labels[k]));
+    end
+    note($sformatf("%s: %0d of %0d cells left as expected", what, order.size(), cells.size()));
+  endtask
+
+  task automatic run_ppd_end();
+    ingress_cell held [$];
+    word_t drops;
+    int first;
+
+    table_write(700, 1, 1, 0, 20'h00700);
+    table_write(701, 1, 1, 0, 20'h0a701);
+
+    // Hold eg6 with two slots free
+    note("packet A loses its third cell at a full eg6, its end-of-packet cell is kept");
+    read_value(REG_OUTPUT_DROPS + 6, drops);
+    ready_mode[6] = 1;
+    fill_output(6, SLOTS - 2, 1, 700);
+    wait_sent();
+
+    // Send A1 to A3 into the last two slots
+    first = uid_count;
+    push_packet(1, 6, RT, 701, 4);
+    push_packet(1, 6, RT, 701, 2);
+    hold_back(1, 6, RT, 3, held);
+    wait_sent();
+    ready_mode[6] = 0;
+    drain();
+
+    // Send A4, B1 and B2 into the empty output
+    release_held(1, 6, RT, held);
+    drain();
+    expect_sequence(701, first, '{0, 1, 3, 4, 5}, '{0, 0, 1, 0, 1}, '{'h0a701, 'h0a701, 'h0a701, 'h0a701, 'h0a701}, "packets A and B on eg6");
+    expect_drops(6, drops, 1, "packets A and B on eg6");
+
+    // Lose A3 and A4, then move the flow to a new label
+    note("packet A loses its end-of-packet cell too and stays open on its label");
+    read_value(REG_OUTPUT_DROPS + 6, drops);
+    ready_mode[6] = 1;
+    fill_output(6, SLOTS - 2, 1, 700);
+    wait_sent();
+    first = uid_count;
+    push_packet(1, 6, RT, 701, 4);
+    wait_sent();
+    expect_status(701, 16'h0040, "packet A owing its end mark");
+    table_write(701, 1, 1, 0, 20'h0b701);
+    ready_mode[6] = 0;
+    drain();
+
+    // Close A with the end mark of the next packet, then send C
+    push_packet(1, 6, RT, 701, 3);
+    drain();
+    expect_status(701, 0, "packet A closed by a later end mark");
+    push_packet(1, 6, RT, 701, 2);
+    drain();
+    expect_sequence(701, first, '{0, 1, 6, 7, 8}, '{0, 0, 1, 0, 1}, '{'h0a701, 'h0a701, 'h0a701, 'h0b701, 'h0b701}, "packets A, B and C on eg6");
+    expect_drops(6, drops, 4, "packets A, B and C on eg6");
+    read_counters();
+  endtask
+
+  // Reassembly cap and the non-real-time cell threshold
+
+  task automatic run_nrt_reserve();
+    ingress_cell later [$];
+    ingress_cell held [$];
+    word_t drops;
+    int first;
+    int probe;
+    int whole = 0;
+    int none = 0;
+    int held_low;
+    int held_high;
+
+    table_write(720, 1, 0, 1, 20'h0a720);
+    table_write(721, 1, 1, 0, 20'h0a721);
+    table_write(722, 1, 1, 0, 20'h0a722);
+    table_write(723, 1, 0, 0, 20'h0a723);
+
+    // Send four cells of each packet, one input after the other
+    note("eight interleaved six-cell merged packets into eg3");
+    read_value(REG_OUTPUT_DROPS + 3, drops);
+    first = uid_count;
+    for (int i = 0; i < PORTS; i++) begin
+      push_packet(i, 3, NRT, 720, 6);
+      repeat (2)
+        later.push_front(voq[i][3][NRT].pop_back());
+    end
+    wait_sent();
+    model.reassembly_total(3, now, held_low, held_high);
+    note($sformatf("reassembly queues of eg3 hold %0d cells after 32 cells", held_low));
+
+    // Send a real-time cell while the reassembly queues are at the cap
+    probe = uid_count;
+    push_packet(2, 3, RT, 721, 1);
+    wait_sent();
+    expect_left(probe, 1, 1, "real-time cell beside full reassembly queues");
+
+    // Send the fifth cells together, then each end-of-packet cell alone
+    foreach (later[k])
+      if (later[k].packet_index == 4)
+        voq[later[k].port][3][NRT].push_back(later[k]);
+    wait_sent();
+    foreach (later[k])
+      if (later[k].eop) begin
+        voq[later[k].port][3][NRT].push_back(later[k]);
+        wait_sent();
+      end
+    drain();
+
+    for (int i = 0; i < PORTS; i++) begin
+      int count = 0;
+      for (int k = 0; k < 6; k++)
+        if (seen_at.exists(first + 6 * i + k))
+          count++;
+      if (count == 6)
+        whole++;
+      else if (count == 0)
+        none++;
+      else
+        fail($sformatf("merged packet of ig%0d: %0d of its 6 cells left", i, count));
+    end
+    if (whole != 3 || none != 5)
+      fail($sformatf("merged packets on eg3: %0d left whole and %0d were discarded, expected 3 and 5", whole, none));
+    else
+      note("merged packets on eg3: 3 left whole, 5 were discarded");
+    if (model.reassembly_peak[3] > model.reassembly_cap)
+      fail($sformatf("reassembly queues of eg3 reached %0d cells, reassembly_cap is %0d", model.reassembly_peak[3], model.reassembly_cap));
+    expect_drops(3, drops, 30, "merged packets on eg3");
+
+    // Hold eg3 at 20 cells and send a long non-real-time packet
+    note("non-real-time cells stop at thr_nrt_cell, real-time cells take the slots above");
+    read_value(REG_OUTPUT_DROPS + 3, drops);
+    ready_mode[3] = 1;
+    fill_output(3, 20, 1, 722);
+    wait_sent();
+    first = uid_count;
+    push_packet(1, 3, NRT, 723, 12);
+    hold_back(1, 3, NRT, 1, held);
+    wait_sent();
+
+    // Fill the four slots above thr_nrt_cell with real-time cells
+    probe = uid_count;
+    fill_output(3, 4, 1, 722);
+    wait_sent();
+    ready_mode[3] = 0;
+    drain();
+
+    // Close the packet with its end-of-packet cell
+    release_held(1, 3, NRT, held);
+    drain();
+    expect_left(probe, 4, 1, "real-time cells above thr_nrt_cell");
+    expect_left(first, 8, 1, "non-real-time packet up to thr_nrt_cell");
+    expect_left(first + 8, 3, 0, "non-real-time packet above thr_nrt_cell");
+    expect_sequence(723, first, '{0, 1, 2, 3, 4, 5, 6, 7, 11}, '{0, 0, 0, 0, 0, 0, 0, 0, 1}, '{'h0a723, 'h0a723, 'h0a723, 'h0a723, 'h0a723, 'h0a723, 'h0a723, 'h0a723, 'h0a723}, "non-real-time packet on eg3");
+    expect_drops(3, drops, 3, "non-real-time packet on eg3");
+    read_counters();
+  endtask
+
+  // Grant and accept pointers per class
+
+  task automatic run_class_pointers();
+    int window = 200;
+    int start [3];
+    int count [3];
+
+    table_write(730, 1, 1, 0, 20'h0a730);
+    table_write(731, 1, 0, 0, 20'h0a731);
+
+    note("ig1 real-time in every second cell time, ig0 and ig2 always non-real-time, all to eg0");
+    for (int t = 0; t < window + 20; t++) begin
+      if (t == 20) begin
+        start[0] = grants_seen[0][0][NRT];
+        start[1] = grants_seen[1][0][RT];
+        start[2] = grants_seen[2][0][NRT];
+      end
+      if (voq[0][0][NRT].size() < 2)
+        push_packet(0, 0, NRT, 731, 1);
+      if (voq[2][0][NRT].size() < 2)
+        push_packet(2, 0, NRT, 731, 1);
+      if (t % 2 == 0)
+        push_packet(1, 0, RT, 730, 1);
+      if (t % 50 == 0)
+        note($sformatf("cell time %0d of %0d", t, window + 20));
+      wait_cells(1);
+    end
+    count[0] = grants_seen[0][0][NRT] - start[0];
+    count[1] = grants_seen[1][0][RT] - start[1];
+    count[2] = grants_seen[2][0][NRT] - start[2];
+    note($sformatf("over %0d cell times: ig1 real-time %0d, ig0 non-real-time %0d, ig2 non-real-time %0d", window, count[1], count[0], count[2]));
+
+    if (count[1] < window / 2 - 1 || count[1] > window / 2 + 1)
+      fail($sformatf("ig1 granted in %0d of %0d cell times, expected every second one", count[1], window));
+    if (count[0] + count[1] + count[2] < window - 1)
+      fail($sformatf("eg0 granted in %0d of %0d cell times, expected every one", count[0] + count[1] + count[2], window));
+    if (count[0] - count[2] > 1 || count[2] - count[0] > 1)
+      fail($sformatf("non-real-time grants not shared: ig0 %0d, ig2 %0d", count[0], count[2]));
+    drain();
+    read_counters();
+  endtask
+
+  // Merging a flow onto a label in use
+
+  localparam int FIRST_FLOW = 740;
+  localparam int SECOND_FLOW = 741;
+  localparam int SHARED_LABEL = 'h0a740;
+  localparam int FIRST_GAP = 20;
+
+  bit first_on = 0;
+  bit first_open = 0;
+  int first_wait = 0;
+  bit second_on = 0;
+  int sender_cell_time = -1;
+
+  // Drive the two flows once per cell time. The first flow sends two-cell
+  // packets with FIRST_GAP cell times between its cells, the second one
+  // two-cell packets back to back.
+  function automatic void feed_flows();
+    ingress_cell item;
+    if ((first_on || first_open) && voq[1][4][NRT].size() == 0) begin
+      if (first_wait > 0)
+        first_wait--;
+      else begin
+        item = new_cell(1, FIRST_FLOW, first_open, 0, 0);
+        voq[1][4][NRT].push_back(item);
+        first_open = !first_open;
+        first_wait = FIRST_GAP;
+      end
+    end
+    if (second_on && voq[2][4][NRT].size() == 0)
+      push_packet(2, 4, NRT, SECOND_FLOW, 2);
+  endfunction
+
+  always @(negedge clk)
+    if (aligned && current_cell_time != sender_cell_time) begin
+      sender_cell_time = current_cell_time;
+      feed_flows();
+    end
+
+  task automatic run_merge_order();
+    string order = "right";
+    word_t value;
+    int reads = 0;
+    bit seen_open = 0;
+
+    void'($value$plusargs("order=%s", order));
+    if (order != "right" && order != "wrong")
+      fail($sformatf("unknown order %s", order));
+    table_write(FIRST_FLOW, 1, 0, 0, SHARED_LABEL);
+    watch_out = 4;
+    watch_label = SHARED_LABEL;
+
+    // Start the first flow and wait until its second packet has opened
+    note($sformatf("flow %0d sends unmerged packets on label %05h to eg4", FIRST_FLOW, SHARED_LABEL));
+    first_on = 1;
+    wait_cells(FIRST_GAP * 2 + 4);
+    while (!first_open || voq[1][4][NRT].size() > 0)
+      @(negedge clk);
+
+    // Follow the documented order, or enable the second flow at once
+    note($sformatf("flow %0d set to merged while its unmerged packet is open", FIRST_FLOW));
+    table_write(FIRST_FLOW, 1, 0, 1, SHARED_LABEL);
+    if (order == "right") begin
+      do begin
+        read_status(FIRST_FLOW, value);
+        reads++;
+        if (reads == 1 && value[4])
+          seen_open = 1;
+      end while (value[4] && reads < 20);
+      if (!seen_open)
+        fail("packet status did not show the open unmerged packet of the first flow");
+      if (value[4])
+        fail($sformatf("unmerged packet of flow %0d still open after %0d status reads", FIRST_FLOW, reads));
+      else
+        note($sformatf("unmerged packet of flow %0d ended, seen in %0d status reads", FIRST_FLOW, reads));
+    end else
+      note("order=wrong: second flow enabled without waiting for the open packet to end");
+    table_write(SECOND_FLOW, 1, 0, 1, SHARED_LABEL);
+    second_on = 1;
+
+    // Read the status while a merged packet of the first flow is open
+    wait_cells(FIRST_GAP * 2 + 4);
+    while (!first_open || voq[1][4][NRT].size() > 0)
+      @(negedge clk);
+    wait_cells(2);
+    expect_status(FIRST_FLOW, 16'h1000, "merged packet of the first flow open at eg4");
+    wait_cells(FIRST_GAP * 4);
+
+    // Stop both flows at a packet end
+    first_on = 0;
+    second_on = 0;
+    while (first_open || !sources_empty())
+      @(negedge clk);
+    drain();
+    expect_status(FIRST_FLOW, 0, "both flows stopped");
+    expect_status(SECOND_FLOW, 0, "both flows stopped");
+    foreach (watch_packets[flow])
+      note($sformatf("label %05h: %0d packets of flow %0d", SHARED_LABEL, watch_packets[flow], flow));
+    if (!watch_packets.exists(FIRST_FLOW) || watch_packets[FIRST_FLOW] < 4 || !watch_packets.exists(SECOND_FLOW) || watch_packets[SECOND_FLOW] < 20)
+      fail("too few packets of the two flows on the shared label");
+    if (interleaves > 0)
+      note($sformatf("%0d cells interleaved on label %05h", interleaves, SHARED_LABEL));
     read_counters();
   endtask
 
@@ -1456,6 +1899,29 @@ module xbar_tb;
     read_counters();
   endtask
 
+  // Second review cases in one run, each from a reset
+  task automatic restart_case(string next);
+    drain();
+    if (model.open_reassembly() > 0)
+      fail("reassembly queues still hold cells at the end of a case");
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+    note($sformatf("reset before %s", next));
+    set_ready(0);
+    throttle = 0;
+    apply_reset(3);
+  endtask
+
+  task automatic run_review();
+    run_ppd_end();
+    restart_case("nrt_reserve");
+    run_nrt_reserve();
+    restart_case("class_pointers");
+    run_class_pointers();
+    restart_case("merge_order");
+    run_merge_order();
+  endtask
+
   // Run selection
   initial begin
     model = new();
@@ -1489,6 +1955,11 @@ module xbar_tb;
       "backpressure": run_backpressure();
       "reset": run_reset();
       "random": run_random();
+      "ppd_end": run_ppd_end();
+      "nrt_reserve": run_nrt_reserve();
+      "class_pointers": run_class_pointers();
+      "merge_order": run_merge_order();
+      "review": run_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
