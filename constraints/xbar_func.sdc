@@ -1,7 +1,11 @@
 # Functional mode constraints
 
 # Core clock
+# The ECO revision sets CLOCK_PERIOD to 9.615 ns; the base revision runs at 10 ns.
 set period 10.0
+if {[info exists ::env(CLOCK_PERIOD)]} {
+    set period $::env(CLOCK_PERIOD)
+}
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -83,7 +83,7 @@ cts: place
 		$(call run_layout,flow/scripts/cts.tcl,$(CTS_DIR)/cts.log,$(CTS_CHECKS),$(CORNERS_ALLOW)))
 
 # Global and detailed routing, fill and extracted timing
-ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/report_corners.tcl \
+ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl \
 	flow/scripts/check_supplies.tcl)
 route: cts
 	$(call run_stage,route,$(ROUTE_DIR)/$(DESIGN).odb, \

@@ -11,6 +11,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 source flow/scripts/report_corners.tcl
+source flow/scripts/extract_corners.tcl
 set block [ord::get_db_block]
 
 # Keep Metal1 wires off the macro edges
@@ -94,24 +95,7 @@ write_db $stage_dir/$::env(DESIGN).odb
 write_def $stage_dir/$::env(DESIGN).def
 
 # Time the extracted wires
-# The rules are nominal, so each corner scales the capacitance by the spread of the
-# kit's other rule sets, as sign-off does.
-extract_parasitics -ext_model_file $rules
-write_spef $stage_dir/nominal.spef
-set stream [open $stage_dir/nominal.spef]
-set spef [read $stream]
-close $stream
-foreach corner {slow fast} scale [list $::env(RC_SCALE_SLOW) $::env(RC_SCALE_FAST)] {
-    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
-        error "route: the extracted SPEF has no capacitance unit of 1 PF"
-    }
-    set stream [open $stage_dir/$corner.spef w]
-    puts -nonewline $stream $scaled
-    close $stream
-    read_spef -corner $corner $stage_dir/$corner.spef
-}
-unset spef scaled
-file delete $stage_dir/nominal.spef
+extract_corners $rules $stage_dir
 report_corners route $stage_dir
 set report [open $stage_dir/route.rpt a]
 puts $report "adjusted_overflow_edges $crowded"
