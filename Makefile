@@ -11,6 +11,7 @@ include flow/checks.mk
 include flow/own_checks.mk
 include tools/equiv.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help ci bench function early checks signoff
 
@@ -20,16 +21,20 @@ help:
 	@echo "make place     synthesis, floorplan, power grid, scan and placement"
 	@echo "make own-checks  scan shift, reset, clock tree and utilization checks of our own"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   the whole sign-off"
+	@echo "make eco       the 104 MHz timing ECO round on the routed base, with its GDS and views"
+	@echo "make signoff   the whole sign-off of both revisions"
 
 # Testbench runs on the RTL
 bench:
 	BUILD_DIR=$(BUILD)/tb tb/run_bench.sh
 
-# Whole sign-off: every stage to GDS and views, the command, and our own checks
-signoff: gds views
+# Whole sign-off of both revisions: every stage to GDS and views, the ECO round, the
+# command, and our own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: gds views eco
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=final
-	signoff run signoff/xbar.toml -j 8
+	$(MAKE) --no-print-directory eco-own-checks
+	signoff run signoff/xbar.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/xbar_eco.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Function checks of the sign-off command
 function:

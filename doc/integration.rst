@@ -147,10 +147,10 @@ uncertainty 0.05 ns.
 Views
 -----
 
-``make views`` builds both revisions from a clean checkout and writes the
-views under ``build/flow/base/views/`` (100 MHz) and
-``build/flow/eco/views/`` (104 MHz). These folders are not part of the
-repository.
+``make views`` builds the base revision from a clean checkout and writes
+its views under ``build/flow/base/views/`` (100 MHz). ``make eco`` runs the
+ECO round on it and writes the views of the 104 MHz revision under
+``build/flow/eco/views/``. These folders are not part of the repository.
 
 ================================ ==============================================
 File                             Content
@@ -168,3 +168,8 @@ File                             Content
 
 The fast Liberty view carries the fast-corner clock-to-output figures.
 Use it for hold checks at the chip level.
+
+Both revisions carry the same ``xbar_func.sdc``. It takes its period from
+the environment variable ``CLOCK_PERIOD`` and runs at 10 ns without it, so
+set ``CLOCK_PERIOD=9.615`` when you read it for the 104 MHz revision. The
+port budgets scale with the period.

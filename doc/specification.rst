@@ -272,8 +272,8 @@ The block has full scan. Each flip-flop is replaced by the scan flip-flop
 of the same drive and reset kind after the floorplan is made, and the
 flip-flops are stitched by placement into 20 chains from ``scan_in[k]`` to
 ``scan_out[k]``. A chain holds at most 1,000 flip-flops. The plan had 16
-chains, but the synthesized design has about 18,900 flip-flops, more than
-16 chains of 1,000 can hold, so 20 chains of about 950 are used, balanced
+chains, but the synthesized design has about 19,200 flip-flops, more than
+16 chains of 1,000 can hold, so 20 chains of about 960 are used, balanced
 in length. The placed count is in the runs table. No chain ends on the first stage of
 the reset synchronizer.
 
@@ -352,8 +352,7 @@ Outline
 
 The outline is 1.3 tall to 1 wide, and the core is sized so that the
 standard cells (with scan flip-flops) and the macros fill 48% of it. This
-leaves the crossbar and scheduler wiring room to route. The floorplan
-stage takes the cell area from the synthesized netlist. With the planned
+leaves the crossbar and scheduler wiring room to route. With the planned
 netlist the areas are as follows.
 
 ================================ ============================= ===========
@@ -368,6 +367,13 @@ core at 48%                      2.38 / 0.48                   4.96
 
 A core of 4.96 mm2 at 1.3 to 1 is sqrt(4.96 / 1.3) = 1.95 mm wide and
 1.3 x 1.95 = 2.54 mm tall.
+
+The netlist of the first full pass had 1.57 mm2 of standard cells with scan
+flip-flops, so the core came out at 2,163.36 x 2,816.10 um (4,507 sites by
+745 rows) in a die of 2,183.52 x 2,838.78 um, with 10 um margins. That
+outline was frozen with the first RTL freeze and is now a setting of the
+floorplan stage, so a later netlist keeps the macro places and the pin
+order. The netlist of the second RTL freeze fills 48.9% of it.
 
 Regions
 ~~~~~~~
@@ -524,6 +530,21 @@ rebuilds the base database. An RTL or test change that the ECO needs is a
 patch in ``eco/`` that make applies to a copy. The ECO revision has its
 own sign-off configuration with the same limits, a table of what is
 frozen and the shorter period.
+
+The functional constraints take the period from ``CLOCK_PERIOD`` when it
+is set, and every port budget follows it as a share of the period. The
+round (``make eco``) reads the base revision's final database and its
+extracted wires, times them at 9.615 ns at both corners, and repairs
+only when a setup or hold path misses. A repair locks every unchanged
+cell while the new and resized ones are legalized, routes again only the
+nets that touch them, and fills the rows again. The round then counts
+the added, removed, resized and moved cells against the base database
+and stops above 4%. The GDS and views of the ECO revision are built from
+its database as for the base.
+
+The base revision meets 9.615 ns as routed, so the round changes no cell,
+and the 104 MHz database equals the base one. The run records give the
+slack at each period.
 
 Verification
 ------------
