@@ -45,13 +45,19 @@ Run                    What it checks
                        cycles after reset, table cleared, outputs at 0 in
                        reset (DR8)
 ``random`` (2 seeds)   mixed random traffic
-``review``             the four cases below, one after another, each from a
+``review``             the five cases below, one after another, each from a
                        reset; each case also runs alone as ``+test=NAME``
 ``ppd_end``            an unmerged packet that loses a cell keeps its
                        end-of-packet cell (egress A1 A2 A4 B1 B2 on one
                        label), and one that loses that cell too stays open
                        until the flow's next end mark, which leaves on the
                        old label
+``ppd_sweep``          128 three-cell packets that lose their second cell,
+                       one for every output, input and class. Each keeps
+                       its end-of-packet cell, which leaves on the packet's
+                       label with ``egN_eop``, the flow's next two-cell
+                       packet follows as its own packet, and every output
+                       counts 16 discarded cells
 ``nrt_reserve``        eight interleaved six-cell merged packets into one
                        output held to ``reassembly_cap`` while a real-time
                        cell passes (3 packets whole, 30 cells discarded),
@@ -69,10 +75,11 @@ Run                    What it checks
 ====================== =======================================================
 
 The sign-off command takes at most 12 runs, so the four cases of the
-second plan review share the ``review`` run. The cases also check
-themselves directly: the egress order and marks of each cell, the drop
-counters and the grant counts are compared with fixed values, so a case
-fails even where the model and the design agree on a wrong reading.
+second plan review and ``ppd_sweep`` share the ``review`` run. The cases
+also check themselves directly: the egress order and marks of each
+cell, the drop counters and the grant counts are compared with fixed
+values, so a case fails even where the model and the design agree on a
+wrong reading.
 
 In the ``models`` run, the unmerged packet cut short keeps its
 end-of-packet cell, as the Interface page requires under "Packets,
@@ -81,6 +88,18 @@ it finds a slot and must leave with ``eg5_eop``. The ``merge`` and
 ``admission`` runs raise ``reassembly_cap`` to 127 for their long merged
 packets, so that ``merge_cap`` and the slot count stay the limits that they
 check.
+
+In ``ppd_sweep`` all eight outputs work in parallel, and in round k
+output o takes its packet from input (k + o) mod 8, so eight rounds for
+each class cover every input at every output. The egress ports are held
+one cell short of the limit, so the first cell of each packet fills the
+output and the second is lost. For the real-time class the limit is the
+slot count (31 at output 0), and for the non-real-time class it is
+``thr_nrt_cell`` at its reset value of 28. Exactly four cells then leave
+each egress before the end-of-packet cell and the next packet arrive, so
+the loss never depends on the cycle in which a slot is freed. The case
+adds about 7,000 cycles, and the whole ``review`` run ends after 33,117
+cycles, inside the bench watchdog of 40,000.
 
 You can see the order check of ``merge_order`` fail with
 ``+test=merge_order +order=wrong``,
@@ -95,24 +114,29 @@ admission never depends on the cycle in which a slot is freed.
 Coverage and mutants
 --------------------
 
-All runs together reach 100% of the RTL's lines (537) and 99.3% of its
+All runs together reach 100% of the RTL's lines (568) and 99.3% of its
 branches. The two branches not reached are the ``test_mode`` arm of the
 reset synchronizer's bypass, which the bench holds at 0, and the
 saturation arm of the output module's drop counter, which needs 65,535
 drops at one output.
 
-The mutant check draws 30 mutants over all modules and 20 more in control
-logic. Its last run caught 30 of the first draw (two were proved
-equivalent and one set aside by the command) and 19 of the control draw.
-The one survivor inverts ``state_new`` in the enable of a clock gate in
-front of a reassembly queue's count and tail. It changes no output: the
-registers behind that gate are read only for a matched cell of a merged
-packet that is still admitted, and every such packet has had both written
-by its accepted first cell and by each later accepted cell, which the
-mutant writes too. The writes that the mutant loses or adds fall on
-unmerged packets, which never read them, or on packets that are already
-being discarded. The command's own proof did not settle it within its time,
-so it is listed as a survivor.
+The mutant check draws 30 mutants over all modules and 20 more in
+control logic. Its last run caught 30 of 30 in the first draw (one more
+was set aside by the command and redrawn, none proved equivalent) and 19
+of 20 in the control draw (95%). Mutants 97 and 100 stop one packet
+state from recording that its packet has linked a cell (output 1 for
+input 0 in the real-time class, output 6 for input 4 in the
+non-real-time class). They survived before ``ppd_sweep`` was added, and
+the ``review`` run now catches both. The one survivor (104) inverts
+``state_new`` in the enable of a clock gate in front of a reassembly
+queue's count and tail. It changes no output: the registers behind that
+gate are read only for a matched cell of a merged packet that is still
+admitted, and every such packet has had both written by its accepted
+first cell and by each later accepted cell, which the mutant writes too.
+The writes that the mutant loses or adds fall on unmerged packets, which
+never read them, or on packets that are already being discarded. The
+command's own proof did not settle it within its time, so it is listed
+as a survivor.
 
 What is not covered here
 ------------------------

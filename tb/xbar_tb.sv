@@ -1551,6 +1551,154 @@ module xbar_tb;
     read_counters();
   endtask
 
+  // End mark of a cut-short packet at every output, input and class
+
+  localparam int SWEEP_FILL_FLOW = 750;
+  localparam int SWEEP_RT_FLOW = 751;
+  localparam int SWEEP_NRT_FLOW = 752;
+
+  int sweep_cut [2][PORTS][PORTS];
+  int sweep_next [2][PORTS][PORTS];
+
+  // Let count[o] more cells leave each egress, then hold it again
+  task automatic release_cells(int count [PORTS]);
+    int target [PORTS];
+    longint limit = now + 4 * SLOTS * CELL_CYCLES;
+    bit holding = 0;
+
+    for (int o = 0; o < PORTS; o++) begin
+      target[o] = data_cells[o] + count[o];
+      ready_mode[o] = count[o] > 0 ? 0 : 1;
+    end
+    while (!holding && now < limit) begin
+      @(negedge clk);
+      holding = 1;
+      for (int o = 0; o < PORTS; o++)
+        if (data_cells[o] >= target[o])
+          ready_mode[o] = 1;
+        else
+          holding = 0;
+    end
+    if (!holding)
+      fail("sweep: egress ports did not release the expected cells");
+  endtask
+
+  // Each output is one cell short of its limit when the round starts. The
+  // first cell of a three-cell packet fills it, so the second is lost, and
+  // four cells leave before the end-of-packet cell and the next two-cell
+  // packet of the flow arrive.
+  task automatic sweep_round(int cls, int round);
+    ingress_cell held [PORTS];
+    int count [PORTS];
+    int flow = cls == RT ? SWEEP_RT_FLOW : SWEEP_NRT_FLOW;
+
+    // Send the first two cells
+    for (int o = 0; o < PORTS; o++) begin
+      int port = (round + o) % PORTS;
+      sweep_cut[cls][round][o] = uid_count;
+      push_packet(port, o, cls, flow, 3);
+      held[o] = voq[port][o][cls].pop_back();
+    end
+    wait_sent();
+
+    // Free four slots at every output
+    for (int o = 0; o < PORTS; o++)
+      count[o] = 4;
+    release_cells(count);
+
+    // Send the end-of-packet cells, then the next packets
+    for (int o = 0; o < PORTS; o++) begin
+      int port = (round + o) % PORTS;
+      voq[port][o][cls].push_back(held[o]);
+      sweep_next[cls][round][o] = uid_count;
+      push_packet(port, o, cls, flow, 2);
+    end
+    wait_sent();
+  endtask
+
+  // Check one cut-short packet and the packet after it
+  function automatic bit check_sweep(int cls, int round, int out);
+    int cut = sweep_cut[cls][round][out];
+    int next = sweep_next[cls][round][out];
+    int uids [4] = '{cut, cut + 2, next, next + 1};
+    bit eops [4] = '{0, 1, 0, 1};
+    string names [4] = '{"first cell", "end-of-packet cell", "first cell of the next packet", "end-of-packet cell of the next packet"};
+    int label = cls == RT ? 'h0a751 : 'h0a752;
+    string what = $sformatf("%s packet of ig%0d at eg%0d", cls == RT ? "real-time" : "non-real-time", (round + out) % PORTS, out);
+    bit good = 1;
+
+    if (seen_at.exists(cut + 1)) begin
+      fail($sformatf("%s: the lost second cell left the egress", what));
+      good = 0;
+    end
+    foreach (uids[k]) begin
+      if (!seen_at.exists(uids[k])) begin
+        fail($sformatf("%s: %s never left", what, names[k]));
+        return 0;
+      end
+      if (left_eop[uids[k]] != eops[k]) begin
+        fail($sformatf("%s: %s left with eg%0d_eop %0d", what, names[k], out, left_eop[uids[k]]));
+        good = 0;
+      end
+      if (left_beat0[uids[k]][19:0] != label) begin
+        fail($sformatf("%s: %s left with label %05h, expected %05h", what, names[k], left_beat0[uids[k]][19:0], label));
+        good = 0;
+      end
+      if (k > 0 && seen_at[uids[k]] <= seen_at[uids[k - 1]]) begin
+        fail($sformatf("%s: %s left before the %s", what, names[k], names[k - 1]));
+        good = 0;
+      end
+    end
+    return good;
+  endfunction
+
+  task automatic run_ppd_sweep();
+    word_t drops [PORTS];
+    int count [PORTS];
+    int kept [2] = '{0, 0};
+
+    table_write(SWEEP_FILL_FLOW, 1, 1, 0, 20'h0a750);
+    table_write(SWEEP_RT_FLOW, 1, 1, 0, 20'h0a751);
+    table_write(SWEEP_NRT_FLOW, 1, 0, 0, 20'h0a752);
+    for (int o = 0; o < PORTS; o++)
+      read_value(REG_OUTPUT_DROPS + o, drops[o]);
+
+    // Hold every egress one cell short of its data slots
+    note("every egress held one cell short of its data slots");
+    set_ready(1);
+    for (int o = 0; o < PORTS; o++)
+      for (int k = 0; k < model.data_capacity(o) - 1; k++)
+        push_packet((o + 1 + k) % PORTS, o, RT, SWEEP_FILL_FLOW, 1);
+    wait_sent();
+
+    // Real-time packets lose their second cell for want of a slot
+    for (int round = 0; round < PORTS; round++) begin
+      note($sformatf("real-time round %0d of %0d, eg0 takes its packet from ig%0d", round + 1, PORTS, round));
+      sweep_round(RT, round);
+    end
+
+    // Bring every output down to one cell below thr_nrt_cell
+    for (int o = 0; o < PORTS; o++)
+      count[o] = model.data_capacity(o) - model.thr_nrt_cell;
+    release_cells(count);
+
+    // Non-real-time packets lose their second cell above thr_nrt_cell
+    for (int round = 0; round < PORTS; round++) begin
+      note($sformatf("non-real-time round %0d of %0d, eg0 takes its packet from ig%0d", round + 1, PORTS, round));
+      sweep_round(NRT, round);
+    end
+    set_ready(0);
+    drain();
+
+    for (int c = 0; c < 2; c++)
+      for (int round = 0; round < PORTS; round++)
+        for (int o = 0; o < PORTS; o++)
+          kept[c] += check_sweep(c, round, o);
+    note($sformatf("cut-short packets that kept their end mark: %0d of 64 real-time, %0d of 64 non-real-time", kept[RT], kept[NRT]));
+    for (int o = 0; o < PORTS; o++)
+      expect_drops(o, drops[o], 2 * PORTS, "sweep");
+  endtask
+
   // Reassembly cap and the non-real-time cell threshold
 
   task automatic run_nrt_reserve();
@@ -1914,6 +2062,8 @@ module xbar_tb;
 
   task automatic run_review();
     run_ppd_end();
+    restart_case("ppd_sweep");
+    run_ppd_sweep();
     restart_case("nrt_reserve");
     run_nrt_reserve();
     restart_case("class_pointers");
@@ -1956,6 +2106,7 @@ module xbar_tb;
       "reset": run_reset();
       "random": run_random();
       "ppd_end": run_ppd_end();
+      "ppd_sweep": run_ppd_sweep();
       "nrt_reserve": run_nrt_reserve();
       "class_pointers": run_class_pointers();
       "merge_order": run_merge_order();
