@@ -125,3 +125,65 @@ described on the protocol models page.
      - The port registers are balanced as one group within 0.25 ns of their
        mean.
      - sign-off clocks check and the clock tree skew script
+
+A second review of the plan, made after the first full pass, worked four
+more cases through it. Each became a testbench run, each run failed on the
+RTL of the first freeze, and the RTL was fixed at the cause. The table
+continues below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR13
+     - An unmerged flow sends packet A of four cells and then packet B of
+       two. A1 and A2 are linked, A3 finds no free slot, and partial packet
+       discard drops A4 with its end mark. The egress then sends A1, A2, B1
+       and B2 (end) on one label, so the framer sees one packet and B is
+       lost with A.
+     - serious
+     - An unmerged packet that has linked cells keeps its end-of-packet
+       cell when that cell meets the per-cell rules. Until one is kept, the
+       packet stays open and the flow's cells are discarded.
+     - the ``ppd_end`` case of ``+test=review``, the ``models`` run and
+       both protocol models
+   * - DR14
+     - Eight inputs each open a six-cell non-real-time merged packet to an
+       empty output, interleaved. All are admitted below every threshold,
+       later cells are not checked, and after 32 cell times the reassembly
+       queues fill all 32 slots. A real-time unmerged cell then finds no
+       slot while the egress port is idle.
+     - serious
+     - Every cell is checked: a non-real-time cell is lost above
+       ``thr_nrt_cell``, and merged cells are capped by ``reassembly_cap``
+       across all reassembly queues of the output as well as by
+       ``merge_cap`` per queue. A lost cell starts partial packet discard.
+     - the ``nrt_reserve`` case of ``+test=review`` and both protocol
+       models
+   * - DR15
+     - At output 0, input 1 has a real-time cell every second cell time and
+       inputs 0 and 2 always have non-real-time cells. With one grant
+       pointer for both classes, input 1's accepts set the pointer to 2
+       each time, input 2 wins every non-real-time cell time and input 0
+       is never granted.
+     - serious
+     - Grant and accept pointers per class. An accept moves only the
+       pointers of its class.
+     - the ``class_pointers`` case of ``+test=review``
+   * - DR16
+     - Flow F1 is unmerged on label L and its packet A has sent A1. Control
+       cells set F1's merge flag and enable flow F2, merged, on L. A keeps
+       its first cell's entry, F2's one-cell packet B is linked whole, and
+       A2 follows, so L carries A1, B1 (end), A2 (end). The control software
+       cannot tell when A has ended.
+     - serious
+     - A packet status command reads, per output, whether a flow has an
+       open unmerged or merged packet. The Interface page states the order:
+       set F1 merged, wait until its unmerged packet has ended, then enable
+       F2.
+     - the ``merge_order`` case of ``+test=review``, and ``+test=control``
