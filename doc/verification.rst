@@ -145,3 +145,16 @@ The bench runs on the RTL. Gate-level runs, scan shift through the chains,
 and the four-state reset run are separate: the sign-off command runs the
 bench on the synthesized and final netlists, and the project's own scripts
 run the scan shift and the four-state simulation.
+
+Known weaknesses
+----------------
+
+After the first unexpected cell on an egress port, the bench keeps filing
+each cell that leaves under the model's last matched cell. A failing run
+can therefore print later errors under the wrong cell number, and the
+counts that a case prints after such an error can be wrong. The first
+error of a run is always right, and a run with any error fails.
+
+The bench takes 13 to 28 minutes to compile on this machine, most of it in
+one generated C++ file of about 33 MB, so ``make bench`` is slow to start.
+The runs themselves take a few seconds.
