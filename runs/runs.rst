@@ -21,6 +21,14 @@ base-r1    tree     GDS, sign-off    --       --       -0.063 --       --   --  
 base-r2    ecad323  GDS, sign-off    +1.641   0.000    +0.029 0        4    1.77       77,322
 base-r3    8aa2fd2  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
 base-r4    b3503cb  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
+base-p3    948e8e7  placement        +1.739   0.000    --     --       --   1.73       75,179
+base-r5    tree     GDS, 20 checks   +0.756   0.000    +0.059 0        0    1.83       80,596
+base-r6    d2ee74c  GDS, sign-off    +0.756   0.000    +0.059 0        0    1.83       80,596
+eco-p1     tree     ECO at 8.8 ns    +0.038   0.000    +0.060 0        0    1.83       80,596
+eco-p2     tree     ECO at 8.4 ns    +0.042   0.000    +0.060 0        0    1.83       80,596
+eco-r1     tree     ECO, 8 checks    +0.756   0.000    +0.059 0        0    1.83       80,596
+base-r7    1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
+eco-r2     1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
 ========== ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -32,6 +40,20 @@ Records:
   hold repair at global route, and the routed figures.
 - Base sign-off, runs base-r2 to base-r4: the M1.e markers, the passing
   whole sign-off run and its repeat from a clean checkout.
+- Second RTL freeze, runs base-p3, base-r5 and base-r6: the four cases of
+  the second plan review, the frozen outline, and the figures before and
+  after.
+- Timing ECO at 104 MHz, runs eco-p1, eco-p2, eco-r1 and eco-r2: the
+  round, its repair path at shorter periods, the frozen check and the
+  whole sign-off of both revisions.
+
+From base-r5 on, the worst setup slack is the recovery path from
+``rst_n`` to the reset synchronizer, held by a 5 ns maximum delay; the
+worst path of the clock ``clk`` has +1.500 ns at 10 ns and +1.240 ns at
+9.615 ns. eco-p1 and eco-p2 are probes of the round at shorter periods,
+timed by the flow alone, and eco-r1 ran eight checks of the ECO
+configuration, of which ``frozen`` stopped on its start DEF (see the
+record).
 
 base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
 area of trial-64 is the synthesized cell area without macros, taken from
