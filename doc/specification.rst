@@ -333,7 +333,8 @@ synthesized cells at 64 slots and about 32,000 at 32 slots, before the
 32,000 placed cells, so 32, the lowest count allowed, is nearest.
 Synthesis gave 82,086 cells at 64 slots and 56,896 at 32, both far above
 the plan because of the packet states per input and class, and the
-routed design at 32 slots has 77,331 instances. The run record "Trial
+routed design at 32 slots had 77,331 instances. The second RTL freeze
+brought these to 60,386 synthesized cells and 80,596 placed cells. The run record "Trial
 synthesis and slot count" gives the breakdown.
 
 The 1024x32 macros do not fit the outline at 64 slots. The 64-slot

@@ -22,7 +22,9 @@ pins on the west edge.
 
 Figures come from the whole sign-off of both revisions, runs base-r7
 (100 MHz) and eco-r2 (104 MHz), built from commit 1807e2a, unless a
-row says otherwise. Both whole `signoff run`s ended in SIGNOFF PASS, so both revisions are signed off at their clocks.
+row says otherwise. Both whole `signoff run`s ended in SIGNOFF PASS, so
+both revisions are signed off at their clocks. The size target is missed
+and stands in `signoff/pending` (see below).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
