@@ -55,3 +55,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cells_per_cell_time"
 min = 8.0
+
+# Outline: 1.3 tall to 1 wide, sized at 48% starting utilization at RTL freeze
+# (die 2,183.52 x 2,838.78 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6200000
