@@ -63,7 +63,7 @@ floorplan: synth
 		$(call run_layout,flow/scripts/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log,$(FLOORPLAN_CHECKS)))
 
 # Placement, scan chains and repair
-PLACE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+PLACE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/check_supplies.tcl)
 place: floorplan
 	$(call run_stage,place,$(PLACE_DIR)/$(DESIGN).odb, \
@@ -73,7 +73,7 @@ place: floorplan
 		$(call run_layout,flow/scripts/place.tcl,$(PLACE_DIR)/place.log,$(PLACE_CHECKS)))
 
 # Clock tree, repair at both corners
-CTS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/cts.tcl flow/scripts/report_corners.tcl \
+CTS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/cts.tcl flow/scripts/report_corners.tcl \
 	flow/scripts/check_supplies.tcl)
 cts: place
 	$(call run_stage,cts,$(CTS_DIR)/$(DESIGN).odb, \
@@ -83,7 +83,7 @@ cts: place
 		$(call run_layout,flow/scripts/cts.tcl,$(CTS_DIR)/cts.log,$(CTS_CHECKS),$(CORNERS_ALLOW)))
 
 # Global and detailed routing, fill and extracted timing
-ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl \
+ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl flow/scripts/report_reset.tcl \
 	flow/scripts/check_supplies.tcl)
 route: cts
 	$(call run_stage,route,$(ROUTE_DIR)/$(DESIGN).odb, \
@@ -150,3 +150,30 @@ picture-routed: final
 		|| { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 	@size=$$(du -k $(ROUTED_PICTURE) | cut -f1); echo "picture: $(ROUTED_PICTURE), $$size kB"; \
 		test $$size -lt 300 || { echo "picture: over 300 kB"; exit 1; }
+
+# Synthesis of each unit alone, for the size table of the specification
+# Each unit takes its default parameters (32 slots, ingress ports without the control
+# cell detection of port 0).
+UNITS = out_module islip_sched xbar_switch ingress_port label_lookup ctrl_unit reset_sync
+UNIT_DIR = $(BUILD)/units
+.PHONY: units
+units: $(foreach unit,$(UNITS),$(UNIT_DIR)/$(unit)/$(unit).v)
+	@for unit in $(UNITS); do \
+		printf '%-14s %s\n' $$unit "$$(grep -m1 -E '^ +[0-9]+ +[0-9.]+ cells' $(UNIT_DIR)/$$unit/cells.rpt | awk '{print $$1 " cells, " $$2 " um2"}')"; \
+	done
+$(UNIT_DIR)/%.v: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=$(notdir $*) SYNTH_OUT=$(dir $@) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS= \
+		SYNTH_SDC=$(FUNC_SDC) $(call run_synthesis,$(dir $@)synth.log)
+
+# Cells of the final layout by kind and by the step that added them
+.PHONY: cell-account congestion-map
+cell-account: final
+	python3 flow/scripts/cell_account.py --synth $(NETLIST) \
+		--stage floorplan=$(FLOORPLAN_DIR) --stage place=$(PLACE_DIR) --stage cts=$(CTS_DIR) --stage route=$(ROUTE_DIR) \
+		--def $(FINAL_DEF) --out $(FINAL_DIR)/cell_account.rpt
+
+# Routing usage map of the final layout
+CONGESTION_PICTURE = runs/$(DESIGN)_routing_usage.png
+congestion-map: final
+	python3 flow/scripts/congestion_map.py --def $(FINAL_DEF) --png $(CONGESTION_PICTURE) --out $(FINAL_DIR)/routing_usage.rpt

@@ -9,6 +9,8 @@ read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 set block [ord::get_db_block]
+source flow/scripts/cell_log.tcl
+log_cells start
 
 # Split the sinks
 # Registers west of the column edge hang on the early branch. The other registers, the
@@ -99,6 +101,7 @@ foreach buffer $trunk_buffers {
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
     -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) -max_skew $::env(CLOCK_MAX_SKEW) \
     -apply_ndr none
+log_cells clock_tree
 
 # Report the branch against the trunk
 estimate_parasitics -placement
@@ -199,8 +202,11 @@ report_port_registers tree
 
 # Repair setup, then hold
 repair_design
+log_cells repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+log_cells repair_setup
 repair_hold_with_sram_margin
+log_cells repair_hold
 
 # Legalize and check
 detailed_placement

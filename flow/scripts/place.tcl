@@ -8,27 +8,61 @@ read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set block [ord::get_db_block]
+source flow/scripts/cell_log.tcl
+log_cells start
 
 # Check the constraints
 check_setup -verbose
 
+# Stand the reset synchronizer beside its pin
+# Only the wire from rst_n to the first stage is bounded by a maximum delay. With both
+# stages fixed in the first row next to the pin, that wire stays short, and the
+# released reset reaches every reset flip-flop as an ordinary clk path.
+set pin_box [[$block findBTerm rst_n] getBBox]
+set first_row {}
+foreach row [$block getRows] {
+    if {$first_row eq {} || [lindex [$row getOrigin] 1] < [lindex [$first_row getOrigin] 1]} {
+        set first_row $row
+    }
+}
+lassign [$first_row getOrigin] row_x row_y
+set site_width [[$first_row getSite] getWidth]
+set x [expr {$row_x + (([$pin_box xMin] - $row_x) / $site_width) * $site_width}]
+foreach name {u_reset_sync.stage1$_DFF_PN0_ u_reset_sync.stage2$_DFF_PN0_} {
+    set inst [$block findInst $name]
+    $inst setOrient [$first_row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    set micron [$block getDbUnitsPerMicron]
+    puts [format "place: %s at %.2f %.2f um" $name [expr {double($x) / $micron}] [expr {double($row_y) / $micron}]]
+    set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+}
+
 # Place globally
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement buffers and sizes at its overflows of 0.3 and 0.18 and keeps
+# what it puts in below the set overflow; at 0 the repairs after placement do all of it.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+    -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
+log_cells global_placement
 
 # Stitch the scan chains by location
 set scan_chain_file $stage_dir/scan_chains.tsv
 source flow/scripts/scan_stitch.tcl
+log_cells scan_stitch
 
 # Buffer the ports
 # buffer_ports passes over inputs under case analysis, so test_mode gets its buffer here.
 buffer_ports
 set test_mode [[$block findBTerm test_mode] getNet]
 insert_buffer -buffer_cell sg13g2_buf_4 -net [$test_mode getName] -buffer_name test_mode_buffer -net_name test_mode_buffered
+log_cells port_buffers
 
 # Repair slew, load and setup
 estimate_parasitics -placement
 repair_design
+log_cells repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+log_cells repair_setup
 
 # Legalize and check
 detailed_placement

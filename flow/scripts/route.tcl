@@ -12,7 +12,10 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 source flow/scripts/report_corners.tcl
 source flow/scripts/extract_corners.tcl
+source flow/scripts/report_reset.tcl
 set block [ord::get_db_block]
+source flow/scripts/cell_log.tcl
+log_cells start
 
 # Keep Metal1 wires off the macro edges
 # The SRAMs draw Metal1 up to their outline, and the kit's M1.e rule wants 0.22 um
@@ -56,9 +59,28 @@ puts "route: $crowded gcell edges over the adjusted capacity, none over the real
 # hold is repaired again here with the same margins as after the tree.
 estimate_parasitics -global_routing
 report_corners global_route $stage_dir
+
+# Estimate power on the global routes
+# The estimate is vectorless (inputs toggle in one cycle of ten), at the slow corner, and
+# serves to compare layouts alone.
+# The router prints the global wire length (GRT-0018).
+set_power_activity -input -activity 0.1
+report_power -corner slow > $stage_dir/global_route_power.rpt
+set stream [open $stage_dir/global_route_power.rpt]
+set text [read $stream]
+close $stream
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+    error "route: no total in the power report"
+}
+set report [open $stage_dir/global_route.rpt a]
+puts $report [format "global_route_power_mw %.1f" [expr {1e3 * $total}]]
+close $report
+puts [format "route: global_route_power_mw %.1f" [expr {1e3 * $total}]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+log_cells repair_setup
 repair_hold_with_sram_margin
+log_cells repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -66,11 +88,13 @@ report_corners repaired $stage_dir
 
 # Repair antennas
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+log_cells antennas
 check_placement -verbose
 
 # Route in detail
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] end] \
     -output_drc $stage_dir/route_drc.rpt -verbose 1
+log_cells detailed_route
 
 # Fill the rows
 # Fill cells alone, because the decap cells break the kit's rule M1.b.
@@ -101,6 +125,8 @@ set report [open $stage_dir/route.rpt a]
 puts $report "adjusted_overflow_edges $crowded"
 puts $report "antennas $antennas"
 puts $report "router_violations $markers"
+
+report_reset $report $stage_dir
 close $report
 report_design_area
 report_design_area > $stage_dir/area.rpt

@@ -143,11 +143,20 @@ proc scan_stitch::fan_out {block master loads fanout} {
   if {[llength $loads] <= $fanout} {
     return $loads
   }
+
+  # Split into groups of whole subtrees
+  # Each group takes a whole number of the largest subtree below, so that every leaf
+  # buffer but the last drives the full fanout.
+  set capacity $fanout
+  while {$capacity * $fanout < [llength $loads]} {
+    set capacity [expr {$capacity * $fanout}]
+  }
   set groups [list $loads]
-  while {[llength $groups] < $fanout} {
+  while 1 {
     set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
     set largest [lindex $groups 0]
-    if {[llength $largest] < 2} {
+    set parts [expr {([llength $largest] + $capacity - 1) / $capacity}]
+    if {$parts < 2} {
       break
     }
     set points [lmap load $largest {list {*}[center [$load getInst]] $load}]
@@ -157,10 +166,10 @@ proc scan_stitch::fan_out {block master loads fanout} {
     set height [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
     set axis [expr {$width >= $height ? 0 : 1}]
     set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
+    set first [expr {($parts / 2) * $capacity}]
     set groups [lreplace $groups 0 0 \
-      [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}] \
-      [lmap point [lrange $points $half end] {lindex $point 2}]]
+      [lmap point [lrange $points 0 [expr {$first - 1}]] {lindex $point 2}] \
+      [lmap point [lrange $points $first end] {lindex $point 2}]]
   }
   set inputs {}
   foreach group $groups {
