@@ -54,5 +54,7 @@ eco-frozen-cases:
 # from its DEF.
 eco-own-checks: eco-frozen eco-frozen-cases
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN).v SCAN_DIR=$(BUILD)/own/scan_shift_eco
+	@$(MAKE) --no-print-directory handoff HANDOFF_VIEWS=$(ECO_DIR)/views HANDOFF_DEF=$(ECO_DIR)/final/$(DESIGN).def \
+		HANDOFF_DIR=$(BUILD)/own/handoff_eco
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_DIR)/final/$(DESIGN).def \
 		CLOCK_SPEF='$(ECO_DIR)/final/{corner}.spef' CLOCK_DIR=$(BUILD)/own/clock_report_eco CLOCK_PERIOD=$(ECO_PERIOD)

@@ -120,7 +120,7 @@ gds: final
 # LEF, Liberty and SPEF at each corner, netlist and constraints
 # Each corner's timing model is written in a session of its own, because with both
 # corners loaded the fast model takes the slow clock-to-output times.
-VIEWS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/views.tcl)
+VIEWS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl)
 views: final
 	$(call run_stage,views,$(VIEWS_DIR)/$(DESIGN)_fast.lib, \
 		$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).v $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SCRIPTS) $(LAYOUT_HOOK), \
@@ -129,7 +129,11 @@ views: final
 		$(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/views_slow.log,$(VIEWS_CHECKS)); \
 		VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb VIEW_CORNER=fast VIEW_ABSTRACT=0 \
 		$(call run_layout,flow/scripts/views.tcl,$(VIEWS_DIR)/views_fast.log,$(VIEWS_CHECKS)); \
-		cp $(FINAL_DIR)/$(DESIGN).v $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/)
+		VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb MODE_SDC=$(FUNC_SDC) \
+		$(call run_layout,flow/scripts/handoff_sdc.tcl,$(VIEWS_DIR)/handoff_func.log,$(VIEWS_CHECKS)); \
+		VIEWS_DIR=$(VIEWS_DIR) INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb MODE_SDC=$(SHIFT_SDC) \
+		$(call run_layout,flow/scripts/handoff_sdc.tcl,$(VIEWS_DIR)/handoff_shift.log,$(VIEWS_CHECKS)); \
+		cp $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/)
 	@ls $(VIEWS_DIR)
 
 # Picture of the placed layout

@@ -13,10 +13,10 @@ CHECK_BENCH = tb/xbar_check_tb.sv
 CHECK_TOP = xbar_check_tb
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases reset-x reset-x-cases \
-	clock-report clock-report-cases utilization utilization-cases
+	clock-report clock-report-cases utilization utilization-cases handoff handoff-cases
 
-own-checks: scan-shift reset-x clock-report utilization
-own-check-cases: scan-shift-cases reset-x-cases clock-report-cases utilization-cases
+own-checks: scan-shift reset-x clock-report utilization handoff
+own-check-cases: scan-shift-cases reset-x-cases clock-report-cases utilization-cases handoff-cases
 
 # expect_fail: name, command, log, pattern that the failure must print
 # A case passes only when the check fails for the reason that it was built for.
@@ -152,3 +152,35 @@ utilization-cases:
 	$(call expect_fail,utilization-cases,python3 flow/scripts/utilization.py --lef $(CASE_LEF) \
 		--floorplan $(CASE_DIR)/good.def --layout $(CASE_DIR)/bad.def, \
 		$(OWN_DIR)/utilization_case.out,^FAIL utilization: the route die)
+
+# Hand-off views
+# The LEF must match the routed DEF, and the constraints of each mode must read in the
+# timer with the hand-off netlist and parasitics alone.
+HANDOFF_VIEWS ?= $(VIEWS_DIR)
+HANDOFF_DEF ?= $(FINAL_DEF)
+HANDOFF_DIR ?= $(OWN_DIR)/handoff
+HANDOFF_SDCS = $(HANDOFF_VIEWS)/$(DESIGN)_func.sdc $(HANDOFF_VIEWS)/$(DESIGN)_shift.sdc
+
+handoff:
+	@mkdir -p $(HANDOFF_DIR)
+	@python3 flow/scripts/check_handoff.py --def $(HANDOFF_DEF) --lef $(HANDOFF_VIEWS)/$(DESIGN).lef --sdc $(HANDOFF_SDCS)
+	@for sdc in $(HANDOFF_SDCS); do \
+		log=$(HANDOFF_DIR)/$$(basename $$sdc .sdc).log; \
+		HANDOFF_SDC=$$sdc VIEWS_DIR=$(HANDOFF_VIEWS) sta -no_init -exit flow/scripts/read_handoff.tcl > $$log 2>&1 \
+			|| { tail -5 $$log; echo "FAIL handoff: $$sdc does not time alone, see $$log"; exit 1; }; \
+		if grep -Eiq 'warning|error' $$log; then grep -Ei 'warning|error' $$log | head -5; \
+			echo "FAIL handoff: $$sdc, see $$log"; exit 1; fi; \
+		grep -E '^(read_handoff|worst slack)' $$log; \
+	done
+	@echo "PASS handoff: LEF matches $(HANDOFF_DEF), constraints time alone"
+
+handoff-cases:
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@sed '0,/RECT  /s/RECT  \([0-9.]*\) /RECT  1.0 /' $(HANDOFF_VIEWS)/$(DESIGN).lef > $(HANDOFF_DIR)/cases/moved_pin.lef
+	@sed 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' $(HANDOFF_VIEWS)/$(DESIGN).lef > $(HANDOFF_DIR)/cases/chip_layer.lef
+	$(call expect_fail,handoff-cases,python3 flow/scripts/check_handoff.py --def $(HANDOFF_DEF) \
+		--lef $(HANDOFF_DIR)/cases/moved_pin.lef --sdc $(HANDOFF_SDCS),$(HANDOFF_DIR)/moved_pin.out,^FAIL pin .* is not in the LEF)
+	$(call expect_fail,handoff-cases,python3 flow/scripts/check_handoff.py --def $(HANDOFF_DEF) \
+		--lef $(HANDOFF_DIR)/cases/chip_layer.lef --sdc $(HANDOFF_SDCS),$(HANDOFF_DIR)/chip_layer.out,^FAIL obstruction on TopMetal2)
+	$(call expect_fail,handoff-cases,python3 flow/scripts/check_handoff.py --def $(HANDOFF_DEF) \
+		--lef $(HANDOFF_VIEWS)/$(DESIGN).lef --sdc $(FUNC_SDC),$(HANDOFF_DIR)/constraints.out,^FAIL .* sources a file)

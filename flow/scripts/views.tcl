@@ -14,7 +14,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set stream [open $::env(FUNC_SDC)]
 set lines [split [read $stream] \n]
 close $stream
-set model_sdc $views_dir/$::env(DESIGN)_model.sdc
+set model_sdc [file dirname $views_dir]/views_model_$corner.sdc
 set stream [open $model_sdc w]
 puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}] \n]
 close $stream
