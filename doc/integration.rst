@@ -147,29 +147,36 @@ uncertainty 0.05 ns.
 Views
 -----
 
-``make views`` builds the base revision from a clean checkout and writes
-its views under ``build/flow/base/views/`` (100 MHz). ``make eco`` runs the
-ECO round on it and writes the views of the 104 MHz revision under
-``build/flow/eco/views/``. These folders are not part of the repository.
+``make gds views`` builds the base revision (100 MHz) from a clean
+checkout, and ``make eco`` runs the ECO round on it and builds the
+104 MHz revision. The GDS of each revision is written to
+``build/flow/base/final/`` or ``build/flow/eco/final/``, and the other
+views to ``build/flow/base/views/`` or ``build/flow/eco/views/``. The
+``build/`` folder is not part of the repository.
 
 ================================ ==============================================
 File                             Content
 ================================ ==============================================
 ``xbar.gds``                     layout with the SRAM macros merged in
-``xbar.lef``                     abstract: outline, pins, obstructions, grid
+``xbar.lef``                     abstract: outline, pins, obstructions, supply
+                                 pins
 ``xbar_slow.lib``                timing model at 1.08 V, 125 C, maximum RC
 ``xbar_fast.lib``                timing model at 1.32 V, minimum RC
 ``xbar.v``                       final netlist with scan, supplies not shown
 ``xbar_slow.spef``,              parasitics extracted from the final layout
 ``xbar_fast.spef``               at maximum and minimum RC
 ``xbar_func.sdc``,               constraints of the functional and scan shift
-``xbar_shift.sdc``               modes
+``xbar_shift.sdc``               modes, written for the revision's layout
 ================================ ==============================================
 
 The fast Liberty view carries the fast-corner clock-to-output figures.
 Use it for hold checks at the chip level.
 
-Both revisions carry the same ``xbar_func.sdc``. It takes its period from
-the environment variable ``CLOCK_PERIOD`` and runs at 10 ns without it, so
-set ``CLOCK_PERIOD=9.615`` when you read it for the 104 MHz revision. The
-port budgets scale with the period.
+Each revision's constraints are written for its layout and read without
+any script of the flow: the period is given as a value (10 ns or
+9.615 ns), the clock is propagated, and the port budgets count from the
+clock pin of the register nearest the mean clock arrival, which is named
+in the file. ``make own-checks`` and ``make eco-own-checks`` read each of
+them with the netlist and the slow parasitics in the timer alone, and
+check that the LEF pins equal the routed pins, that the supply pins are
+on TopMetal1 alone and that nothing of the block lies on TopMetal2.

@@ -19,10 +19,14 @@ What is seen at the ports and through the control registers is given on
 the Interface page. This page says how the block is built and why, and
 gives the sizes and margins of its layout.
 
-The block is built in IHP SG13G2 with about 32,000 cells as placed and
-nine SRAM macros. It closes at 100 MHz, and a timing ECO of
-the routed database raises it to 104 MHz for the next stepping. Both
-revisions are delivered.
+The block is built in IHP SG13G2 with nine SRAM macros. It closes at
+100 MHz, and a timing ECO of the routed database raises it to 104 MHz for
+the next stepping. Both revisions are delivered. It was planned at about
+32,000 placed cells and has 60,386 synthesized and 79,000 placed cells.
+The plan did not count the packet states per input and class (800
+flip-flops in each output module) or the 800 clock gates of the
+descriptor files, which split the clock tree into small groups, and it
+counted few of the cells that the layout adds (see Units).
 
 Rates
 -----
@@ -44,26 +48,53 @@ The design is one flat level. At about 32,000 cells a hardened partition
 would add boundary budgets, abstracts and a shared IR budget without saving
 run time. The eight output modules are identical instances, placed by script.
 
-================ ========= ============================================ ========== ==========
-Unit             Instances Function                                     Planned    Planned
-                                                                        cells (64) cells (32)
-================ ========= ============================================ ========== ==========
-``out_module``   8         admission, slot manager, packet states and   5,300 each 3,100 each
-                           reassembly queues, output queues, egress
-                           scheduler, label rewrite
-``islip_sched``  1         request snapshot, four iterations, grants    2,500      2,500
-``xbar_switch``  1         registered 8x8 crossbar of 36-bit legs and   1,200      1,200
-                           the control reply source into output 0
-``ingress_port`` 8         pin registers, cell framing, flow ID,        150 each   150 each
-                           control cell detection on port 0
-``label_lookup`` 1         lookup arbiter, table, result broadcast,     800        800
-                           table clear after reset
-``ctrl_unit``    1         control cell parser, registers, table        1,500      1,500
-                           access, reply cells
-synthesized                                                             49,600     32,000
-added in layout            tie cells, hold delay cells, clock tree,     4,000      4,000 to
-                           port buffers                                            10,000
-================ ========= ============================================ ========== ==========
+================ ========= ================================== ========== ========== ==========
+Unit             Instances Function                           Planned    Planned    Measured
+                                                              cells (64) cells (32) cells (32)
+================ ========= ================================== ========== ========== ==========
+``out_module``   8         admission, slot manager, packet    5,300 each 3,100 each 6,501 each
+                           states and reassembly queues,
+                           output queues, egress scheduler,
+                           label rewrite
+``islip_sched``  1         request snapshot, four iterations, 2,500      2,500      2,901
+                           grants
+``xbar_switch``  1         registered 8x8 crossbar of 36-bit  1,200      1,200      2,262
+                           legs and the control reply source
+                           into output 0
+``ingress_port`` 8         pin registers, cell framing, flow  150 each   150 each   206 each
+                           ID, control cell detection on
+                           port 0
+``label_lookup`` 1         lookup arbiter, table, result      800        800        258
+                           broadcast, table clear after reset
+``ctrl_unit``    1         control cell parser, registers,    1,500      1,500      1,128
+                           table access, reply cells
+synthesized                                                   49,600     32,000     60,386
+added in layout            tie cells, hold delay cells, clock 4,000      4,000 to   22,274
+                           tree, port buffers                            10,000
+================ ========= ================================== ========== ========== ==========
+
+The measured cells of each unit come from synthesizing it alone with its
+default parameters (``make units``), macros included. The whole design
+synthesizes to 60,386 cells and 9 macros. The output module has about
+twice the planned cells, because its 16 packet states per input and class
+hold 800 flip-flops and its descriptor file has 100 clock gates.
+
+The layout adds 22,274 cells and keeps 56,726 of the synthesized ones
+(run base-r8). They are, by kind:
+
+=========================================== ======= ========
+Kind                                        Planned Measured
+=========================================== ======= ========
+tie cells on flip-flop reset pins           960     2,155
+tie cells on SRAM pins                      --      2,169
+clock tree buffers                          1,660   4,280
+port buffers                                760     770
+hold delay cells (into the SRAMs)           480     587 (279)
+``scan_en`` tree and ``scan_out`` buffers   --      3,602
+released reset tree                         --      603
+antenna diodes                              --      6
+other repair on data nets                   --      8,102
+=========================================== ======= ========
 
 The SRAMs, the clock gates and the reset synchronizer are reached only
 through the wrappers ``sram_2p``, ``sram_1p``, ``clock_gate`` and
@@ -72,10 +103,16 @@ pointer, outgoing label, end-of-packet and merged flags) in flip-flops, so
 its size follows the slot count.
 
 Every SG13G2 flip-flop has a reset pin. Storage that needs no reset
-(descriptor data, data pipeline) has its reset pin tied off through shared
-tie cells of up to eight pins each. This adds at least 960 tie cells. The
-layout also adds about 480 hold delay cells in front of the SRAMs, about
-1,660 clock buffers and about 760 port buffers.
+(descriptor data, packet states, data pipeline) has its reset pin tied
+off through shared tie cells of up to eight pins each, so its 16,793
+reset pins take at least 2,100 tie cells. Each SRAM pin that is tied off
+gets a tie cell of its own beside it, because the pins of one value lie
+between the data pins of each bit slice. The kit's fanout limit of 8
+applies to every net, so ``scan_en`` (20,018 loads) needs at least 2,860
+buffers and the released reset (2,148 loads) about 300. The clock tree
+needs at least 2,936 leaf buffers, because a leaf serves the registers of
+one clock gate alone. The run record "Layout cells, placement density and
+reset" traces each kind to the net and the step that added it.
 
 Cell time and scheduling
 ------------------------
@@ -334,8 +371,10 @@ synthesized cells at 64 slots and about 32,000 at 32 slots, before the
 Synthesis gave 82,086 cells at 64 slots and 56,896 at 32, both far above
 the plan because of the packet states per input and class, and the
 routed design at 32 slots had 77,331 instances. The second RTL freeze
-brought these to 60,386 synthesized cells and 80,596 placed cells. The run record "Trial
-synthesis and slot count" gives the breakdown.
+brought these to 60,386 synthesized cells and 80,596 placed cells, and
+the placement changes before the release to 79,000 placed cells. The run
+records "Trial synthesis and slot count" and "Layout cells, placement
+density and reset" give the breakdown.
 
 The 1024x32 macros do not fit the outline at 64 slots. The 64-slot
 netlist gives a core about 3,240 um tall, and eight of these macros,
@@ -427,6 +466,35 @@ pins. The macros fill the east column, so the egress pins of each macro
 pair go into its shared channel, 72 pins in about 130 um. At the 0.42 um
 track pitch of the horizontal layers that is one track in four.
 
+Placement
+~~~~~~~~~
+
+At the floorplan the cells fill 48.9% of the core, which is 35.2% of the
+area that the macros and their halos leave free. The clock tree and the
+repairs add about 4% of cell area. The crossbar wiring sets the
+placement density. The eight 36-bit crossbar buses and the scheduler's
+all-to-all wiring meet in the crossbar column beside the table at
+mid-height, and that is the only region where the routes fill up (up to
+77% of the Metal4 tracks in 40 um tiles, against under 50% elsewhere).
+The buses are shortest when their cells stand close, so the density is
+the highest that keeps this region below the adjusted capacity:
+
+- At 0.60 the cells take about 60% of the free area (0.352 x 1.04 / 0.60)
+  and leave the north and south edges empty, and two gcell edges end over
+  their adjusted capacity.
+- At 0.70 the wire is 1% shorter, but 21 edges end over it.
+- At 0.45 the wire is 15% longer, setup loses 0.3 ns at global route and
+  the power estimate rises 3%.
+
+``PLACE_DENSITY`` is therefore 0.60. The run record "Layout cells,
+placement density and reset" has the figures and the routing usage map
+(``make congestion-map``).
+
+The reset synchronizer is placed by the flow in the first row beside the
+``rst_n`` pin. The wire from the pin to its first stage is the only
+reset path bounded by a maximum delay, and it stays short there. The
+released reset is an ordinary ``clk`` path to every reset flip-flop.
+
 Clock plan
 ----------
 
@@ -510,9 +578,10 @@ The ECO revision keeps 0.3 ns of setup uncertainty at 9.615 ns. That is
 12 ps more than 3% of the shorter period, so it is no easier than the
 specification's figure.
 
-The asynchronous reset is not timed as data. Its path is bounded with a
-maximum delay and has no hold check, because ``reset_sync`` releases the
-reset inside the block.
+The asynchronous reset is not timed as data. Its path from the pin to the
+synchronizer beside it is bounded with a maximum delay and has no hold
+check, because ``reset_sync`` releases the reset inside the block. The
+release is timed as a ``clk`` path, for recovery and removal.
 
 ECO revision
 ------------

@@ -29,6 +29,12 @@ eco-p2     tree     ECO at 8.4 ns    +0.042   0.000    +0.060 0        0    1.83
 eco-r1     tree     ECO, 8 checks    +0.756   0.000    +0.059 0        0    1.83       80,596
 base-r7    1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
 eco-r2     1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
+base-p4    tree     route            +1.646   0.000    +0.084 0        0    1.83       79,275
+base-p5    tree     route            +1.695   0.000    +0.041 0        0    1.82       78,789
+base-p6    tree     route            +1.742   0.000    +0.067 0        0    1.82       79,000
+base-p7    tree     route            +1.296   0.000    +0.064 0        0    1.86       79,737
+base-p8    tree     route            +1.736   0.000    +0.052 0        0    1.82       78,687
+base-r8    4a00020  route, 2 checks  +1.679   0.000    +0.050 0        0    1.82       79,000
 ========== ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -46,8 +52,17 @@ Records:
 - Timing ECO at 104 MHz, runs eco-p1, eco-p2, eco-r1 and eco-r2: the
   round, its repair path at shorter periods, the frozen check and the
   whole sign-off of both revisions.
+- Layout cells, placement density and reset, runs base-p4 to base-p8 and
+  base-r8: where the cells that the layout adds come from, the density
+  trials and the reset synchronizer beside its pin.
 
-From base-r5 on, the worst setup slack is the recovery path from
+base-p4 to base-p8 ran the flow to the routed database on the working
+tree; their WNS and hold are the route stage's, on extracted wires.
+base-p7 and base-p8 are the density trials (0.45 and 0.70). base-r8 is the
+flow of commit 4a00020 with the ``slack`` and ``electrical`` checks of the
+sign-off command.
+
+From base-r5 to base-r7, the worst setup slack is the recovery path from
 ``rst_n`` to the reset synchronizer, held by a 5 ns maximum delay; the
 worst path of the clock ``clk`` has +1.500 ns at 10 ns and +1.240 ns at
 9.615 ns. eco-p1 and eco-p2 are probes of the round at shorter periods,
