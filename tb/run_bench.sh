@@ -7,7 +7,6 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=${BUILD_DIR:-build/tb}
-threads=${THREADS:-2}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Read the file lists and runs from design.json, or take runs as arguments
@@ -22,21 +21,20 @@ fi
 # Build
 echo "building the bench in $build"
 mkdir -p "$build"
-verilator --binary --timing -j "$threads" \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-  +define+FUNCTIONAL \
-  --top-module xbar_tb \
-  --Mdir "$build/obj" -o xbar_tb \
+build_start=$(date +%s.%N)
+printf '%s\n' +define+FUNCTIONAL \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tb/cells/sg13g2_slgcp_1.v \
-  "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
-    tail -40 "$build/build.log"
-    echo "build failed, see $build/build.log"
-    exit 1
-  }
+  "${rtl[@]}" "${bench[@]}" > "$build/files.f"
+tools/bench.sh build "$build" xbar_tb "$build/files.f" > "$build/build.log" 2>&1 || {
+  tail -40 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+}
+awk -v start="$build_start" -v end="$(date +%s.%N)" 'BEGIN { printf "built in %.1f s\n", end - start }'
 
 # Runs
 passed=0
@@ -47,7 +45,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   # The simulator's own report lines start with a dash and follow the verdict
-  if "$build/obj/xbar_tb" $run +period_ns=10 > "$log" 2>&1 && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]; then
+  if tools/bench.sh run "$build" $run +period_ns=10 > "$log" 2>&1 && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ]; then
     verdict=pass
     passed=$((passed + 1))
   else

@@ -2060,16 +2060,17 @@ module xbar_tb;
     apply_reset(3);
   endtask
 
+  // Each case runs in a process of its own, as in the run selection below
   task automatic run_review();
-    run_ppd_end();
+    fork run_ppd_end(); join
     restart_case("ppd_sweep");
-    run_ppd_sweep();
+    fork run_ppd_sweep(); join
     restart_case("nrt_reserve");
-    run_nrt_reserve();
+    fork run_nrt_reserve(); join
     restart_case("class_pointers");
-    run_class_pointers();
+    fork run_class_pointers(); join
     restart_case("merge_order");
-    run_merge_order();
+    fork run_merge_order(); join
   endtask
 
   // Run selection
@@ -2094,23 +2095,26 @@ module xbar_tb;
     rst_n = 1;
     note("reset released");
 
+    // Run each test in a process of its own. Verilator inlines every task into the
+    // process that calls it, and all tests in one process made a single C++ function of
+    // 33 MB that took minutes to compile for each build of the sign-off command.
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "merge": run_merge();
-      "admission": run_admission();
-      "control": run_control();
-      "breach": run_breach();
-      "models": run_models();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
-      "random": run_random();
-      "ppd_end": run_ppd_end();
-      "ppd_sweep": run_ppd_sweep();
-      "nrt_reserve": run_nrt_reserve();
-      "class_pointers": run_class_pointers();
-      "merge_order": run_merge_order();
-      "review": run_review();
+      "workload": fork run_workload(); join
+      "latency": fork run_latency(); join
+      "merge": fork run_merge(); join
+      "admission": fork run_admission(); join
+      "control": fork run_control(); join
+      "breach": fork run_breach(); join
+      "models": fork run_models(); join
+      "backpressure": fork run_backpressure(); join
+      "reset": fork run_reset(); join
+      "random": fork run_random(); join
+      "ppd_end": fork run_ppd_end(); join
+      "ppd_sweep": fork run_ppd_sweep(); join
+      "nrt_reserve": fork run_nrt_reserve(); join
+      "class_pointers": fork run_class_pointers(); join
+      "merge_order": fork run_merge_order(); join
+      "review": fork run_review(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
