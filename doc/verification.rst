@@ -155,6 +155,17 @@ can therefore print later errors under the wrong cell number, and the
 counts that a case prints after such an error can be wrong. The first
 error of a run is always right, and a run with any error fails.
 
-The bench takes 13 to 28 minutes to compile on this machine, most of it in
-one generated C++ file of about 33 MB, so ``make bench`` is slow to start.
-The runs themselves take a few seconds.
+The workload run calls ``push_packet`` with several random draws as
+arguments, whose order of evaluation SystemVerilog leaves open. The
+simulator of ``make bench`` and the sign-off command's build evaluate them
+in a different order, so the run draws other packets in each and prints
+other cell counts, with the same figure of 8.000 cells per cell time.
+The two runs are therefore not the same test of the same traffic. The run
+was kept as it is, because a change would move the workload power that
+the sign-off records.
+
+Each test runs in a process of its own. With all of them in one process
+the sign-off command's build made one C++ function of about 33 MB and took
+about 270 s for each of its three builds; now each takes about 77 s.
+``make bench`` builds in under a second and runs all twelve runs in about
+30 s.
