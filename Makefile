@@ -34,7 +34,7 @@ bench:
 # Whole sign-off of both revisions: every stage to GDS and views, the ECO round, the
 # command, and our own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: gds views eco
-	$(MAKE) --no-print-directory own-checks SCAN_STAGE=final
+	$(MAKE) --no-print-directory own-checks handoff-cases SCAN_STAGE=final
 	$(MAKE) --no-print-directory eco-own-checks
 	signoff run signoff/xbar.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/xbar_eco.toml -j 8 $(SIGNOFF_FLAGS)
