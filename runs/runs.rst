@@ -35,6 +35,10 @@ base-p6    tree     route            +1.742   0.000    +0.067 0        0    1.82
 base-p7    tree     route            +1.296   0.000    +0.064 0        0    1.86       79,737
 base-p8    tree     route            +1.736   0.000    +0.052 0        0    1.82       78,687
 base-r8    4a00020  route, 2 checks  +1.679   0.000    +0.050 0        0    1.82       79,000
+base-r9    549452f  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
+eco-r4     549452f  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
+base-rel   ca06598  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
+eco-rel    ca06598  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
 ========== ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -55,7 +59,10 @@ Records:
 - Layout cells, placement density and reset, runs base-p4 to base-p8 and
   base-r8: where the cells that the layout adds come from, the density
   trials and the reset synchronizer beside its pin.
+- Release 1.0, runs base-r9, eco-r4, base-rel and eco-rel: the whole
+  sign-off of both revisions with the record, and the release runs.
 
+base-rel and eco-rel are the release runs (``--release``).
 base-p4 to base-p8 ran the flow to the routed database on the working
 tree; their WNS and hold are the route stage's, on extracted wires.
 base-p7 and base-p8 are the density trials (0.45 and 0.70). base-r8 is the

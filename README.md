@@ -11,46 +11,73 @@ table, written by in-band control cells, gives each flow its outgoing
 label, merge flag and class. The base revision runs at 100 MHz, and a
 timing ECO raises the next stepping to 104 MHz.
 
-![Routed layout, run base-r7](runs/xbar_routed.png)
+![Routed layout, run base-r9](runs/xbar_routed.png)
 
-The routed layout of run base-r7: the eight cell buffer SRAMs in four
+The routed layout of run base-r9: the eight cell buffer SRAMs in four
 back-to-back pairs on the east edge with the egress pins in their shared
 channels, the label table at mid-height on the west side, and the ingress
 pins on the west edge.
 
-## Targets and results
+## Release 1.0
 
-Figures come from the whole sign-off of both revisions, runs base-r7
-(100 MHz) and eco-r2 (104 MHz), built from commit 1807e2a, unless a
-row says otherwise. Both whole `signoff run`s ended in SIGNOFF PASS, so
-both revisions are signed off at their clocks. The size target is missed
-and stands in `signoff/pending` (see below).
+This is release 1.0. Its figures come from `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 549452f, runs
+base-r9 (100 MHz) and eco-r4 (104 MHz), and from `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit ca06598, runs
+base-rel and eco-rel, unless a row says otherwise. The commits between
+them renew the sign-off record and change the testbench's process
+structure, the bench's simulator and documents, and none of the layout.
+Later commits change only this README and `runs/`. All four whole runs
+ended in SIGNOFF PASS, the release runs with the record check passing, so
+both revisions are signed off at their clocks. The size target is missed and stands in
+`signoff/pending` (see below).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 8 cells per cell time, sustained | 8.000 | bench `+test=workload` |
 | First-beat latency | 8 cycles uncontended, 15 with eight lookups | 8 and 15 | bench `+test=latency` |
-| Core clock, base | 10 ns at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | setup slack +0.756 ns (reset recovery path), +1.500 ns on `clk` paths; shift mode +8.046 ns | base-r7 sign-off |
-| Core clock, ECO | 9.615 ns, same conditions | setup slack +0.756 ns (reset recovery path), +1.240 ns on `clk` paths | eco-r2 sign-off |
-| Hold | 50 ps uncertainty, at every corner | +0.059 ns (fast corner), both revisions | base-r7, eco-r2 |
-| ECO | at most 4% of instances changed | 0 of 80,605 (0%): the base layout meets 9.615 ns as routed | eco-r1 |
-| Insertion delay | at most 2.7 ns, SRAM clock pins included | 2.323 ns slow, 1.616 typical, 0.963 fast | base-r7, clock report |
-| Skew | at most 0.6 ns | 0.314 ns slow, 0.236 typical, 0.136 fast | base-r7, clock report |
-| Port registers | within 0.25 ns of their mean | 0.103 ns slow, 0.142 typical, 0.049 fast | base-r7, clock report |
-| Static IR drop | 3% per rail | 0.057% (0.68 mV) at 58.8 mW; 0.059% (0.71 mV) at 61.1 mW at 104 MHz | base-r7, eco-r2 sign-off |
-| Cells | about 32,000 placed | 60,386 synthesized, 80,596 placed | base-r7 sign-off |
+| Core clock, base | 10 ns at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty | setup slack +1.679 ns (label table read); reset release +2.082 ns; shift mode +10.365 ns | base-r9 sign-off |
+| Core clock, ECO | 9.615 ns, same conditions | setup slack +1.294 ns (label table read); reset release +1.697 ns | eco-r4 sign-off |
+| Hold | 50 ps uncertainty, at every corner | +0.050 ns (fast corner), both revisions | base-r9, eco-r4 |
+| ECO | at most 4% of instances changed | 0 of 79,009 (0%): the base layout meets 9.615 ns as routed | eco-r4 |
+| Insertion delay | at most 2.7 ns, SRAM clock pins included | 2.161 ns slow, 1.500 typical, 0.896 fast | base-r9, clock report |
+| Skew | at most 0.6 ns | 0.265 ns slow, 0.197 typical, 0.130 fast | base-r9, clock report |
+| Port registers | within 0.25 ns of their mean | 0.111 ns slow, 0.096 typical, 0.041 fast | base-r9, clock report |
+| Static IR drop | 3% per rail | 0.059% (0.71 mV) at 58.0 mW; 0.061% (0.74 mV) at 60.3 mW at 104 MHz | base-r9, eco-r4 sign-off |
+| Cells | about 32,000 placed | 60,386 synthesized, 79,000 placed | base-r9 sign-off |
 | Slot count | 32 to 64, nearest 32,000 cells | 32 (64 gives 82,086 synthesized) | trial-64, base-p2 |
-| Outline | 1.3 tall to 1 wide, 48% starting utilization | 2,183.5 x 2,838.8 um die (1.300), frozen; 48.9% | base-r7, utilization |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal1 to Metal5; grid on Metal1, TopMetal1 and Metal5 over the SRAMs; nothing on TopMetal2 | base-r7 sign-off routing |
-| Scan | full scan, chains of at most 1,000, 25 MHz shift | 19,218 flip-flops in 20 chains of at most 961; shift met | base-r7, scan shift |
+| Outline | 1.3 tall to 1 wide, 48% starting utilization; die at most 6,200,000 um2 | 2,183.5 x 2,838.8 um die (1.300), 6,198,533 um2, frozen; 48.9% | base-r9 sign-off goals, utilization |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal1 to Metal5; grid on Metal1, TopMetal1 and Metal5 over the SRAMs; nothing on TopMetal2 | base-r9 sign-off routing, hand-off check |
+| Scan | full scan, chains of at most 1,000, 25 MHz shift | 19,218 flip-flops in 20 chains of at most 961; shift met | base-r9, scan shift |
 
 The clock-tree figures are without derates, from the project's clock
 report at each corner; the sign-off clocks check passes on the same
-layout. The IR figure is fed over all 36 TopMetal1 pin straps of each
-rail, as the block's pins are, so the chip's own grid adds its drop on
-top. The worst setup slack of both revisions is the recovery path from
-`rst_n` to the reset synchronizer, which a 5 ns maximum delay bounds
-whatever the period.
+layout (port registers within 0.148 ns of their mean at the slow corner).
+The IR figure is fed over all 36 TopMetal1 pin straps of each rail, as
+the block's pins are, so the chip's own grid adds its drop on top.
+
+## Hand-off
+
+Each revision's views are built by make from a clean checkout. The
+integration notes (`doc/integration.rst`, section "Views") say how to use
+them.
+
+| View | Base revision, 100 MHz | ECO revision, 104 MHz |
+| --- | --- | --- |
+| GDS with the SRAMs merged in | `make gds`: `build/flow/base/final/xbar.gds` | `make eco`: `build/flow/eco/final/xbar.gds` |
+| LEF abstract | `make views`: `build/flow/base/views/xbar.lef` | `make eco`: `build/flow/eco/views/xbar.lef` |
+| Liberty, slow and fast | `make views`: `build/flow/base/views/xbar_slow.lib`, `xbar_fast.lib` | `make eco`: `build/flow/eco/views/xbar_slow.lib`, `xbar_fast.lib` |
+| Netlist with scan | `make views`: `build/flow/base/views/xbar.v` | `make eco`: `build/flow/eco/views/xbar.v` |
+| SPEF, slow and fast | `make views`: `build/flow/base/views/xbar_slow.spef`, `xbar_fast.spef` | `make eco`: `build/flow/eco/views/xbar_slow.spef`, `xbar_fast.spef` |
+| SDC, functional and shift modes | `make views`: `build/flow/base/views/xbar_func.sdc`, `xbar_shift.sdc` | `make eco`: `build/flow/eco/views/xbar_func.sdc`, `xbar_shift.sdc` |
+
+The SDC of each revision is written for its layout: it gives its period
+as a value and names the register clock pin that its port budgets count
+from, so it reads without any script of the flow. `make own-checks` and
+`make eco-own-checks` time each SDC in the timer alone with the netlist
+and parasitics, and check that the LEF's pins are the routed pins on
+their sides, that the supply pins are on TopMetal1 alone and that nothing
+of the block lies on TopMetal2.
 
 ## What is closed and what is open
 
@@ -59,29 +86,36 @@ Closed:
 - Specification, interface, integration notes, design review table,
   protocol models and verification pages in `doc/`.
 - Second RTL freeze at commit 948e8e7, which fixed the four cases of a
-  second review of the plan (design review findings DR13 to DR16): a
-  truncated unmerged packet keeps its end mark, every cell is held to
-  `thr_nrt_cell` and an output-wide `reassembly_cap`, iSLIP keeps its
-  pointers per class, and a packet status command lets software merge a
-  flow onto a label in use. The first freeze was commit 8ef8e0d. The
-  outline of the first freeze is kept as a setting: a die of 2,183.52 x
-  2,838.78 um with a core of 2,163.36 x 2,816.10 um at 10 um margins.
+  second review of the plan (design review findings DR13 to DR16). The
+  first freeze was commit 8ef8e0d. The outline of the first freeze is kept
+  as a setting, and the specification's limits now hold the die to
+  6,200,000 um2 (goal passed in base-r9).
 - The testbench passes on the RTL and on both netlists, line and branch
   coverage are 100% and 99.3%, and the mutant check passes its bars.
-- The flow from synthesis to GDS and hand-off views (`make gds views`),
-  and the ECO round with its own GDS and views (`make eco`).
+- The layout: placement keeps no buffers of the placer, the reset
+  synchronizer stands beside `rst_n`, and the scan enable tree has full
+  leaves. The run record "Layout cells, placement density and reset"
+  accounts for every cell that the layout adds (`make cell-account`),
+  derives the placement density of 0.60 from trials at 0.45 and 0.70 and
+  the routing usage map (`make congestion-map`), and gives the reset
+  paths before and after.
 - The base revision at 100 MHz: `make signoff` on a clean checkout of
-  commit 1807e2a rebuilt every stage and gave SIGNOFF PASS for
-  `signoff/xbar.toml` (run base-r7, 29 checks passed, DRC and LVS
-  included), and the project's own scan shift, four-state reset, clock
-  report and utilization checks pass on the same layout. Its routed DEF
-  equals the working tree's byte for byte.
-- The 104 MHz revision: the ECO round at 9.615 ns changes no cell (run
-  eco-r1), because the routed base meets the shorter period, and the same
-  `make signoff` gave SIGNOFF PASS for `signoff/xbar_eco.toml` (run eco-r2),
-  with the frozen layout, scan shift and clock report checks of the ECO
+  commit 549452f rebuilt every stage and gave SIGNOFF PASS for
+  `signoff/xbar.toml` (run base-r9, 29 checks passed, DRC and LVS
+  included) and renewed `runs/signoff.csv`. The project's own scan shift,
+  four-state reset, clock report, utilization and hand-off checks pass on
+  the same layout.
+- Release runs: `make signoff SIGNOFF_FLAGS=--release` on a clean
+  checkout of commit ca06598 gave SIGNOFF PASS for both configurations
+  under the release bars (runs base-rel, 30 checks, and eco-rel, 31
+  checks), with the figures of base-r9 and eco-r4 (run record "Release
+  1.0").
+- The 104 MHz revision: the ECO round at 9.615 ns changes no cell, because
+  the routed base meets the shorter period, and the same `make signoff`
+  gave SIGNOFF PASS for `signoff/xbar_eco.toml` (run eco-r4), with the
+  frozen layout, scan shift, hand-off and clock report checks of the ECO
   revision passing. The round's repair path was seen to work at 8.4 ns
-  (run eco-p2: 24 cells resized, slack from -0.362 to +0.042 ns).
+  (run eco-p2).
 
 Open:
 
@@ -89,24 +123,31 @@ Open:
   over 10,000 cells does, and the density rules after fill; neither was
   run.
 - The design is about two and a half times the specification's size of
-  32,000 cells, even at the smallest slot count: 80,596 cells placed,
+  32,000 cells, even at the smallest slot count: 79,000 cells placed,
   over the ceiling of 64,000 in the specification's limits, which the
-  sign-off size check holds only to the synthesized count. It stands in
-  `signoff/pending`. The packet state per input and class in every output
-  module, which the plan did not count, and the per-slot descriptors in
-  flip-flops make up most of it. The run record "Trial synthesis and slot
-  count" in `runs/` has the breakdown.
+  sign-off size check holds only to the synthesized count (60,386). It
+  stands in `signoff/pending`. The plan did not count the packet states
+  per input and class (800 flip-flops in each output module) or the 800
+  clock gates of the descriptor files, and of the 22,274 cells that the
+  layout adds it counted 3,860. The specification's unit table and the
+  run record "Layout cells, placement density and reset" have the
+  breakdown.
 - The scan chains are 20, not the 16 of the plan, for the same reason.
-- Global routing leaves 4 gcell edges over the adjusted capacity (none
+- Global routing leaves 2 gcell edges over the adjusted capacity (none
   over the real track count) in the crossbar column.
 - The sign-off command's `frozen` check takes no start DEF equal to the
-  final one, which the ECO round writes when it changes nothing. The ECO
-  configuration starts it from the base netlist (ports, netlist, logic,
-  clock tree), and the project's own `eco/frozen_layout.py` holds the
-  outline, pins, pin order, macros and grid (run record "Timing ECO at
-  104 MHz").
+  final one, which the ECO round writes when it changes nothing; tried
+  again with the command's version 1.6d, it still stops with "frozen.start
+  is the final layout itself". The ECO configuration starts it from the
+  base netlist (ports, netlist, logic, clock tree), and the project's own
+  `eco/frozen_layout.py` holds the outline, pins, pin order, macros and
+  grid (run record "Timing ECO at 104 MHz").
 - One mutant survives. The verification page shows why it changes no
   output; the sign-off command's own proof did not settle it.
+- The workload run draws other packets in the bench's simulator than in
+  the sign-off command's build, because the order in which SystemVerilog
+  evaluates function arguments is left open; both give 8.000 cells per
+  cell time (verification page).
 - The Murphi models are searched to a depth of 16 steps only, because a
   full search runs past five minutes; the protocol models page says what
   they leave out.
@@ -121,7 +162,15 @@ through placement, the early sign-off run on the placed design, the
 equivalence proof of the placed netlist, the floorplan and scan target
 check, the scan shift and four-state reset checks, and the bad-input cases
 of these checks, and ends with a line that counts the passed and failed
-steps. It takes about 25 minutes, most of it in compiling the bench.
+steps. It took 16 minutes on a clean clone of commit bbf10bd with an
+empty home folder, against 25 minutes before. About 10 of them are the
+sign-off command's `function` checks. That command builds the bench three
+times (bench, coverage, mutants) without optimization, one build after
+another, runs about 4 minutes of mutants and a minute of mutant proofs,
+and its timing audit in the early run takes about 80 s on one thread;
+none of this is in the project's hands. The project's part was the
+bench's structure: each test now runs in a process of its own, which cut
+each of the three builds from about 270 s to 77 s.
 
 Other targets:
 
@@ -131,8 +180,11 @@ Other targets:
 | `make gds views` | clock tree, routing, final database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/flow/base/views/` |
 | `make eco` | the 104 MHz ECO round on the routed base database, with its GDS and views in `build/flow/eco/` |
 | `make signoff` | every stage to GDS for both revisions, the project's own checks and the whole sign-off run of each (`signoff/xbar.toml`, `signoff/xbar_eco.toml`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make own-checks` | scan shift, four-state reset, clock report and utilization checks |
-| `make eco-own-checks` | frozen layout, scan shift and clock report of the ECO revision |
+| `make own-checks` | scan shift, four-state reset, clock report, utilization and hand-off checks |
+| `make eco-own-checks` | frozen layout, scan shift, hand-off and clock report of the ECO revision |
+| `make cell-account` | the final layout's cells by kind, by the step that added them and by the net they serve |
+| `make congestion-map` | the routing usage map of the final layout, `runs/xbar_routing_usage.png` |
+| `make units` | each unit synthesized alone, for the specification's unit table |
 | `make bench` | the testbench runs on the RTL |
 | `make picture`, `make picture-routed` | the layout pictures in `runs/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
@@ -142,9 +194,9 @@ Other targets:
 The project needs the machine's sign-off command `signoff`, which judges
 every check, and the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, together with OpenROAD for pictures and
-the clock report, KLayout for the GDS merge, Yosys for the cell models of
-the scan shift check, Verilator, Python 3 and, for `make model`, the
-Debian package rumur. The
+the clock report, OpenSTA (`sta`) for the hand-off check, KLayout for
+the GDS merge, Yosys for the cell models of the scan shift check, Python 3
+and, for `make model`, the Debian package rumur. The
 build goes to `build/`.
 
 ## Repository
