@@ -12,6 +12,7 @@ include flow/own_checks.mk
 include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
+include compact/compact.mk
 
 .PHONY: help ci bench function early checks signoff
 
@@ -25,30 +26,35 @@ help:
 	@echo "make units     each unit synthesized alone, for the size table"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make eco       the 104 MHz timing ECO round on the routed base, with its GDS and views"
-	@echo "make signoff   the whole sign-off of both revisions"
+	@echo "make compact-TARGET  any flow or check target for the compact derivative (compact-gds, compact-views, compact-own-checks)"
+	@echo "make signoff   the whole sign-off of both revisions of release 1.0 and of the compact derivative"
 
 # Testbench runs on the RTL
 bench:
 	BUILD_DIR=$(BUILD)/tb tb/run_bench.sh
 
-# Whole sign-off of both revisions: every stage to GDS and views, the ECO round, the
-# command, and our own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: gds views eco
+# Whole sign-off of both revisions and the derivative: every stage to GDS and views, the
+# ECO round, the command, and our own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: gds views eco compact-gds compact-views
 	$(MAKE) --no-print-directory own-checks handoff-cases SCAN_STAGE=final
 	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory compact-own-checks compact-pin-order compact-pin-order-cases SCAN_STAGE=final PIN_STAGE=final
 	signoff run signoff/xbar.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/xbar_eco.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/xbar_compact.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Function checks of the sign-off command
 function:
 	signoff run signoff/xbar.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/function
 
 # Constraints and taps on the placed design
+SIGNOFF_NAME ?= xbar
 early: place
-	signoff run signoff/xbar.toml --early $(PLACE_DEF) --out $(BUILD)/ci/early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACE_DEF) --out $(BUILD)/ci/$(SIGNOFF_NAME).early
 
 # Every CI step runs, and the last line counts them.
-CI_STEPS = function place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases
+CI_STEPS = function place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases \
+	compact-place compact-early compact-check-targets compact-pin-order compact-pin-order-cases
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

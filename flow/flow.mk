@@ -1,6 +1,10 @@
 # Flow from synthesis to the hand-off views
 
 include flow/config.mk
+# A derivative names its own settings, which follow and override those of release 1.0.
+ifdef VARIANT_SETTINGS
+include $(VARIANT_SETTINGS)
+endif
 include tools/tools.mk
 
 FLOW_DIR ?= build/flow/base
@@ -40,9 +44,10 @@ define run_stage
 	fi
 endef
 
-stage_settings = $(foreach name,$(1),$(name)=$($(name)))
+# A clock period set for the whole flow joins every stage's settings.
+stage_settings = $(foreach name,$(1) $(if $(FLOW_CLOCK_PERIOD),FLOW_CLOCK_PERIOD),$(name)=$($(name)))
 
-.PHONY: synth floorplan place cts route final gds views picture picture-routed
+.PHONY: synth floorplan place cts route route-trial final gds views picture picture-routed
 
 # Synthesis
 synth:
@@ -83,7 +88,7 @@ cts: place
 		$(call run_layout,flow/scripts/cts.tcl,$(CTS_DIR)/cts.log,$(CTS_CHECKS),$(CORNERS_ALLOW)))
 
 # Global and detailed routing, fill and extracted timing
-ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl flow/scripts/report_reset.tcl \
+ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/global_route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl flow/scripts/report_reset.tcl \
 	flow/scripts/check_supplies.tcl)
 route: cts
 	$(call run_stage,route,$(ROUTE_DIR)/$(DESIGN).odb, \
@@ -92,6 +97,20 @@ route: cts
 		STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/$(DESIGN).odb \
 		$(call run_layout,flow/scripts/route.tcl,$(ROUTE_DIR)/route.log,$(ROUTE_CHECKS),$(ROUTE_ALLOW)))
 	@grep -E '^route: ' $(ROUTE_DIR)/route.log | grep -E 'wns|tns|latency|skew|violations|gcell'
+
+# Trial global route of an outline, with its usage map
+TRIAL_DIR = $(FLOW_DIR)/trial
+TRIAL_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/route_trial.tcl \
+	flow/scripts/global_route.tcl flow/scripts/report_corners.tcl flow/scripts/report_table_read.tcl)
+route-trial: cts
+	$(call run_stage,trial,$(TRIAL_DIR)/global_route.rpt, \
+		$(CTS_DIR)/$(DESIGN).odb $(FUNC_SDC) $(TRIAL_SCRIPTS) $(LAYOUT_HOOK), \
+		$(call stage_settings,$(ROUTE_SETTINGS)) $(LAYOUT_VERSION), \
+		STAGE_DIR=$(TRIAL_DIR) INPUT_DB=$(CTS_DIR)/$(DESIGN).odb \
+		$(call run_layout,flow/scripts/route_trial.tcl,$(TRIAL_DIR)/trial.log,,$(CORNERS_ALLOW)) && \
+		python3 flow/scripts/congestion_map.py --def $(CTS_DIR)/$(DESIGN).def --segments $(TRIAL_DIR)/segments.txt \
+			--png $(TRIAL_DIR)/routing_usage.png --out $(TRIAL_DIR)/routing_usage.rpt)
+	@grep -E 'GRT-0018|^route: ' $(TRIAL_DIR)/trial.log; cat $(TRIAL_DIR)/global_route.rpt; head -6 $(TRIAL_DIR)/routing_usage.rpt
 
 # Database, DEF and netlist for sign-off
 FINAL_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/final.tcl flow/scripts/check_supplies.tcl)
@@ -137,7 +156,8 @@ views: final
 	@ls $(VIEWS_DIR)
 
 # Picture of the placed layout
-PICTURE = runs/$(DESIGN)_placed.png
+LAYOUT_NAME ?= $(DESIGN)
+PICTURE = runs/$(LAYOUT_NAME)_placed.png
 picture: place
 	@echo "picture: drawing $(PLACE_DEF)"
 	@QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=500 \
@@ -146,7 +166,7 @@ picture: place
 	@echo "picture: $(PICTURE), $$(du -k $(PICTURE) | cut -f1) kB"
 
 # Picture of the routed layout
-ROUTED_PICTURE = runs/$(DESIGN)_routed.png
+ROUTED_PICTURE = runs/$(LAYOUT_NAME)_routed.png
 picture-routed: final
 	@echo "picture: drawing $(FINAL_DEF)"
 	@QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$(ROUTED_PICTURE) PICTURE_WIDTH=500 \
@@ -178,6 +198,6 @@ cell-account: final
 		--def $(FINAL_DEF) --out $(FINAL_DIR)/cell_account.rpt
 
 # Routing usage map of the final layout
-CONGESTION_PICTURE = runs/$(DESIGN)_routing_usage.png
+CONGESTION_PICTURE = runs/$(LAYOUT_NAME)_routing_usage.png
 congestion-map: final
 	python3 flow/scripts/congestion_map.py --def $(FINAL_DEF) --png $(CONGESTION_PICTURE) --out $(FINAL_DIR)/routing_usage.rpt

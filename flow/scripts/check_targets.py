@@ -37,8 +37,7 @@ class Results:
 
 # Settings
 
-def read_settings(path):
-    values = {}
+def read_settings(path, values):
     with open(path) as stream:
         lines = stream.read().split("\n")
     number = 0
@@ -456,7 +455,12 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed design and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
-    parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="flow settings (make syntax); a later file overrides an earlier one")
+    parser.add_argument("--utilization-target", type=float, default=48,
+                        help="starting utilization in percent, within 1 point")
+    parser.add_argument("--aspect-target", type=float, default=1.3, help="height over width, within 2%%")
+    parser.add_argument("--die-max", type=float, help="largest die area in um2")
     parser.add_argument("--chains", required=True, help="chain list of the stitching step")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -476,8 +480,11 @@ def main():
 
 
 def run_checks(args, results):
-    print(f"check_targets: settings {args.settings}", flush=True)
-    settings = read_settings(args.settings)
+    print(f"check_targets: settings {' '.join(args.settings)}", flush=True)
+    settings = {}
+    for path in args.settings:
+        read_settings(path, settings)
+    args.settings = args.settings[-1]
     masters, sites = read_lef(args.lef)
     flops, scan_flops, scan_gates = read_liberty(args.liberty)
     if not flops:
@@ -494,11 +501,11 @@ def run_checks(args, results):
                 raise InputError(f"component {name} is not placed")
 
     # Settings
-    utilization_target = 48
-    aspect_target = 1.3
+    utilization_target = args.utilization_target
+    aspect_target = args.aspect_target
     utilization_setting = float(setting(settings, "CORE_UTILIZATION", args.settings))
     results.report("utilization setting", utilization_setting == utilization_target,
-                   f"CORE_UTILIZATION = {utilization_setting:g}, target {utilization_target}")
+                   f"CORE_UTILIZATION = {utilization_setting:g}, target {utilization_target:g}")
     aspect_setting = float(setting(settings, "CORE_ASPECT", args.settings))
     results.report("aspect setting", abs(aspect_setting - aspect_target) <= 0.02 * aspect_target,
                    f"CORE_ASPECT = {aspect_setting:g}, target {aspect_target} +/- 2%")
@@ -514,6 +521,10 @@ def run_checks(args, results):
     results.report("outline aspect", abs(aspect - aspect_target) <= 0.02 * aspect_target,
                    f"die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, height over width {aspect:.3f}, "
                    f"target {aspect_target} +/- 2%")
+    if args.die_max is not None:
+        die_area = (x1 - x0) * (y1 - y0) / dbu ** 2
+        results.report("die area", die_area <= args.die_max,
+                       f"die {die_area:,.0f} um2, at most {args.die_max:,.0f} um2")
     frozen = (float(setting(settings, "CORE_WIDTH", args.settings)),
               float(setting(settings, "CORE_HEIGHT", args.settings)))
     rows, core = core_of(floorplan, sites)
@@ -532,7 +543,7 @@ def run_checks(args, results):
     utilization = 100 * used / core_area
     results.report("utilization", abs(utilization - utilization_target) <= 1,
                    f"cells and macros {used:.0f} um2 in a core of {core_area:.0f} um2, {utilization:.1f}%, "
-                   f"target {utilization_target} +/- 1")
+                   f"target {utilization_target:g} +/- 1")
 
     # Macro keep-outs
     rows, core = core_of(placed, sites)
@@ -578,12 +589,14 @@ def run_checks(args, results):
             faults.append(f"{lower} and {upper} share no channel")
         else:
             print(f"check_targets: pair {lower} and {upper} face a channel of {channel:.1f} um")
+    # The table's pins face into the core: north when it stands against the south edge
+    table_side = "north" if settings.get("TABLE_PLACE", "west") == "south" else "south"
     for name in tables:
         side = pin_side(macros[name], masters[macros[name]["master"]])
-        if side != "south":
-            faults.append(f"{name} pins face {side}, not south")
+        if side != table_side:
+            faults.append(f"{name} pins face {side}, not {table_side}")
     results.report("macro orientation", not faults,
-                   f"{len(buffers) // 2} buffer pairs face their channels, {len(tables)} table pins face south"
+                   f"{len(buffers) // 2} buffer pairs face their channels, {len(tables)} table pins face {table_side}"
                    if not faults else "; ".join(faults))
 
     # Pin sides

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routing usage map of a routed DEF."""
+"""Routing usage map of a routed DEF, or of the global routes of a layout."""
 
 import argparse
 import re
@@ -46,6 +46,26 @@ def read_wires(path):
     return units, die, segments
 
 
+def read_segments(path, units, die, segments):
+    """Signal wire segments of the global router's segment file (net, then lines
+    'x0 y0 layer x1 y1 layer' between parentheses); vias are left out."""
+    count = 0
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0] in ("(", ")") or len(fields) == 1 or line.startswith("generated-by"):
+                continue
+            if len(fields) != 6:
+                sys.exit(f"congestion_map: {path}:{number}: line not understood: {line.strip()}")
+            x0, y0, layer0, x1, y1, layer1 = fields
+            count += 1
+            if layer0 != layer1 or layer0 not in LAYERS:
+                continue
+            segments.append((layer0, int(x0), int(y0), int(x1), int(y1)))
+    if not count:
+        sys.exit(f"congestion_map: no segments in {path}")
+
+
 def write_png(path, pixels, width, height):
     rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
@@ -72,7 +92,9 @@ def colour(usage):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="routed DEF, or with --segments any DEF of the layout, for its die")
+    parser.add_argument("--segments", help="segment file of the global router, in place of the DEF's wires")
     parser.add_argument("--tile", type=float, default=40.0, help="tile side in um")
     parser.add_argument("--scale", type=int, default=8, help="pixels a tile")
     parser.add_argument("--png")
@@ -82,6 +104,10 @@ def main():
     # Add up the wire in each tile
     print(f"congestion_map: reading {args.def_file}", file=sys.stderr)
     units, die, segments = read_wires(args.def_file)
+    if args.segments:
+        print(f"congestion_map: reading {args.segments}", file=sys.stderr)
+        segments = []
+        read_segments(args.segments, units, die, segments)
     if not segments:
         sys.exit(f"congestion_map: no routed wires in {args.def_file}")
     tile = int(args.tile * units)

@@ -118,13 +118,35 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # Place the label table
-# It sits at mid-height near the ingress ports with its pins facing south.
+# TABLE_PLACE = west (release 1.0): at mid-height, TABLE_WEST_GAP east of the core's west
+# edge, near the ingress ports, with its pins facing south. north or south: against that
+# edge of the core, off the crossbar column's middle rows, with its centre at the share
+# TABLE_CENTRE of the way from the core's west edge to the cell buffer column, and its
+# pins facing into the core.
 set table_master [$table getMaster]
 set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
-set table_x [snap [expr {$core_x0 + $::env(TABLE_WEST_GAP)}] $core_x0 $site_width]
-set table_y [snap [expr {($core_y0 + $core_y1 - $table_height) / 2}] $core_y0 $row_height]
-place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0
+set table_orient R0
+switch $::env(TABLE_PLACE) {
+    west {
+        set table_x [snap [expr {$core_x0 + $::env(TABLE_WEST_GAP)}] $core_x0 $site_width]
+        set table_y [snap [expr {($core_y0 + $core_y1 - $table_height) / 2}] $core_y0 $row_height]
+    }
+    north - south {
+        set centre [expr {$core_x0 + $::env(TABLE_CENTRE) * ($column_x - $core_x0)}]
+        set table_x [snap [expr {$centre - $table_width / 2}] $core_x0 $site_width]
+        if {$::env(TABLE_PLACE) eq "north"} {
+            set table_y [snap [expr {$core_y1 - $table_height}] $core_y0 $row_height]
+        } else {
+            set table_y $core_y0
+            set table_orient MX
+        }
+    }
+    default {
+        error "floorplan: TABLE_PLACE = $::env(TABLE_PLACE), expected west, north or south"
+    }
+}
+place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation $table_orient
 
 foreach inst [concat [dict values $buffers] [list $table]] {
     $inst setPlacementStatus FIRM

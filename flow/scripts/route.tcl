@@ -13,6 +13,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYE
 source flow/scripts/report_corners.tcl
 source flow/scripts/extract_corners.tcl
 source flow/scripts/report_reset.tcl
+source flow/scripts/global_route.tcl
 set block [ord::get_db_block]
 source flow/scripts/cell_log.tcl
 log_cells start
@@ -38,21 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 # Route globally
-# Capacity held back on the lower layers keeps detailed routing short. Without
-# -allow_congestion an edge over its real track count ends the stage. Edges over the
-# adjusted count alone are listed in the congestion report.
-foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $share
-}
-file delete $stage_dir/congestion.rpt
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
-set crowded 0
-if {[file exists $stage_dir/congestion.rpt]} {
-    set stream [open $stage_dir/congestion.rpt]
-    set crowded [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-}
-puts "route: $crowded gcell edges over the adjusted capacity, none over the real one"
+set crowded [route_globally $stage_dir]
 
 # Repair timing on the global routes
 # Wires along the routes time hold into the SRAMs far better than the placement did, so
@@ -61,21 +48,8 @@ estimate_parasitics -global_routing
 report_corners global_route $stage_dir
 
 # Estimate power on the global routes
-# The estimate is vectorless (inputs toggle in one cycle of ten), at the slow corner, and
-# serves to compare layouts alone.
 # The router prints the global wire length (GRT-0018).
-set_power_activity -input -activity 0.1
-report_power -corner slow > $stage_dir/global_route_power.rpt
-set stream [open $stage_dir/global_route_power.rpt]
-set text [read $stream]
-close $stream
-if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
-    error "route: no total in the power report"
-}
-set report [open $stage_dir/global_route.rpt a]
-puts $report [format "global_route_power_mw %.1f" [expr {1e3 * $total}]]
-close $report
-puts [format "route: global_route_power_mw %.1f" [expr {1e3 * $total}]]
+report_global_route_power $stage_dir
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 log_cells repair_setup
