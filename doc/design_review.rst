@@ -131,6 +131,11 @@ more cases through it. Each became a testbench run, each run failed on the
 RTL of the first freeze, and the RTL was fixed at the cause. The table
 continues below.
 
+The specification's section on the compact derivative was reviewed in
+the same way before its layout began. That section was fixed for each of its five
+findings, which close the table as DR17 to DR21, and each is covered by a
+check or run of the derivative.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 28 20
@@ -187,3 +192,68 @@ continues below.
        set F1 merged, wait until its unmerged packet has ended, then enable
        F2.
      - the ``merge_order`` case of ``+test=review``, and ``+test=control``
+   * - DR17
+     - The core loses 241 um of width, all of it west of the 685.5 um SRAM
+       column, because the lanes keep their height and their cells. Beside
+       the label table the free width drops from 1,061 to about 830 um
+       while the same buses and request and grant wiring cross it, and the
+       Metal4 usage of release 1.0's hot spot (77%) scales to about 98%.
+       Equal cell density says nothing about wires that only pass through.
+     - serious
+     - The label table moves off the crossbar column's busiest rows. The
+       outline, the table's place and the blockages at the channel mouths
+       are decided by trials at global route on the frozen netlist, judged
+       by the usage at the tightest cut against release 1.0's 77%, by
+       overflow, wire length and the slack of the table read.
+     - the outline trials with their usage maps (run record "Compact
+       derivative outline trials"), and the derivative's final global and
+       detailed route (run record "Compact derivative closure")
+   * - DR18
+     - At 62% starting utilization the die is about 4,897,400 um2 against a
+       goal of 4,900,000 um2, less than one row (7,345 um2) of headroom,
+       and a core rounded up to 662 rows is over the goal. Any change of
+       outline that the routing trials call for would break it.
+     - serious
+     - The goal is 80% of release 1.0's die (4,958,000 um2), which admits
+       a core of up to 665 rows at the aspect of 1.3. The core is snapped
+       to whole rows and sites.
+     - the goal ``die_area_um2`` of the derivative's sign-off
+       configuration, and the derivative's target check (``make
+       compact-check-targets``), which holds the die to at most
+       4,958,000 um2
+   * - DR19
+     - The plan said that the derivative keeps every target of the
+       statement of work, but its outline starts at about 61% against 48%,
+       and it closes at 104 MHz directly instead of by a timing ECO of a
+       100 MHz base.
+     - serious
+     - Both departures are stated as the purpose of the derivative.
+       Release 1.0 stays the deliverable of the statement of work with its
+       own outline, checks and ECO, and the derivative's target check holds
+       the derivative to its own outline.
+     - the target checks of both outlines in CI (``make check-targets`` and
+       ``make compact-check-targets``), and the README's list of what the
+       derivative changes
+   * - DR20
+     - The port table planned 16 scan chains, but 19,218 flip-flops at
+       most 1,000 a chain need 20, so the south edge has 44 pins and not
+       about 36.
+     - minor
+     - 20 chains and 44 south pins.
+     - the derivative's target check of chains and pin sides, and its pin
+       order check against release 1.0 (``make compact-pin-order``)
+   * - DR21
+     - The plan compared the derivative's clock reach of 4.4 mm with the
+       5.0 mm corner of release 1.0, where no sink stood. The farthest sinks
+       of release 1.0 were about 4.3 mm away, so the trunk does not get
+       shorter.
+     - minor
+     - The comparison is corrected, and a trial clock tree is part of the
+       outline trials.
+     - the clock report at every corner on the derivative (``make
+       compact-clock-report``) and the trial trees of the outline trials
+
+The same review noted that the cell ceiling of the limits holds the
+synthesized count alone, while the statement of work counts placed cells.
+That difference stays in the pending list of the sign-off as the placed
+size, and the derivative does not change it.

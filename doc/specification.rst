@@ -457,8 +457,8 @@ west         ``igN_*``: 32 data, valid, end of packet, 16 requests,      440
              grant, 3 granted output and grant class per port, 55 each
 east         ``egN_*``: 32 data, valid, first, end of packet and ready   288
              per port, 36 each
-south        ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,             36
-             16 ``scan_in``, 16 ``scan_out``
+south        ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,             44
+             20 ``scan_in``, 20 ``scan_out``
 ============ =========================================================== =====
 
 On the west edge each port gets a band of 2,540 / 8 = 318 um for its 55
@@ -615,6 +615,236 @@ its database as for the base.
 The base revision meets 9.615 ns as routed, so the round changes no cell,
 and the 104 MHz database equals the base one. The run records give the
 slack at each period.
+
+Compact derivative
+------------------
+
+The compact derivative is a lower-cost chip of the next stepping. It takes
+the RTL and the macros of release 1.0 into a die of at most 80% of release
+1.0's, and it is closed at 104 MHz (9.615 ns) from synthesis on. Release
+1.0 stays the deliverable of the statement of work and is rebuilt and
+signed off unchanged beside it.
+
+Scope
+~~~~~
+
+The derivative changes the outline, the places that follow from it (the
+label table's among them) and the clock. The RTL, the macros, the pin
+sides and pin order, the structure of the clock tree, the grid layers, the
+scan (20 chains of at most 1,000 flip-flops) and every other target stay
+as in release 1.0.
+
+It departs from the statement of work in two ways, and does so on purpose.
+Its outline starts at about 61% utilization, where the statement of work
+sizes the outline at 48%. It is also closed at 104 MHz directly instead of
+by a timing ECO of a 100 MHz base, so it has no ECO round and no count of
+changed instances.
+
+The derivative is judged by its own sign-off configuration
+(``signoff/xbar_compact.toml``), whose limits are these:
+
+=============================== ===============================================
+Limit                           Value
+=============================== ===============================================
+functional clock                9.615 ns, 0.289 ns setup uncertainty (3%),
+                                0.05 ns hold uncertainty
+scan shift clock                40 ns, 1.2 ns setup and 0.05 ns hold uncertainty
+port budgets                    the outside shares of release 1.0, by mode
+throughput                      8 cells per cell time, sustained
+die                             at most 4,958,000 um2
+=============================== ===============================================
+
+The die goal is 80% of release 1.0's 6,198,533 um2, rounded down. The
+setup uncertainty is 11 ps less than the 0.3 ns that the ECO revision
+keeps, so each inside port budget is 11 ps longer than in the 9.615 ns
+column under "Timing budgets".
+
+The derivative's settings are in ``compact/config.mk``, which is read
+after the flow settings of release 1.0 (``flow/config.mk``). A setting
+that it leaves out keeps release 1.0's value. The derivative builds into
+``build/flow/compact``, and you run any flow or check target of release
+1.0 for it as ``make compact-<target>`` (for example ``make compact-gds``
+or ``make compact-views``).
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is made of the kit's ``CoreSite``, 0.48 um wide and 3.78 um tall.
+The margins are those of release 1.0, 10 um rounded up to whole sites and
+rows, which is 10.08 um in x and 11.34 um in y. Release 1.0 has a core of
+4,507 sites by 745 rows (2,163.36 x 2,816.10 um) in a die of 2,183.52 x
+2,838.78 um, or 6,198,533 um2.
+
+At 1.3 tall to 1 wide, a core of a given number of rows needs a width of
+at least its height divided by 1.3, rounded up to whole sites. The goal
+then limits the rows:
+
+===== ============ ===== ===================== ========== ===========
+Rows  Core height  Sites Die                   Die area   Starting
+      (um)               (um)                  (um2)      utilization
+===== ============ ===== ===================== ========== ===========
+664   2,509.92     4,023 1,951.20 x 2,532.60   4,941,609  61.5%
+665   2,513.70     4,030 1,954.56 x 2,536.38   4,957,507  61.3%
+666   2,517.48     4,035 1,956.96 x 2,540.16   4,970,992  61.1%
+===== ============ ===== ===================== ========== ===========
+
+At 666 rows the narrowest core at the aspect is 4,035 sites wide, and its
+die is 12,992 um2 over the goal. At 665 rows the aspect needs at least
+4,029 sites, and the goal allows a die at most
+4,958,000 / 2,536.38 = 1,954.74 um wide, which is a core of at most 4,030 sites. The core is
+therefore 4,030 sites by 665 rows, 1,934.40 x 2,513.70 um, with a height
+1.30 times its width. Its die of 1,954.56 x 2,536.38 um is 4,957,507 um2,
+493 um2 below the goal and 80.0% of release 1.0's. One row less gives a
+die 15,898 um2 smaller at 0.2 points more utilization.
+
+Starting utilization counts the standard cells, each flip-flop at the area
+of its scan twin, and the macros, over the core. The derivative's netlist
+is synthesized at 9.615 ns and has 60,389 cells by the synthesis
+report, against 60,395 for release 1.0 at 10 ns (60,386 by the sign-off
+command's count). The floorplan of run trial-west gives these figures:
+
+=================================== ==============
+Figure at the floorplan             Area (um2)
+=================================== ==============
+cells with scan flip-flops          1,635,732
+macros                              1,345,384
+cells and macros                    2,981,116
+core, 1,934.40 x 2,513.70 um        4,862,501
+=================================== ==============
+
+The cells and macros fill 61.3% of the derivative's core. Release 1.0's
+netlist fills 48.9% of its core of 6,092,238 um2 (run base-r9).
+
+Macro column and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The eight cell buffers (``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 x
+219.77 um) stack in four back-to-back pairs facing channels of 130 um, as
+in release 1.0. The label table (``RM_IHPSG13_1P_1024x32_c2_bm_bist``) is
+416.64 x 336.46 um.
+
+========================================== ============ ============
+Size (um)                                  Release 1.0  Derivative
+========================================== ============ ============
+core height                                2,816.10     2,513.70
+cell buffer column, 4 x (2 x 219.77 + 130) 2,278.16     2,278.16
+core left at each end of the column        268.97       117.77
+core width                                 2,163.36     1,934.40
+core width west of the 685.49 um column    1,477.87     1,248.91
+========================================== ============ ============
+
+The 440 ingress pins keep the west edge, each port in a band of one eighth
+of the core height. The floorplan spreads a port's 55 pins evenly over its
+band, a 56th of the band apart. That is 352.01 / 56 = 6.29 um in release
+1.0 and 314.21 / 56 = 5.61 um in the derivative, where a step spans about
+13 tracks of the horizontal layers' 0.42 um pitch against 15 in release
+1.0. The 288 egress pins keep the four shared channels of 130 um. The 44
+south pins (``clk``, ``rst_n``, ``test_mode``, ``scan_en``, 20 ``scan_in``
+and 20 ``scan_out``) keep their places from the south-west corner at an
+8 um pitch from 20 um, so the last one stands at 364 um.
+
+Free area and density
+~~~~~~~~~~~~~~~~~~~~~
+
+The standard cells of release 1.0 take 1.823 mm2 after the layout (run
+base-r9). The same figure is used for the derivative, whose netlist
+differs by six cells. The free area is the core less the macros and
+their halos, which are 4 um around each cell buffer and 10 um around the
+label table, counted inside the core only.
+
+================================== ============ ============
+Area (mm2)                         Release 1.0  Derivative
+================================== ============ ============
+core                               6.092        4.863
+macros                             1.345        1.345
+halos                              0.051        0.051
+free area                          4.696        3.466
+standard cells after the layout    1.823        1.823
+share of the free area             39%          53%
+covered at a density of 0.60       65%          88%
+================================== ============ ============
+
+At the placement density of release 1.0 (0.60) the cells cover
+1.823 / 0.60 = 3.04 mm2, about 88% of the derivative's free area. The empty bands
+of about 230 um at the north and south edges of release 1.0 therefore go
+away, and little room is left for the placer to spread cells at a hot
+spot.
+
+Clock trunk
+~~~~~~~~~~~
+
+The clock pin stays at the south-west corner, and the tree keeps the
+structure given under "Clock plan". A root buffer stands beside the pin,
+the trunk runs from it to the die centre with a branch to the west column,
+and its buffers stand at most ``CLOCK_TRUNK_STEP`` (1,300 um) apart. The
+trunk to the centre shortens from about 2,480 to 2,210 um and the west
+branch from about 1,490 to 1,340 um, so each keeps its two buffers.
+
+The reach of the tree is set by the farthest sinks and not by the trunk.
+In release 1.0 they stood about 4.3 mm of Manhattan distance from the pin,
+because its north band was empty. The derivative fills the core to its
+north-east corner, (1,944.48 - 20) + 2,525.04 = 4,450 um from the pin, or
+about 4.4 mm, so its tree reaches no less far. The insertion delay was
+2.161 ns at the slow corner in release 1.0 (run base-r9). The limits of
+2.7 ns insertion delay, 0.6 ns skew and 0.25 ns port register spread hold
+at every corner, and ``make compact-clock-report`` reports them.
+
+Grid
+~~~~
+
+The grid keeps its layers, widths and pitches: 0.44 um rails on Metal1,
+2.0 um Metal5 straps at a 20 um pitch over the SRAMs and 3.0 um TopMetal1
+straps at a 60 um pitch. Each 60 um of core width holds one VDD and one
+VSS strap of TopMetal1, so the derivative's core has 64 of them against 72
+in release 1.0. The power at 104 MHz was 60.3 mW (run eco-r4), with a
+static drop of 0.061% against the limit of 3%.
+
+Crossbar routing
+~~~~~~~~~~~~~~~~
+
+The derivative's core is 228.96 um narrower, and all of that width is lost
+west of the SRAM column, where the crossbar column runs, because the lanes
+beside the SRAMs keep their height and their cells. The nets that cross a
+horizontal cut through the crossbar column (nine 36-bit legs, the request
+and grant wiring and the lookup broadcast) are the same in both outlines.
+Equal cell density says nothing about these wires, which only pass
+through.
+
+Release 1.0 has its only routing hot spot where that cut is narrowest, in
+the rows of the label table, between the table and the lanes. It reaches
+77% of the Metal4 tracks in 40 um tiles of the routed layout (run base-r8,
+the same layout as base-r9). The table and the SRAM column leave
+2,163.36 - 685.49 - 416.64 = 1,061 um of free width in those rows. In the
+derivative's core they would leave 1,934.40 - 685.49 - 416.64 = 832 um,
+and the usage would scale to 77% x 1,061 / 832 = 98%. The label table must
+therefore move off the crossbar column's middle rows. The lookup address
+and read data paths lengthen with the move, and the table read to its
+output register is the worst setup path of both revisions of release 1.0
+(+1.294 ns at 9.615 ns, run eco-r4).
+
+The outline, the table's place and the blockages at the channel mouths
+were decided by trials at global route on the frozen netlist. Each trial
+was judged by the routing usage at the tightest cut against the 77% at
+which release 1.0 routed, by overflow, by wire length and by the slack of
+the table read. The run record "Compact derivative outline trials"
+describes them.
+
+Label table
+~~~~~~~~~~~
+
+The label table stands against the south edge of the core with its pins
+facing north, centred between the ingress pins and the west edge of the
+cell buffer column (``TABLE_PLACE = south``, ``TABLE_CENTRE = 0.5``).
+Both its lookup addresses and its read data serve all eight ports, which
+are spread over the whole height, so an edge place costs little wire and
+clears the crossbar column's middle rows. At global route (run
+trial-south) the fullest 40 um tile holds 66% of the Metal4 tracks,
+against 84% with the table where release 1.0 has it (trial-west) and 79%
+for release 1.0 itself at the same stage. No gcell edge ends over the
+adjusted capacity, and the table read keeps +1.357 ns of setup slack at
+9.615 ns. A place against the north edge (trial-north) routed nearly as
+well, with more crowded tiles and 0.1 ns less slack on the table read.
+The channel mouths keep release 1.0's blockages at 50% density.
 
 Verification
 ------------
