@@ -13,6 +13,20 @@ xbar,setup_slack_ns,1.6794
 xbar,synth_cells,60386
 xbar,timed_endpoints,84921
 xbar,wire_length_um,6.20353e+06
+xbar_compact,bench_cells_per_cell_time,8
+xbar_compact,cell_area_um2,1.82123e+06
+xbar_compact,core_area_um2,4.8625e+06
+xbar_compact,die_area_um2,4.95751e+06
+xbar_compact,excepted_endpoints,4856
+xbar_compact,exceptions,8
+xbar_compact,hold_slack_ns,0.042783
+xbar_compact,max_delays_ns,25
+xbar_compact,period_ns,9.615
+xbar_compact,power_mw,59.8902
+xbar_compact,setup_slack_ns,1.27089
+xbar_compact,synth_cells,60380
+xbar_compact,timed_endpoints,84921
+xbar_compact,wire_length_um,6.0466e+06
 xbar_eco,bench_cells_per_cell_time,8
 xbar_eco,cell_area_um2,1.82309e+06
 xbar_eco,core_area_um2,6.09224e+06
