@@ -152,7 +152,12 @@ checkout, and ``make eco`` runs the ECO round on it and builds the
 104 MHz revision. The GDS of each revision is written to
 ``build/flow/base/final/`` or ``build/flow/eco/final/``, and the other
 views to ``build/flow/base/views/`` or ``build/flow/eco/views/``. The
-``build/`` folder is not part of the repository.
+compact derivative (104 MHz in a die of 1,954.56 x 2,536.38 um) is built
+by ``make compact-gds compact-views`` into ``build/flow/compact/final/``
+and ``build/flow/compact/views/``, with the same files. Its pins keep the
+sides and order of release 1.0 at its own pitch, so the chip's routing to
+it must follow its own LEF. The ``build/`` folder is not part of the
+repository.
 
 ================================ ==============================================
 File                             Content

@@ -21,7 +21,9 @@ gives the sizes and margins of its layout.
 
 The block is built in IHP SG13G2 with nine SRAM macros. It closes at
 100 MHz, and a timing ECO of the routed database raises it to 104 MHz for
-the next stepping. Both revisions are delivered. It was planned at about
+the next stepping. Both revisions are delivered. A compact derivative
+lays the same design out again in a die a fifth smaller, closed at
+104 MHz from synthesis on (section "Compact derivative"). It was planned at about
 32,000 placed cells and has 60,386 synthesized and 79,000 placed cells.
 The plan did not count the packet states per input and class (800
 flip-flops in each output module) or the 800 clock gates of the
@@ -845,6 +847,38 @@ adjusted capacity, and the table read keeps +1.357 ns of setup slack at
 9.615 ns. A place against the north edge (trial-north) routed nearly as
 well, with more crowded tiles and 0.1 ns less slack on the table read.
 The channel mouths keep release 1.0's blockages at 50% density.
+
+Results
+~~~~~~~
+
+The derivative passed its whole sign-off at 9.615 ns at the first
+attempt (run compact-r1, run record "Compact derivative closure"). The
+table sets it beside both revisions of release 1.0.
+
+================================ ============ ============ ============
+Figure                           base-r9      eco-r4       compact-r1
+================================ ============ ============ ============
+period                           10 ns        9.615 ns     9.615 ns
+die area (um2)                   6,198,533    6,198,533    4,957,507
+starting utilization             48.9%        48.9%        61.3%
+placed cells                     79,000       79,000       78,759
+cell area                        1.823 mm2    1.823 mm2    1.821 mm2
+wire length                      6.20 m       6.20 m       6.05 m
+worst setup, slow                +1.679 ns    +1.294 ns    +1.271 ns
+worst hold, fast                 +0.050 ns    +0.050 ns    +0.043 ns
+insertion delay, slow            2.161 ns     2.161 ns     2.162 ns
+skew, slow                       0.265 ns     0.265 ns     0.321 ns
+port register spread, slow       0.148 ns     0.148 ns     0.164 ns
+power, workload                  58.0 mW      60.3 mW      59.9 mW
+static IR drop                   0.059%       0.061%       0.041%
+DRC markers                      0            0            0
+flow and sign-off run time       50 min       47 min       50 min
+================================ ============ ============ ============
+
+Insertion delay and skew are the project's clock report, and the port
+register spread is the sign-off command's. The derivative's worst setup
+path is a scheduler path, and the table read keeps +1.395 ns in the
+flow's own timing of the routed layout.
 
 Verification
 ------------

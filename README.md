@@ -9,7 +9,9 @@ in two-port SRAMs, reassemble merged flows packet by packet, rewrite the
 outgoing label and send them to eight egress framers. A single-port label
 table, written by in-band control cells, gives each flow its outgoing
 label, merge flag and class. The base revision runs at 100 MHz, and a
-timing ECO raises the next stepping to 104 MHz.
+timing ECO raises the next stepping to 104 MHz. A compact derivative lays
+the same design out again in a die a fifth smaller, closed at 104 MHz
+from synthesis on, for a lower-cost chip of the next stepping.
 
 ![Routed layout, run base-r9](runs/xbar_routed.png)
 
@@ -18,19 +20,21 @@ back-to-back pairs on the east edge with the egress pins in their shared
 channels, the label table at mid-height on the west side, and the ingress
 pins on the west edge.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0. Its figures come from `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 549452f, runs
-base-r9 (100 MHz) and eco-r4 (104 MHz), and from `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit ca06598, runs
-base-rel and eco-rel, unless a row says otherwise. The commits between
-them renew the sign-off record and change the testbench's process
-structure, the bench's simulator and documents, and none of the layout.
-Later commits change only this README and `runs/`. All four whole runs
-ended in SIGNOFF PASS, the release runs with the record check passing, so
-both revisions are signed off at their clocks. The size target is missed and stands in
-`signoff/pending` (see below).
+This is release 1.1: release 1.0, unchanged, and the compact derivative.
+Release 1.0's figures come from `make signoff SIGNOFF_FLAGS=--record` on
+a clean checkout of commit 549452f, runs base-r9 (100 MHz) and eco-r4
+(104 MHz), and from `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit ca06598, runs base-rel and eco-rel, unless a row says
+otherwise. Its layout did not change in release 1.1: the rebuilt final
+DEF and GDS equal those of the release runs byte for byte (run record
+"Compact derivative closure"). The derivative's figures come from run
+compact-r1, the flow and whole sign-off of its layout at commit d58b504,
+which ended in SIGNOFF PASS for `signoff/xbar_compact.toml`. The size
+target is missed and stands in `signoff/pending` (see below).
+
+### Release 1.0
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -56,25 +60,56 @@ layout (port registers within 0.148 ns of their mean at the slow corner).
 The IR figure is fed over all 36 TopMetal1 pin straps of each rail, as
 the block's pins are, so the chip's own grid adds its drop on top.
 
+### Compact derivative
+
+The derivative has the RTL, macros, pin sides and order, clock structure,
+grid layers, scan and targets of release 1.0, with two departures from the
+statement of work, on purpose: its outline starts at 61.3% utilization
+against the statement of work's 48%, and it is closed at 104 MHz from
+synthesis on, without a 100 MHz base and an ECO round, so it has no count
+of changed instances. Its settings are `compact/config.mk`, its
+derivation is in the specification (section "Compact derivative"), and
+the label table's place at the south edge was chosen by trials at global
+route (run record "Compact derivative outline trials").
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Die | at most 4,958,000 um2 (80% of release 1.0), 1.3 tall to 1 wide | 1,954.56 x 2,536.38 um (1.298), 4,957,507 um2; core 4,030 sites by 665 rows | compact-r1 sign-off goals, target check |
+| Starting utilization | about 61% (departure from 48%) | 61.3% at the floorplan, 65.1% routed | compact-r1, utilization |
+| Core clock | 9.615 ns from synthesis on (departure), slow 1.08 V 125 C, 5% OCV, 0.289 ns setup uncertainty | setup slack +1.271 ns (scheduler path); table read +1.395 ns (flow's timing); reset recovery +2.375 ns; shift mode +11.159 ns | compact-r1 sign-off |
+| Hold | 50 ps uncertainty, at every corner | +0.043 ns (fast corner) | compact-r1 sign-off |
+| Insertion delay | at most 2.7 ns | 2.162 ns slow, 1.512 typical, 0.870 fast | compact-r1, clock report |
+| Skew | at most 0.6 ns | 0.321 ns slow, 0.254 typical, 0.119 fast | compact-r1, clock report |
+| Port registers | within 0.25 ns of their mean | 0.152 ns slow, 0.131 typical, 0.058 fast | compact-r1, clock report |
+| Static IR drop | 3% per rail | 0.041% (0.49 mV) at 59.9 mW | compact-r1 sign-off |
+| Throughput | 8 cells per cell time | 8.000 | compact-r1 bench |
+| Cells | about 32,000 placed | 78,759 placed (60,380 synthesized by the sign-off count) | compact-r1 sign-off |
+| Pins | sides and order of release 1.0 | 440 west, 288 east, 44 south, in release 1.0's order | compact-r1, pin order check |
+| Scan | chains of at most 1,000, 25 MHz shift | 20 chains of at most 961; shift met | compact-r1, scan shift |
+| Routing | no overflow, DRC and LVS clean | 0 gcell edges over the adjusted capacity; 0 DRC markers; LVS clean | compact-r1 |
+
+The derivative's routed layout and routing usage map are
+`runs/xbar_compact_routed.png` and `runs/xbar_compact_routing_usage.png`.
+
 ## Hand-off
 
 Each revision's views are built by make from a clean checkout. The
 integration notes (`doc/integration.rst`, section "Views") say how to use
 them.
 
-| View | Base revision, 100 MHz | ECO revision, 104 MHz |
-| --- | --- | --- |
-| GDS with the SRAMs merged in | `make gds`: `build/flow/base/final/xbar.gds` | `make eco`: `build/flow/eco/final/xbar.gds` |
-| LEF abstract | `make views`: `build/flow/base/views/xbar.lef` | `make eco`: `build/flow/eco/views/xbar.lef` |
-| Liberty, slow and fast | `make views`: `build/flow/base/views/xbar_slow.lib`, `xbar_fast.lib` | `make eco`: `build/flow/eco/views/xbar_slow.lib`, `xbar_fast.lib` |
-| Netlist with scan | `make views`: `build/flow/base/views/xbar.v` | `make eco`: `build/flow/eco/views/xbar.v` |
-| SPEF, slow and fast | `make views`: `build/flow/base/views/xbar_slow.spef`, `xbar_fast.spef` | `make eco`: `build/flow/eco/views/xbar_slow.spef`, `xbar_fast.spef` |
-| SDC, functional and shift modes | `make views`: `build/flow/base/views/xbar_func.sdc`, `xbar_shift.sdc` | `make eco`: `build/flow/eco/views/xbar_func.sdc`, `xbar_shift.sdc` |
+| View | Base revision, 100 MHz | ECO revision, 104 MHz | Compact derivative, 104 MHz |
+| --- | --- | --- | --- |
+| GDS with the SRAMs merged in | `make gds`: `build/flow/base/final/xbar.gds` | `make eco`: `build/flow/eco/final/xbar.gds` | `make compact-gds`: `build/flow/compact/final/xbar.gds` |
+| LEF abstract | `make views`: `build/flow/base/views/xbar.lef` | `make eco`: `build/flow/eco/views/xbar.lef` | `make compact-views`: `build/flow/compact/views/xbar.lef` |
+| Liberty, slow and fast | `make views`: `build/flow/base/views/xbar_slow.lib`, `xbar_fast.lib` | `make eco`: `build/flow/eco/views/xbar_slow.lib`, `xbar_fast.lib` | `make compact-views`: `build/flow/compact/views/xbar_slow.lib`, `xbar_fast.lib` |
+| Netlist with scan | `make views`: `build/flow/base/views/xbar.v` | `make eco`: `build/flow/eco/views/xbar.v` | `make compact-views`: `build/flow/compact/views/xbar.v` |
+| SPEF, slow and fast | `make views`: `build/flow/base/views/xbar_slow.spef`, `xbar_fast.spef` | `make eco`: `build/flow/eco/views/xbar_slow.spef`, `xbar_fast.spef` | `make compact-views`: `build/flow/compact/views/xbar_slow.spef`, `xbar_fast.spef` |
+| SDC, functional and shift modes | `make views`: `build/flow/base/views/xbar_func.sdc`, `xbar_shift.sdc` | `make eco`: `build/flow/eco/views/xbar_func.sdc`, `xbar_shift.sdc` | `make compact-views`: `build/flow/compact/views/xbar_func.sdc`, `xbar_shift.sdc` |
 
-The SDC of each revision is written for its layout: it gives its period
+The SDC of each revision and of the derivative is written for its layout: it gives its period
 as a value and names the register clock pin that its port budgets count
-from, so it reads without any script of the flow. `make own-checks` and
-`make eco-own-checks` time each SDC in the timer alone with the netlist
+from, so it reads without any script of the flow. `make own-checks`,
+`make eco-own-checks` and `make compact-own-checks` time each SDC in the timer alone with the netlist
 and parasitics, and check that the LEF's pins are the routed pins on
 their sides, that the supply pins are on TopMetal1 alone and that nothing
 of the block lies on TopMetal2.
@@ -116,14 +151,29 @@ Closed:
   frozen layout, scan shift, hand-off and clock report checks of the ECO
   revision passing. The round's repair path was seen to work at 8.4 ns
   (run eco-p2).
+- The compact derivative at 104 MHz in a die of 4,957,507 um2 (goal at
+  most 4,958,000): SIGNOFF PASS for `signoff/xbar_compact.toml` at the
+  first whole run (compact-r1, 29 checks, DRC and LVS included), with its
+  own scan shift, reset, clock report, utilization, hand-off, target and
+  pin order checks passing on the same layout. Its outline is derived in
+  the specification, its review findings are DR17 to DR21, and the three
+  outline trials and the closure have their run records.
 
 Open:
 
 - The sign-off leaves out the kit's extra DRC rules, as a release of
   over 10,000 cells does, and the density rules after fill; neither was
-  run.
+  run, for either release 1.0 or the derivative.
+- `make signoff` signs off all three configurations, but for release 1.1
+  it has not been run with `--record` as a whole: the record's rows of
+  `xbar` and `xbar_eco` are those of runs base-r9 and eco-r4, whose layout
+  is unchanged, and the rows of `xbar_compact` are those of its own whole
+  run compact-r1. The two whole runs of all three configurations (about
+  two and a half hours each) did not both fit in the time, and the run
+  with the release bars was kept.
 - The design is about two and a half times the specification's size of
-  32,000 cells, even at the smallest slot count: 79,000 cells placed,
+  32,000 cells, even at the smallest slot count: 79,000 cells placed
+  (78,759 in the derivative),
   over the ceiling of 64,000 in the specification's limits, which the
   sign-off size check holds only to the synthesized count (60,386). It
   stands in `signoff/pending`. The plan did not count the packet states
@@ -133,12 +183,14 @@ Open:
   run record "Layout cells, placement density and reset" have the
   breakdown.
 - The scan chains are 20, not the 16 of the plan, for the same reason.
-- Global routing leaves 2 gcell edges over the adjusted capacity (none
-  over the real track count) in the crossbar column.
+- Global routing of release 1.0 leaves 2 gcell edges over the adjusted
+  capacity (none over the real track count) in the crossbar column. The
+  derivative leaves none.
 - The sign-off command's `frozen` check takes no start DEF equal to the
   final one, which the ECO round writes when it changes nothing; tried
-  again with the command's version 1.6d, it still stops with "frozen.start
-  is the final layout itself". The ECO configuration starts it from the
+  again with the command's version 1.6d for release 1.1 (`--only frozen`
+  with the base DEF as start), it still stops with "frozen.start is the
+  final layout itself". The ECO configuration starts it from the
   base netlist (ports, netlist, logic, clock tree), and the project's own
   `eco/frozen_layout.py` holds the outline, pins, pin order, macros and
   grid (run record "Timing ECO at 104 MHz").
@@ -161,8 +213,9 @@ command's lock, design, bench, coverage and mutant checks, the flow
 through placement, the early sign-off run on the placed design, the
 equivalence proof of the placed netlist, the floorplan and scan target
 check, the scan shift and four-state reset checks, and the bad-input cases
-of these checks, and ends with a line that counts the passed and failed
-steps. It took 16 minutes on a clean clone of commit bbf10bd with an
+of these checks, then the derivative's flow through placement, its early
+sign-off run, its target check and its pin order check with its bad-input
+case, and ends with a line that counts the passed and failed steps. It took 16 minutes on a clean clone of commit bbf10bd with an
 empty home folder, against 25 minutes before. About 10 of them are the
 sign-off command's `function` checks. That command builds the bench three
 times (bench, coverage, mutants) without optimization, one build after
@@ -179,7 +232,9 @@ Other targets:
 | `make place` | synthesis, floorplan with scan and power grid, placement |
 | `make gds views` | clock tree, routing, final database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/flow/base/views/` |
 | `make eco` | the 104 MHz ECO round on the routed base database, with its GDS and views in `build/flow/eco/` |
-| `make signoff` | every stage to GDS for both revisions, the project's own checks and the whole sign-off run of each (`signoff/xbar.toml`, `signoff/xbar_eco.toml`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS for both revisions and the derivative, the project's own checks and the whole sign-off run of each (`signoff/xbar.toml`, `signoff/xbar_eco.toml`, `signoff/xbar_compact.toml`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make compact-TARGET` | any flow or check target for the compact derivative, in `build/flow/compact/` with `compact/config.mk`: `compact-place`, `compact-gds`, `compact-views`, `compact-own-checks`, `compact-check-targets`, `compact-pin-order` |
+| `make route-trial` | an outline trial to global route, with its usage map (`compact-route-trial` for the derivative) |
 | `make own-checks` | scan shift, four-state reset, clock report, utilization and hand-off checks |
 | `make eco-own-checks` | frozen layout, scan shift, hand-off and clock report of the ECO revision |
 | `make cell-account` | the final layout's cells by kind, by the step that added them and by the net they serve |
@@ -211,6 +266,7 @@ build goes to `build/`.
 | `tools/` | everything that names the tools |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, protocol models, verification |
-| `runs/` | the runs table, run records and the layout picture |
+| `runs/` | the runs table, run records, the layout pictures and the usage maps |
 | `eco/` | the timing ECO round, its make include, design description and frozen layout check |
+| `compact/` | the compact derivative's settings, make include and design description |
 | `tests/cases/` | inputs that the project's own checks must reject |
