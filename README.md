@@ -215,14 +215,19 @@ equivalence proof of the placed netlist, the floorplan and scan target
 check, the scan shift and four-state reset checks, and the bad-input cases
 of these checks, then the derivative's flow through placement, its early
 sign-off run, its target check and its pin order check with its bad-input
-case, and ends with a line that counts the passed and failed steps. It took 16 minutes on a clean clone of commit bbf10bd with an
-empty home folder, against 25 minutes before. About 10 of them are the
-sign-off command's `function` checks. That command builds the bench three
-times (bench, coverage, mutants) without optimization, one build after
-another, runs about 4 minutes of mutants and a minute of mutant proofs,
-and its timing audit in the early run takes about 80 s on one thread;
-none of this is in the project's hands. The project's part was the
-bench's structure: each test now runs in a process of its own, which cut
+case, and ends with a line that counts the passed and failed steps. On a
+clean clone of commit 306eaab with an empty home folder it passed all 14
+steps in 21 minutes, with a whole sign-off run beside it on the same
+machine. The sign-off command's `function` checks took about 12 of them,
+release 1.0's flow to placement and early run 4, the equivalence proof
+and the own checks 2, and the derivative's flow to placement, early run,
+target and pin order checks 4. Release 1.0's steps alone took 16 minutes
+on a clean clone of commit bbf10bd. The `function` checks build the bench
+three times (bench, coverage, mutants) without optimization, one build
+after another, run about 4 minutes of mutants and a minute of mutant
+proofs, and each early run spends about 80 s in a timing audit on one
+thread; none of this is in the project's hands. The project's part was
+the bench's structure: each test runs in a process of its own, which cut
 each of the three builds from about 270 s to 77 s.
 
 Other targets:
