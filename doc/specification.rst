@@ -852,8 +852,10 @@ Results
 ~~~~~~~
 
 The derivative passed its whole sign-off at 9.615 ns at the first
-attempt (run compact-r1, run record "Compact derivative closure"). The
-table sets it beside both revisions of release 1.0.
+attempt (run compact-r1, run record "Compact derivative closure"), and
+again under the release bars from a clean checkout with the same figures
+(run compact-rel11). The table sets it beside both revisions of release
+1.0.
 
 ================================ ============ ============ ============
 Figure                           base-r9      eco-r4       compact-r1

@@ -102,22 +102,31 @@ own clock figures of release 1.0 are the clock report of base-r9. The
 derivative is 20% smaller in die and 6% shorter in wire, because the cells
 no longer spread into empty bands. Its static drop is lower, since its
 grid is fed over 32 straps per rail on a smaller core. Its skew is larger
-by about 0.06 ns, which the tree builder spends on the denser core; it
-stays far under the limit of 0.6 ns.
+by 0.06 ns in the project's clock report and 0.08 ns in the sign-off
+command's, which the tree builder spends on the denser core. It stays far
+under the limit of 0.6 ns.
 
 Release 1.0 unchanged
 ---------------------
 
-The scripts that both layouts use changed for the derivative
-(``floorplan.tcl`` takes the label table's place as a setting,
+The reference is release 1.0's layout in the working folder. Before any
+change, make found every stage of it unchanged against commit f9c75b6,
+the last commit of release 1.0, so it is the layout of that commit's
+scripts. The scripts that both layouts use then changed for the
+derivative (``floorplan.tcl`` takes the label table's place as a setting,
 ``route.tcl`` calls the global routing from a file of its own). Release
 1.0's floorplan and routing stages therefore ran again in the working
-folder, wrote databases equal byte for byte to the earlier ones, so that
-placement, tree, final, GDS and views were skipped, and the final DEF and
-GDS kept their SHA-256 digests of the layout that was signed off in the
-release runs (DEF ``85dd05f6...``, GDS ``3f7f5cc8...``). The release run
-of the three configurations rebuilds it again from a clean checkout (run
-record "Release 1.1").
+folder and wrote databases equal byte for byte to the earlier ones, so
+placement, tree, final, GDS and views were skipped, and the final DEF kept
+its SHA-256 digest (``85dd05f6...``).
+
+The release run rebuilt every stage from a clean checkout of commit
+306eaab (run record "Release 1.1"). Its final DEF of release 1.0 is equal
+byte for byte to the reference. Its GDS differs from the reference only in the time stamps that the
+writer puts in the library and structure records: with those set to zero
+(``flow/scripts/gds_digest.py``), both have the digest ``60d45001...`` over
+13,267,812 records. The derivative's DEF and GDS of the same run are equal
+to those of compact-r1 in the same way.
 
 Not run
 -------

@@ -11,76 +11,91 @@ on, WNS and hold are the sign-off figures where it ran. Area is
 the standard cell area after the stage, macros not included. A commit of
 "tree" means a working tree that was not committed.
 
-=========== ======== ================ ======== ======== ====== ======== ==== ========== ========
-Run         Commit   Stage reached    WNS (ns) TNS (ns) Hold   Overflow DRC  Area (mm2) Cells
-=========== ======== ================ ======== ======== ====== ======== ==== ========== ========
-trial-64    35a1c42  synthesis        --       --       --     --       --   1.94       82,086
-base-p1     e76fe6d  global placement --       --       --     --       --   --         --
-base-p2     35a1c42  placement        +1.715   0.000    --     --       --   1.67       71,124
-base-r1     tree     GDS, sign-off    --       --       -0.063 --       --   --         --
-base-r2     ecad323  GDS, sign-off    +1.641   0.000    +0.029 0        4    1.77       77,322
-base-r3     8aa2fd2  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
-base-r4     b3503cb  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
-base-p3     948e8e7  placement        +1.739   0.000    --     --       --   1.73       75,179
-base-r5     tree     GDS, 20 checks   +0.756   0.000    +0.059 0        0    1.83       80,596
-base-r6     d2ee74c  GDS, sign-off    +0.756   0.000    +0.059 0        0    1.83       80,596
-eco-p1      tree     ECO at 8.8 ns    +0.038   0.000    +0.060 0        0    1.83       80,596
-eco-p2      tree     ECO at 8.4 ns    +0.042   0.000    +0.060 0        0    1.83       80,596
-eco-r1      tree     ECO, 8 checks    +0.756   0.000    +0.059 0        0    1.83       80,596
-base-r7     1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
-eco-r2      1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
-base-p4     tree     route            +1.646   0.000    +0.084 0        0    1.83       79,275
-base-p5     tree     route            +1.695   0.000    +0.041 0        0    1.82       78,789
-base-p6     tree     route            +1.742   0.000    +0.067 0        0    1.82       79,000
-base-p7     tree     route            +1.296   0.000    +0.064 0        0    1.86       79,737
-base-p8     tree     route            +1.736   0.000    +0.052 0        0    1.82       78,687
-base-r8     4a00020  route, 2 checks  +1.679   0.000    +0.050 0        0    1.82       79,000
-base-r9     549452f  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
-eco-r4      549452f  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
-base-rel    ca06598  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
-eco-rel     ca06598  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
-trial-west  d58b504  global route     +1.385   0.000    -0.001 0        --   1.82       78,491
-trial-north d58b504  global route     +1.259   0.000    -0.037 0        --   1.83       78,761
-trial-south d58b504  global route     +1.357   0.000    +0.007 0        --   1.82       78,394
-compact-r1  d58b504  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
-=========== ======== ================ ======== ======== ====== ======== ==== ========== ========
+============= ======== ================ ======== ======== ====== ======== ==== ========== ========
+Run           Commit   Stage reached    WNS (ns) TNS (ns) Hold   Overflow DRC  Area (mm2) Cells
+============= ======== ================ ======== ======== ====== ======== ==== ========== ========
+trial-64      35a1c42  synthesis        --       --       --     --       --   1.94       82,086
+base-p1       e76fe6d  global placement --       --       --     --       --   --         --
+base-p2       35a1c42  placement        +1.715   0.000    --     --       --   1.67       71,124
+base-r1       tree     GDS, sign-off    --       --       -0.063 --       --   --         --
+base-r2       ecad323  GDS, sign-off    +1.641   0.000    +0.029 0        4    1.77       77,322
+base-r3       8aa2fd2  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
+base-r4       b3503cb  SIGNOFF PASS     +1.641   0.000    +0.029 0        0    1.77       77,322
+base-p3       948e8e7  placement        +1.739   0.000    --     --       --   1.73       75,179
+base-r5       tree     GDS, 20 checks   +0.756   0.000    +0.059 0        0    1.83       80,596
+base-r6       d2ee74c  GDS, sign-off    +0.756   0.000    +0.059 0        0    1.83       80,596
+eco-p1        tree     ECO at 8.8 ns    +0.038   0.000    +0.060 0        0    1.83       80,596
+eco-p2        tree     ECO at 8.4 ns    +0.042   0.000    +0.060 0        0    1.83       80,596
+eco-r1        tree     ECO, 8 checks    +0.756   0.000    +0.059 0        0    1.83       80,596
+base-r7       1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
+eco-r2        1807e2a  SIGNOFF PASS     +0.756   0.000    +0.059 0        0    1.83       80,596
+base-p4       tree     route            +1.646   0.000    +0.084 0        0    1.83       79,275
+base-p5       tree     route            +1.695   0.000    +0.041 0        0    1.82       78,789
+base-p6       tree     route            +1.742   0.000    +0.067 0        0    1.82       79,000
+base-p7       tree     route            +1.296   0.000    +0.064 0        0    1.86       79,737
+base-p8       tree     route            +1.736   0.000    +0.052 0        0    1.82       78,687
+base-r8       4a00020  route, 2 checks  +1.679   0.000    +0.050 0        0    1.82       79,000
+base-r9       549452f  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
+eco-r4        549452f  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
+base-rel      ca06598  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
+eco-rel       ca06598  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
+trial-west    d58b504  global route     +1.385   0.000    -0.001 0        --   1.82       78,491
+trial-north   d58b504  global route     +1.259   0.000    -0.037 0        --   1.83       78,761
+trial-south   d58b504  global route     +1.357   0.000    +0.007 0        --   1.82       78,394
+compact-r1    d58b504  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
+base-rel11    306eaab  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
+eco-rel11     306eaab  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
+compact-rel11 306eaab  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
+============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
 
-- Trial sy nthesis and slot count: trial-64 and the 32-slot decision.
-- Base pla cement, runs base-p1 and base-p2: the scan chain count and the
-  first pl aced design.
-- Base clo ck tree and routing, runs base-r1 and base-r2: the trunk, the
-  hold rep air at global route, and the routed figures.
-- Base sig n-off, runs base-r2 to base-r4: the M1.e markers, the passing
-  whole si gn-off run and its repeat from a clean checkout.
-- Second R TL freeze, runs base-p3, base-r5 and base-r6: the four cases of
-  the seco nd plan review, the frozen outline, and the figures before and
+- Trial synthesis and slot count: trial-64 and the 32-slot decision.
+- Base placement, runs base-p1 and base-p2: the scan chain count and the
+  first placed design.
+- Base clock tree and routing, runs base-r1 and base-r2: the trunk, the
+  hold repair at global route, and the routed figures.
+- Base sign-off, runs base-r2 to base-r4: the M1.e markers, the passing
+  whole sign-off run and its repeat from a clean checkout.
+- Second RTL freeze, runs base-p3, base-r5 and base-r6: the four cases of
+  the second plan review, the frozen outline, and the figures before and
   after.
-- Timing E CO at 104 MHz, runs eco-p1, eco-p2, eco-r1 and eco-r2: the
-  round, i ts repair path at shorter periods, the frozen check and the
-  whole si gn-off of both revisions.
-- Layout c ells, placement density and reset, runs base-p4 to base-p8 and
-  base-r8:  where the cells that the layout adds come from, the density
-  trials a nd the reset synchronizer beside its pin.
-- Release  1.0, runs base-r9, eco-r4, base-rel and eco-rel: the whole
-  sign-off  of both revisions with the record, and the release runs.
+- Timing ECO at 104 MHz, runs eco-p1, eco-p2, eco-r1 and eco-r2: the
+  round, its repair path at shorter periods, the frozen check and the
+  whole sign-off of both revisions.
+- Layout cells, placement density and reset, runs base-p4 to base-p8 and
+  base-r8: where the cells that the layout adds come from, the density
+  trials and the reset synchronizer beside its pin.
+- Release 1.0, runs base-r9, eco-r4, base-rel and eco-rel: the whole
+  sign-off of both revisions with the record, and the release runs.
+- Compact derivative outline trials, runs trial-west, trial-north and
+  trial-south: the label table's place in the derivative's outline,
+  judged at global route by usage maps, overflow, wire and slack.
+- Compact derivative closure, run compact-r1: the derivative's flow and
+  whole sign-off at 104 MHz, and its figures beside release 1.0.
+- Release 1.1, runs base-rel11, eco-rel11 and compact-rel11: the release
+  run of all three configurations from a clean checkout.
 
-base-rel a nd eco-rel are the release runs (``--release``).
-base-p4 to  base-p8 ran the flow to the routed database on the working
-tree; thei r WNS and hold are the route stage's, on extracted wires.
-base-p7 an d base-p8 are the density trials (0.45 and 0.70). base-r8 is the
-flow of co mmit 4a00020 with the ``slack`` and ``electrical`` checks of the
-sign-off c ommand.
+base-rel and eco-rel are the release runs (``--release``) of release
+1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
+The trials and compact-r1 ran on a working tree whose flow files equal
+those of commit d58b504. The trials' WNS and hold are those of global
+route before any repair there, and their area and cells those after the
+clock tree.
+base-p4 to base-p8 ran the flow to the routed database on the working
+tree; their WNS and hold are the route stage's, on extracted wires.
+base-p7 and base-p8 are the density trials (0.45 and 0.70). base-r8 is the
+flow of commit 4a00020 with the ``slack`` and ``electrical`` checks of the
+sign-off command.
 
-From base- r5 to base-r7, the worst setup slack is the recovery path from
-``rst_n``  to the reset synchronizer, held by a 5 ns maximum delay; the
-worst path  of the clock ``clk`` has +1.500 ns at 10 ns and +1.240 ns at
-9.615 ns.  eco-p1 and eco-p2 are probes of the round at shorter periods,
-timed by t he flow alone, and eco-r1 ran eight checks of the ECO
-configurat ion, of which ``frozen`` stopped on its start DEF (see the
+From base-r5 to base-r7, the worst setup slack is the recovery path from
+``rst_n`` to the reset synchronizer, held by a 5 ns maximum delay; the
+worst path of the clock ``clk`` has +1.500 ns at 10 ns and +1.240 ns at
+9.615 ns. eco-p1 and eco-p2 are probes of the round at shorter periods,
+timed by the flow alone, and eco-r1 ran eight checks of the ECO
+configuration, of which ``frozen`` stopped on its start DEF (see the
 record).
 
-base-p1 st opped in scan stitching (18,898 flip-flops in 16 chains). The
-area of tr ial-64 is the synthesized cell area without macros, taken from
-the synthe sis report (4.19 mm2 with its 2.25 mm2 of macros).
+base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
+area of trial-64 is the synthesized cell area without macros, taken from
+the synthesis report (4.19 mm2 with its 2.25 mm2 of macros).

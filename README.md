@@ -23,16 +23,25 @@ pins on the west edge.
 ## Release 1.1
 
 This is release 1.1: release 1.0, unchanged, and the compact derivative.
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+306eaab rebuilt all three layouts and gave SIGNOFF PASS under the release
+bars, with the record check passing, for `signoff/xbar.toml` (run
+base-rel11, 30 checks), `signoff/xbar_eco.toml` (eco-rel11, 31 checks) and
+`signoff/xbar_compact.toml` (compact-rel11, 30 checks), in 159 minutes
+(run record "Release 1.1"). Their figures equal those below to the last
+digit. Later commits change only documents (this README, `doc/` and
+`runs/`) and add `flow/scripts/gds_digest.py`, which compares GDS files
+without their time stamps and which no build step uses.
+
 Release 1.0's figures come from `make signoff SIGNOFF_FLAGS=--record` on
 a clean checkout of commit 549452f, runs base-r9 (100 MHz) and eco-r4
-(104 MHz), and from `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit ca06598, runs base-rel and eco-rel, unless a row says
-otherwise. Its layout did not change in release 1.1: the rebuilt final
-DEF and GDS equal those of the release runs byte for byte (run record
-"Compact derivative closure"). The derivative's figures come from run
-compact-r1, the flow and whole sign-off of its layout at commit d58b504,
-which ended in SIGNOFF PASS for `signoff/xbar_compact.toml`. The size
-target is missed and stands in `signoff/pending` (see below).
+(104 MHz), and from the release runs of release 1.0 (base-rel and
+eco-rel, commit ca06598), unless a row says otherwise. Its layout did not
+change in release 1.1: the rebuilt final DEF is equal byte for byte and
+the GDS equal apart from its time stamps (run record "Compact derivative
+closure"). The derivative's figures come from run compact-r1, the flow
+and whole sign-off of its layout at commit d58b504 with `--record`. The
+size target is missed and stands in `signoff/pending` (see below).
 
 ### Release 1.0
 
@@ -163,14 +172,16 @@ Open:
 
 - The sign-off leaves out the kit's extra DRC rules, as a release of
   over 10,000 cells does, and the density rules after fill; neither was
-  run, for either release 1.0 or the derivative.
+  run, for either release 1.0 or the derivative. A separate run of the
+  extra rules on the derivative's GDS was stopped after 126 minutes
+  without a verdict (run record "Release 1.1").
 - `make signoff` signs off all three configurations, but for release 1.1
   it has not been run with `--record` as a whole: the record's rows of
   `xbar` and `xbar_eco` are those of runs base-r9 and eco-r4, whose layout
   is unchanged, and the rows of `xbar_compact` are those of its own whole
   run compact-r1. The two whole runs of all three configurations (about
   two and a half hours each) did not both fit in the time, and the run
-  with the release bars was kept.
+  with the release bars was kept; its record check passed for all three.
 - The design is about two and a half times the specification's size of
   32,000 cells, even at the smallest slot count: 79,000 cells placed
   (78,759 in the derivative),
