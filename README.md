@@ -167,6 +167,11 @@ Closed:
   pin order checks passing on the same layout. Its outline is derived in
   the specification, its review findings are DR17 to DR21, and the three
   outline trials and the closure have their run records.
+- Release runs of release 1.1: `make signoff SIGNOFF_FLAGS=--release` on
+  a clean checkout of commit 306eaab rebuilt all three layouts, passed the
+  own checks of each, and gave SIGNOFF PASS for all three configurations
+  under the release bars with the record check passing (runs base-rel11,
+  eco-rel11 and compact-rel11, run record "Release 1.1").
 
 Open:
 
