@@ -232,9 +232,9 @@ check, the scan shift and four-state reset checks, and the bad-input cases
 of these checks, then the derivative's flow through placement, its early
 sign-off run, its target check and its pin order check with its bad-input
 case, and ends with a line that counts the passed and failed steps. On a
-clean clone of commit 306eaab with an empty home folder it passed all 14
-steps in 21 minutes, with a whole sign-off run beside it on the same
-machine. The sign-off command's `function` checks took about 12 of them,
+clean clone of commit 65d9be8 with an empty home folder it passed all 14
+steps in 21 minutes, as it did on commit 306eaab with a whole sign-off
+run beside it on the same machine. That is a minute over the aim of 20. The sign-off command's `function` checks took about 12 of them,
 release 1.0's flow to placement and early run 4, the equivalence proof
 and the own checks 2, and the derivative's flow to placement, early run,
 target and pin order checks 4. Release 1.0's steps alone took 16 minutes
