@@ -1,13 +1,24 @@
 # Functional mode constraints
 
 # Core clock
-# The ECO revision sets CLOCK_PERIOD to 9.615 ns; the base revision runs at 10 ns.
+# Release 1.0 runs at 10 ns. Its ECO revision and the compact derivative set CLOCK_PERIOD
+# to 9.615 ns, and the fast speed grade sets it to 8.0 ns.
 set period 10.0
 if {[info exists ::env(CLOCK_PERIOD)]} {
     set period $::env(CLOCK_PERIOD)
 }
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 0.3 [get_clocks clk]
+
+# Setup uncertainty
+# The fast speed grade sets UNCERTAINTY_FROM_PERIOD and takes 3% of its period, 0.24 ns.
+# Release 1.0, its ECO revision and the compact derivative were closed with 0.3 ns, 3% of
+# 10 ns, and keep it, so that their layouts don't change: at 9.615 ns that is 11 ps more
+# than 3%.
+set setup_uncertainty 0.3
+if {[info exists ::env(UNCERTAINTY_FROM_PERIOD)] && $::env(UNCERTAINTY_FROM_PERIOD)} {
+    set setup_uncertainty [format %.3f [expr {0.03 * $period}]]
+}
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -64,8 +75,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 # its pin has no budget and its delay counts from the clock edge.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
 
-# Bound the wire from rst_n to the synchronizer at half a period, whatever the clock
-# tree adds.
+# Bound the path from the rst_n pin to the reset pins of the synchronizer's two stages at
+# 5 ns, counted without the clock tree's latency, so that the pin's buffers and wire stay
+# short whatever the period; the synchronizer then times the release.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # Drop the hold check on rst_n, because the synchronizer times its release.
