@@ -9,6 +9,7 @@ export PDK_ROOT
 include flow/flow.mk
 include flow/checks.mk
 include flow/own_checks.mk
+include flow/netlist_bench.mk
 include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
@@ -19,6 +20,7 @@ include compact/compact.mk
 help:
 	@echo "make ci        the CI suite: lock, design, bench, mutants, flow to placement, early sign-off, equivalence, target checks"
 	@echo "make bench     the testbench runs on the RTL"
+	@echo "make netlist-bench  the latency test on the synthesized netlist (NETLIST_STAGE=final for the routed one, NETLIST_TESTS for other runs)"
 	@echo "make place     synthesis, floorplan, power grid, scan and placement"
 	@echo "make own-checks  scan shift, reset, clock tree and utilization checks of our own"
 	@echo "make cell-account  cells of the final layout by kind, step and served net"
