@@ -33,15 +33,15 @@ proc cell_places {block} {
 }
 set start [cell_places $block]
 
-# Repair only when a path misses
+# Repair only when a path misses, or for setup comes within the setup margin
 set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_corner slow] max]}]
 set hold_wns [expr {1e9 * min([sta::worst_slack_scene [sta::find_corner slow] min], \
     [sta::worst_slack_scene [sta::find_corner fast] min])}]
 puts [format "eco: setup %.3f ns at slow, hold %.3f ns" $setup_wns $hold_wns]
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < $::env(SETUP_MARGIN) || $hold_wns < 0} {
     remove_fillers
     global_route -start_incremental
-    if {$setup_wns < 0} {
+    if {$setup_wns < $::env(SETUP_MARGIN)} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     }
     if {$hold_wns < 0} {

@@ -44,10 +44,12 @@ define run_stage
 	fi
 endef
 
-# A clock period set for the whole flow joins every stage's settings.
-stage_settings = $(foreach name,$(1) $(if $(FLOW_CLOCK_PERIOD),FLOW_CLOCK_PERIOD),$(name)=$($(name)))
+# A clock period set for the whole flow, and a setup uncertainty taken from it, join every
+# stage's settings.
+stage_settings = $(foreach name,$(1) $(if $(FLOW_CLOCK_PERIOD),FLOW_CLOCK_PERIOD) \
+	$(if $(UNCERTAINTY_FROM_PERIOD),UNCERTAINTY_FROM_PERIOD),$(name)=$($(name)))
 
-.PHONY: synth floorplan place cts route route-trial final gds views picture picture-routed
+.PHONY: synth floorplan place cts route route-trial route-eco final gds views picture picture-routed
 
 # Synthesis
 synth:
@@ -69,7 +71,7 @@ floorplan: synth
 
 # Placement, scan chains and repair
 PLACE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	flow/scripts/check_supplies.tcl)
+	flow/scripts/check_supplies.tcl flow/scripts/report_groups.tcl)
 place: floorplan
 	$(call run_stage,place,$(PLACE_DIR)/$(DESIGN).odb, \
 		$(FLOORPLAN_DIR)/$(DESIGN).odb $(FUNC_SDC) $(PLACE_SCRIPTS) $(LAYOUT_HOOK), \
@@ -79,7 +81,7 @@ place: floorplan
 
 # Clock tree, repair at both corners
 CTS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/cts.tcl flow/scripts/report_corners.tcl \
-	flow/scripts/check_supplies.tcl)
+	flow/scripts/check_supplies.tcl flow/scripts/table_offset.tcl flow/scripts/report_table_read.tcl flow/scripts/report_groups.tcl)
 cts: place
 	$(call run_stage,cts,$(CTS_DIR)/$(DESIGN).odb, \
 		$(PLACE_DIR)/$(DESIGN).odb $(FUNC_SDC) $(CTS_SCRIPTS) $(LAYOUT_HOOK), \
@@ -89,7 +91,7 @@ cts: place
 
 # Global and detailed routing, fill and extracted timing
 ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/global_route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl flow/scripts/report_reset.tcl \
-	flow/scripts/check_supplies.tcl)
+	flow/scripts/check_supplies.tcl flow/scripts/report_groups.tcl flow/scripts/table_offset.tcl)
 route: cts
 	$(call run_stage,route,$(ROUTE_DIR)/$(DESIGN).odb, \
 		$(CTS_DIR)/$(DESIGN).odb $(FUNC_SDC) $(ROUTE_SCRIPTS) $(LAYOUT_HOOK), \
@@ -101,7 +103,8 @@ route: cts
 # Trial global route of an outline, with its usage map
 TRIAL_DIR = $(FLOW_DIR)/trial
 TRIAL_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/route_trial.tcl \
-	flow/scripts/global_route.tcl flow/scripts/report_corners.tcl flow/scripts/report_table_read.tcl)
+	flow/scripts/global_route.tcl flow/scripts/report_corners.tcl flow/scripts/report_table_read.tcl \
+	flow/scripts/report_groups.tcl flow/scripts/table_offset.tcl)
 route-trial: cts
 	$(call run_stage,trial,$(TRIAL_DIR)/global_route.rpt, \
 		$(CTS_DIR)/$(DESIGN).odb $(FUNC_SDC) $(TRIAL_SCRIPTS) $(LAYOUT_HOOK), \
@@ -112,13 +115,26 @@ route-trial: cts
 			--png $(TRIAL_DIR)/routing_usage.png --out $(TRIAL_DIR)/routing_usage.rpt)
 	@grep -E 'GRT-0018|^route: ' $(TRIAL_DIR)/trial.log; cat $(TRIAL_DIR)/global_route.rpt; head -6 $(TRIAL_DIR)/routing_usage.rpt
 
+# Timing ECO round on the routed database and its extracted wires
+# A layout whose FINAL_FROM is route-eco takes this round's database into the final stage.
+ROUTE_ECO_DIR = $(FLOW_DIR)/route_eco
+route-eco: route
+	$(call run_stage,route_eco,$(ROUTE_ECO_DIR)/$(DESIGN).odb, \
+		$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/slow.spef $(ROUTE_DIR)/fast.spef $(FUNC_SDC) $(ECO_SCRIPTS) $(LAYOUT_HOOK), \
+		$(call stage_settings,$(ECO_SETTINGS)) $(LAYOUT_VERSION), \
+		STAGE_DIR=$(ROUTE_ECO_DIR) INPUT_DB=$(ROUTE_DIR)/$(DESIGN).odb SPEF_DIR=$(ROUTE_DIR) \
+		$(call run_layout,eco/timing_eco.tcl,$(ROUTE_ECO_DIR)/eco.log,$(FINAL_CHECKS),$(ROUTE_ALLOW)))
+	@grep -E '^eco: ' $(ROUTE_ECO_DIR)/eco.log
+
 # Database, DEF and netlist for sign-off
+FINAL_FROM ?= route
+FINAL_INPUT = $(FLOW_DIR)/$(subst -,_,$(FINAL_FROM))/$(DESIGN).odb
 FINAL_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/final.tcl flow/scripts/check_supplies.tcl)
-final: route
+final: $(FINAL_FROM)
 	$(call run_stage,final,$(FINAL_DEF), \
-		$(ROUTE_DIR)/$(DESIGN).odb $(FUNC_SDC) $(FINAL_SCRIPTS) $(LAYOUT_HOOK), \
+		$(FINAL_INPUT) $(FUNC_SDC) $(FINAL_SCRIPTS) $(LAYOUT_HOOK), \
 		$(call stage_settings,$(FINAL_SETTINGS)) $(LAYOUT_VERSION), \
-		STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ROUTE_DIR)/$(DESIGN).odb \
+		STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(FINAL_INPUT) \
 		$(call run_layout,flow/scripts/final.tcl,$(FINAL_DIR)/final.log,$(FINAL_CHECKS),$(ROUTE_ALLOW)))
 
 # GDS of the routed design with the cells' and macros' layouts

@@ -121,10 +121,10 @@ define clock_report
 		grep -q "^figures $$corner " $(3)/$$corner.txt 2>/dev/null || failed=1; \
 	done; \
 	echo; \
-	printf '%-6s %15s %15s %9s %19s %13s\n' corner 'insertion max' 'insertion min' skew 'skew, clock gates' \
-		'port spread'; \
+	printf '%-6s %15s %15s %9s %19s %13s %14s\n' corner 'insertion max' 'insertion min' skew 'skew, clock gates' \
+		'port spread' 'table offset'; \
 	for corner in $(CLOCK_CORNERS); do \
-		awk '/^figures/ { printf "%-6s %12s ns %12s ns %6s ns %16s ns %10s ns\n", $$2, $$4, $$6, $$8, $$10, $$12 }' \
+		awk '/^figures/ { printf "%-6s %12s ns %12s ns %6s ns %16s ns %10s ns %11s ns\n", $$2, $$4, $$6, $$8, $$10, $$12, $$14 }' \
 			$(3)/$$corner.txt 2>/dev/null; \
 	done; \
 	echo; \

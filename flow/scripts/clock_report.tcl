@@ -201,6 +201,43 @@ set spread [expr {max([tcl::mathfunc::max {*}$port_arrivals] - $mean, $mean - [t
 puts [format "clock report: %d port registers arrive at %.3f to %.3f ns, mean %.3f ns" [llength $port_arrivals] \
     [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] $mean]
 
+# Find the label table's offset
+# The offset is the mean arrival at the table's data registers, those whose data pins its
+# outputs reach, less the arrival at its clock pin. Every layout has one; only the fast
+# speed grade builds it on purpose.
+set tables [get_cells -quiet -filter "ref_name == $::env(TABLE_MACRO)"]
+if {[llength $tables] != 1} {
+    puts "FAIL clock report: found [llength $tables] label tables"
+    exit 1
+}
+set table_clock {}
+foreach pin [get_pins -of_objects $tables] {
+    if {[dict exists $late [get_full_name $pin]]} {
+        lappend table_clock [get_full_name $pin]
+    }
+}
+set table_registers {}
+foreach end [get_fanout -from [get_pins -of_objects $tables -filter "direction == output"] -endpoints_only -flat] {
+    if {[get_property $end is_port]} {
+        continue
+    }
+    set name [get_full_name [get_cells -of_objects $end]]
+    if {[dict exists $flop_clock $name]} {
+        dict set table_registers $name [dict get $late [dict get $flop_clock $name]]
+    }
+}
+if {[llength $table_clock] != 1 || ![dict size $table_registers]} {
+    puts "FAIL clock report: [llength $table_clock] table clock pins, [dict size $table_registers] table data registers"
+    exit 1
+}
+set table_arrival [dict get $late [lindex $table_clock 0]]
+set register_arrivals [dict values $table_registers]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set offset [expr {$register_mean - $table_arrival}]
+puts [format "clock report: label table clock pin at %.3f ns, its %d data registers at %.3f to %.3f ns, offset %.3f ns" \
+    $table_arrival [llength $register_arrivals] [tcl::mathfunc::min {*}$register_arrivals] \
+    [tcl::mathfunc::max {*}$register_arrivals] $offset]
+
 # Compare with the limits
 set results [open $::env(RESULT) w]
 set failed 0
@@ -217,7 +254,7 @@ foreach {key figure description} [list \
     puts $line
     puts $results $line
 }
-puts $results [format "figures %s insertion_max %.3f insertion_min %.3f skew %.3f gate_skew %.3f port_spread %.3f" \
-    $corner $insertion_max $insertion_min $skew $gate_skew $spread]
+puts $results [format "figures %s insertion_max %.3f insertion_min %.3f skew %.3f gate_skew %.3f port_spread %.3f table_offset %.3f" \
+    $corner $insertion_max $insertion_min $skew $gate_skew $spread $offset]
 close $results
 exit [expr {$failed > 0}]

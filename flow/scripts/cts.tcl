@@ -103,6 +103,24 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
     -apply_ndr none
 log_cells clock_tree
 
+# Clock the label table ahead of its data registers
+# At 8.0 ns the table's own clock to output (7.70 ns at the slow corner with the late
+# derate) leaves no room for the wire and the setup of the registers that take its read
+# data, and no stage can be added, since those registers are edge 3 of the 8-cycle bound
+# (specification, section "Fast speed grade"). The table's clock pin therefore moves up
+# the tree by TABLE_CLOCK_LEVELS buffers, to the early end, and its data registers move
+# to a delayed leaf that hangs on the same net: delay cells, then leaf buffers of at most
+# CLOCK_CLUSTER_SIZE registers. Only those cells and their short wires are uncommon to
+# the two ends, so little of the offset is lost to the derate. Delay cells are added one
+# at a time until the read meets with TABLE_READ_MARGIN at the slow corner, so the
+# offset is the smallest that closes it. The new cells are kept from later repairs.
+# A layout whose TABLE_CLOCK_LEVELS is 0 keeps the tree as built.
+source flow/scripts/table_offset.tcl
+if {$::env(TABLE_CLOCK_LEVELS) > 0} {
+    build_table_offset $stage_dir
+    log_cells table_offset
+}
+
 # Report the branch against the trunk
 estimate_parasitics -placement
 set is_west [dict create]
@@ -217,6 +235,9 @@ source flow/scripts/check_supplies.tcl
 estimate_parasitics -placement
 report_corners cts $stage_dir
 report_port_registers cts
+source flow/scripts/report_groups.tcl
+report_groups cts $stage_dir $stage_dir/cts.rpt
+report_table_offset cts $stage_dir/cts.rpt
 
 # Write the reports
 report_design_area

@@ -38,6 +38,56 @@ foreach name {u_reset_sync.stage1$_DFF_PN0_ u_reset_sync.stage2$_DFF_PN0_} {
     set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
 }
 
+# Keep the scheduler together
+# With SCHEDULER_GROUP_UTILIZATION above 0, the scheduler's registers and the logic in
+# their fan-in are held in one region, sized so that these cells fill that share of it:
+# a square north of the label table, against the table's east end, where the crossbar
+# column begins (specification, section "Fast speed grade"). 0 leaves them free.
+if {$::env(SCHEDULER_GROUP_UTILIZATION) > 0} {
+    set scheduler_registers [get_cells -filter "is_sequential" u_sched.*]
+    set scheduler_ends [get_pins -of_objects $scheduler_registers -filter "direction == input"]
+    set members {}
+    foreach cell [get_fanin -to $scheduler_ends -only_cells -flat] {
+        set name [get_full_name $cell]
+        if {[get_property $cell is_sequential] && ![string match u_sched.* $name]} {
+            continue
+        }
+        if {[get_property [get_property $cell liberty_cell] is_memory] ne "" &&
+            [get_property [get_property $cell liberty_cell] is_memory]} {
+            continue
+        }
+        dict set members $name 1
+    }
+    set area 0.0
+    set group_insts {}
+    foreach name [dict keys $members] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        lappend group_insts $inst
+        set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set side [expr {int(sqrt($area / $::env(SCHEDULER_GROUP_UTILIZATION)))}]
+    set table_box [[$block findInst [get_full_name [get_cells -filter "ref_name == $::env(TABLE_MACRO)"]]] getBBox]
+    set halo [expr {int($::env(TABLE_HALO) * $micron)}]
+    set x1 [$table_box xMax]
+    set x0 [expr {$x1 - $side}]
+    set y0 [expr {[$table_box yMax] + $halo}]
+    set y1 [expr {$y0 + $side}]
+    set region [odb::dbRegion_create $block scheduler]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region scheduler]
+    foreach inst $group_insts {
+        $group addInst $inst
+    }
+    puts [format "place: scheduler group of %d cells, %.0f um2, in %.1f %.1f %.1f %.1f um" [llength $group_insts] \
+        [expr {$area / $micron / $micron}] [expr {double($x0) / $micron}] [expr {double($y0) / $micron}] \
+        [expr {double($x1) / $micron}] [expr {double($y1) / $micron}]]
+}
+
 # Place globally
 # Timing-driven placement buffers and sizes at its overflows of 0.3 and 0.18 and keeps
 # what it puts in below the set overflow; at 0 the repairs after placement do all of it.
@@ -90,6 +140,8 @@ dict for {name count} $counts {
 puts $report "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $report "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 close $report
+source flow/scripts/report_groups.tcl
+report_groups place $stage_dir $stage_dir/place.rpt {}
 report_design_area
 report_design_area > $stage_dir/area.rpt
 report_worst_slack -max

@@ -102,6 +102,10 @@ puts $report "router_violations $markers"
 
 report_reset $report $stage_dir
 close $report
+source flow/scripts/report_groups.tcl
+source flow/scripts/table_offset.tcl
+report_groups route $stage_dir $stage_dir/route.rpt
+report_table_offset route $stage_dir/route.rpt
 report_design_area
 report_design_area > $stage_dir/area.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/setup_paths.rpt

@@ -25,6 +25,10 @@ estimate_parasitics -global_routing
 report_corners global_route $stage_dir
 report_global_route_power $stage_dir
 report_table_read global_route $stage_dir $stage_dir/global_route.rpt
+source flow/scripts/report_groups.tcl
+source flow/scripts/table_offset.tcl
+report_groups global_route $stage_dir $stage_dir/global_route.rpt
+report_table_offset global_route $stage_dir/global_route.rpt
 set report [open $stage_dir/global_route.rpt a]
 puts $report "adjusted_overflow_edges $crowded"
 close $report
