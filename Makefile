@@ -14,6 +14,7 @@ include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
 include compact/compact.mk
+include fast/fast.mk
 
 .PHONY: help ci bench function early checks signoff
 
@@ -29,21 +30,26 @@ help:
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make eco       the 104 MHz timing ECO round on the routed base, with its GDS and views"
 	@echo "make compact-TARGET  any flow or check target for the compact derivative (compact-gds, compact-views, compact-own-checks)"
-	@echo "make signoff   the whole sign-off of both revisions of release 1.0 and of the compact derivative"
+	@echo "make fast-TARGET  any flow or check target for the fast speed grade (fast-gds, fast-views, fast-own-checks)"
+	@echo "make signoff   the whole sign-off of both revisions of release 1.0, the compact derivative and the fast speed grade"
 
 # Testbench runs on the RTL
 bench:
 	BUILD_DIR=$(BUILD)/tb tb/run_bench.sh
 
-# Whole sign-off of both revisions and the derivative: every stage to GDS and views, the
-# ECO round, the command, and our own checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: gds views eco compact-gds compact-views
+# Whole sign-off of both revisions, the derivative and the grade: every stage to GDS and
+# views, the ECO rounds, the command, and our own checks. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+signoff: gds views eco compact-gds compact-views fast-gds fast-views
 	$(MAKE) --no-print-directory own-checks handoff-cases SCAN_STAGE=final
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory compact-own-checks compact-pin-order compact-pin-order-cases SCAN_STAGE=final PIN_STAGE=final
+	$(MAKE) --no-print-directory fast-own-checks fast-pin-order fast-netlist-bench drop-in SCAN_STAGE=final \
+		PIN_STAGE=final NETLIST_STAGE=final
 	signoff run signoff/xbar.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/xbar_eco.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/xbar_compact.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/xbar_fast.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Function checks of the sign-off command
 function:
@@ -55,14 +61,39 @@ early: place
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACE_DEF) --out $(BUILD)/ci/$(SIGNOFF_NAME).early
 
 # Every CI step runs, and the last line counts them.
-CI_STEPS = function place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases \
-	compact-place compact-early compact-check-targets compact-pin-order compact-pin-order-cases
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# The groups run side by side, each step of a group after the one before it, and the
+# layouts at CI_THREADS threads each. The pin order checks need release 1.0's floorplan,
+# so they run once the groups are done.
+CI_GROUPS = function base compact fast
+CI_STEPS_function = function
+CI_STEPS_base = place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases \
+	netlist-bench netlist-bench-cases
+CI_STEPS_compact = compact-place compact-early compact-check-targets
+CI_STEPS_fast = fast-place fast-early fast-check-targets
+CI_STEPS_last = compact-pin-order compact-pin-order-cases fast-pin-order
+CI_THREADS = 4
+CI_DIR = $(BUILD)/ci
+
+# ci_steps: steps, log
+ci_steps = for step in $(1); do \
 		echo "ci: step $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "ci: step $$step FAILED"; fi; \
+		if $(MAKE) --no-print-directory $$step THREADS=$(CI_THREADS); then echo "ci: step $$step passed"; \
+		else echo "ci: step $$step FAILED"; fi; \
+	done >> $(2) 2>&1
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(foreach group,$(CI_GROUPS) last,$(CI_DIR)/$(group).log)
+	@start=$$(date +%s); \
+	$(foreach group,$(CI_GROUPS),echo "ci: group $(group): $(CI_STEPS_$(group))"; \
+		( $(call ci_steps,$(CI_STEPS_$(group)),$(CI_DIR)/$(group).log) ) & ) \
+	wait; \
+	$(call ci_steps,$(CI_STEPS_last),$(CI_DIR)/last.log); \
+	for group in $(CI_GROUPS) last; do \
+		echo "ci: ---- group $$group"; cat $(CI_DIR)/$$group.log; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	passed=$$(cat $(foreach group,$(CI_GROUPS) last,$(CI_DIR)/$(group).log) | grep -c '^ci: step .* passed$$'); \
+	failed=$$(cat $(foreach group,$(CI_GROUPS) last,$(CI_DIR)/$(group).log) | grep -c '^ci: step .* FAILED$$'); \
+	grep -h '^ci: step .* FAILED$$' $(foreach group,$(CI_GROUPS) last,$(CI_DIR)/$(group).log) || true; \
+	echo "ci: $$passed passed, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(foreach group,$(CI_GROUPS) last,$(CI_STEPS_$(group))))
