@@ -26,14 +26,20 @@ set stream [open $::env(MODE_SDC)]
 set text [read $stream]
 close $stream
 set replaced 0
-regsub {# The ECO revision sets CLOCK_PERIOD[^\n]*\n} $text {} text
+regsub {# Release 1.0 runs at 10 ns\.[^\n]*\n#[^\n]*\n} $text {} text
+regsub {# The fast speed grade sets UNCERTAINTY_FROM_PERIOD(?:[^\n]*\n#)*[^\n]*\n} $text {} text
+if {[info exists setup_uncertainty]} {
+    incr replaced [regsub {set setup_uncertainty [0-9.]+\nif \{\[info exists ::env\(UNCERTAINTY_FROM_PERIOD\)\][^\n]*\n[^\n]*\n\}\n} $text \
+        "set setup_uncertainty $setup_uncertainty\n" text]
+}
 incr replaced [regsub {set period [0-9.]+\nif \{\[info exists ::env\(CLOCK_PERIOD\)\]\} \{\n    set period \$::env\(CLOCK_PERIOD\)\n\}\n} $text "set period $period\n" text]
 incr replaced [regsub {set period [0-9.]+\n} $text "set period $period\n" text]
 incr replaced [regsub {if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n    set_propagated_clock \[all_clocks\]\n\}\n} $text \
     "set_propagated_clock \[all_clocks\]\n" text]
 incr replaced [regsub {source \S+/sdc\.tcl\nset outside \[at_mean_arrival clk\]\n} $text \
     "set outside \[list -clock clk -reference_pin \[get_pins {$reference}\]\]\n" text]
-if {$replaced < 3 || [regexp {source |at_mean_arrival|::env|::clock_tree_built} $text]} {
+set expected [expr {[info exists setup_uncertainty] ? 4 : 3}]
+if {$replaced < $expected || [regexp {source |at_mean_arrival|::env|::clock_tree_built} $text]} {
     error "handoff_sdc: $::env(MODE_SDC) does not have the expected period, clock and port reference lines"
 }
 set output $views_dir/[file tail $::env(MODE_SDC)]
