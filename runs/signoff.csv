@@ -41,3 +41,17 @@ xbar_eco,setup_slack_ns,1.2944
 xbar_eco,synth_cells,60386
 xbar_eco,timed_endpoints,84921
 xbar_eco,wire_length_um,6.20353e+06
+xbar_fast,bench_cells_per_cell_time,8
+xbar_fast,cell_area_um2,1.83246e+06
+xbar_fast,core_area_um2,6.09224e+06
+xbar_fast,die_area_um2,6.19853e+06
+xbar_fast,excepted_endpoints,4856
+xbar_fast,exceptions,8
+xbar_fast,hold_slack_ns,0.041671
+xbar_fast,max_delays_ns,25
+xbar_fast,period_ns,8
+xbar_fast,power_mw,72.8561
+xbar_fast,setup_slack_ns,0.164059
+xbar_fast,synth_cells,60543
+xbar_fast,timed_endpoints,84921
+xbar_fast,wire_length_um,6.39663e+06
