@@ -257,3 +257,73 @@ The same review noted that the cell ceiling of the limits holds the
 synthesized count alone, while the statement of work counts placed cells.
 That difference stays in the pending list of the sign-off as the placed
 size, and the derivative does not change it.
+
+The specification's section on the fast speed grade was reviewed against the
+statement of work before the grade's layout began. The section was fixed for
+each of four findings, DR22 to DR25, and each is covered by a run or check of
+the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR22
+     - The plan gave the table's data registers a clock offset of 0.35 to
+       0.45 ns and took release 1.0's 0.265 ns of skew as room for it. But
+       0.265 + 0.35 = 0.615 ns is already over the 0.6 ns limit, and with
+       the table's clock pin near the mean of a tree balanced as usual the
+       skew is about 0.13 + 0.45 = 0.58 ns, 20 ps from the limit.
+     - serious
+     - The table's clock pin moves up the tree to the early end, its data
+       registers hang on a delayed leaf below the same net, and the
+       smallest offset that closes the read is used. A trial tree at 8.0 ns
+       reports skew over all sinks at both corners with the derate, the
+       offset, the table read and the setup and hold of the table's inputs
+       before the offset is fixed.
+     - the trial trees of the fast grade trials, and the grade's clock
+       report at every corner (``make fast-clock-report``: skew at most
+       0.6 ns over all sinks, offset stated)
+   * - DR23
+     - The plan quoted two derated clock-to-output figures for the label
+       table (about 7.9 ns and 7.70 ns). At 7.9 ns the read has -0.14 ns
+       before wire and setup. Sizing the offset from release 1.0's deficit
+       of 0.26 ns also counts release 1.0's arrivals twice: with the
+       registers 0.10 ns late there, an offset of 0.35 ns and 0.2 ns of
+       uncommon branch, the lead grows by 0.95 x 0.55 - 1.05 x 0.2 - 0.10 =
+       0.21 ns and the read ends near -0.05 ns.
+     - serious
+     - One figure, 7.70 ns at 0.19 ns of slew and 10 fF with the late
+       derate. The offset is sized from the slow Liberty at the real slew
+       and load, as (clock to output + setup + wire - 7.76 ns + 0.1 x the
+       uncommon branch) / 0.95 plus 50 ps, and the paths out of the data
+       registers are budgeted with the offset's late derate.
+     - the sign-off setup of the table read and of the paths out of the
+       table's data registers at the slow corner (run fast-r1)
+   * - DR24
+     - The scheduler's need of 8.04 ns came from the derivative's smaller
+       outline, while the grade keeps release 1.0's, where the scheduler
+       needed at most 8.02 ns (eco-r4, whose worst path was the table
+       read). The decision on an RTL patch rested on the other floorplan.
+     - minor
+     - Both figures are quoted, and the scheduler's need is taken from a
+       placed trial at 8.0 ns in release 1.0's outline before any RTL
+       change is decided.
+     - the placed trial and the scheduler group trial of the fast grade
+       trials, with the scheduler's worst paths
+   * - DR25
+     - Two unmerged cells from inputs 0 and 1 to outputs 0 and 1 in one
+       cell time share the single table port, so the second first beat
+       leaves at cycle 9, and with eight lookups the last leaves at cycle
+       15.
+     - minor
+     - Not a fault of the grade. It is the case of DR4: "uncontended"
+       includes the table port, and the specification states both 8 and
+       15 cycles. The grade keeps release 1.0's cycle behaviour.
+     - the testbench's latency test on the grade's synthesized and routed
+       netlists (``make fast-netlist-bench NETLIST_STAGE=final``: 8 cycles
+       uncontended, 8 to 15 with eight lookups)

@@ -882,6 +882,235 @@ register spread is the sign-off command's. The derivative's worst setup
 path is a scheduler path, and the table read keeps +1.395 ns in the
 flow's own timing of the routed layout.
 
+Fast speed grade
+----------------
+
+The fast speed grade is the design of release 1.0 closed again at 125 MHz
+(8.0 ns), for a chip of the same floorplan. It keeps release 1.0's
+outline, pin sides and pin order, macro places and grid, so that it drops
+into the same place in the chip. It is a layout of its own, closed at
+8.0 ns from synthesis on, and release 1.0 and the compact derivative are
+rebuilt unchanged beside it.
+
+Scope
+~~~~~
+
+The grade keeps the RTL, the macros, the outline (die 2,183.52 x
+2,838.78 um, 48.9% starting utilization), the structure of the clock tree,
+the scan (20 chains of at most 1,000 flip-flops) and the cycle behaviour of
+release 1.0. It changes the clock, the setup margin of the repairs, the
+clock arrival of the label table and its data registers, and it adds a
+timing ECO round on the routed database. Its limits are these:
+
+=============================== ===============================================
+Limit                           Value
+=============================== ===============================================
+functional clock                8.0 ns, 0.24 ns setup uncertainty (3%),
+                                0.05 ns hold uncertainty
+scan shift clock                40 ns, 1.2 ns setup and 0.05 ns hold uncertainty
+port budgets                    the outside shares of release 1.0, by mode
+throughput                      8 cells per cell time, sustained
+die                             at most 6,200,000 um2 (release 1.0's outline)
+clock tree                      insertion at most 2.7 ns, skew at most 0.6 ns
+                                over all sinks with the table's offset, port
+                                registers within 0.25 ns of their mean
+=============================== ===============================================
+
+The functional constraints take 3% of the period as setup uncertainty when
+``UNCERTAINTY_FROM_PERIOD`` is set, which only the grade does. Release 1.0,
+its ECO revision and the derivative keep 0.3 ns.
+
+The grade's settings are in ``fast/config.mk``, read after release 1.0's.
+It builds into ``build/flow/fast``, and you run any flow or check target
+for it as ``make fast-<target>`` (for example ``make fast-gds`` or ``make
+fast-views``). ``make drop-in`` holds its routed outline, pins and their
+order, macros and grid to release 1.0's routed layout.
+
+Path budgets
+~~~~~~~~~~~~
+
+Three paths set the grade, because their length does not scale with the
+period: the table read, the scheduler iteration and the reset release.
+The cell buffer read has a fixed clock to output as well. At 8.0 ns a path
+between two sinks of equal clock arrival has 8.0 - 0.24 = 7.76 ns for its
+cells, wires and the setup of its end register.
+
+=============================== ============== ============== ==============
+Path (worst, slow corner)       Placed         Global route   Routed
+                                (fast-t1)      (fast-t1)      (fast-p2)
+=============================== ============== ============== ==============
+label table read                -0.205 ns      -0.183 ns      +0.174 ns
+out of the table's registers    +3.973 ns      +3.808 ns      +3.437 ns
+scheduler iteration             +0.154 ns      +0.620 ns      +0.237 ns
+reset release                   +0.318 ns      +0.681 ns      +1.830 ns
+cell buffer read                +0.489 ns      +0.318 ns      +0.387 ns
+ports in                        +1.324 ns      +1.096 ns      +1.042 ns
+ports out                       +1.999 ns      +1.884 ns      +1.719 ns
+=============================== ============== ============== ==============
+
+The placed column has ideal clocks, and the global-route column has the
+tree as the tree builder balanced it, with no offset built. The routed
+column is the flow's own extracted timing of the layout that was signed
+off (run fast-r1), with the offset built. At sign-off the worst setup path
+is the table read, at +0.164 ns. The run records "Fast speed grade trials" and
+"Fast speed grade closure" give the paths.
+
+Label table read
+~~~~~~~~~~~~~~~~
+
+The table's data registers (23 of them, ``u_lookup.table_rdata``) take
+``A_DOUT`` straight into edge 3 of the 8-cycle bound, so no stage can be
+added. In the routed layout the slow Liberty gives the macro 7.684 ns of
+clock to output with the late derate, at 0.139 ns of clock slew and 7 fF,
+and the register (``sg13g2_sdfrbpq_2``) asks for 0.309 ns of setup. The
+wire is too short to count. From the table's clock pin the read needs
+7.684 + 0.309 = 7.993 ns, 0.233 ns more than 7.76 ns.
+
+The registers therefore get their clock later than the table's clock pin.
+The uncommon part of the two clock paths loses 5% to each derate, so the
+offset is sized as
+
+    (clock to output + setup + wire - 7.76 ns + 0.1 x uncommon branch) / 0.95 + 0.05 ns
+
+which is (0.233 + 0.1 x 0.44) / 0.95 + 0.05 = 0.34 ns for an uncommon branch
+of about 0.44 ns. The clock tree stage builds it (``TABLE_CLOCK_LEVELS =
+1``):
+
+- The table, its clock pin and its data registers are found by query.
+- The table's clock pin moves one buffer up the tree, onto the net that
+  drove its leaf buffer. It is then the earliest sink of the tree.
+- The data registers move onto three leaf buffers (``sg13g2_buf_4``, at
+  most 8 registers each) on that same net, so that only those buffers, the
+  delay cells and their short wires are uncommon.
+- Delay cells (``sg13g2_buf_2``) go between the net and the leaf buffers
+  one at a time, until the read meets with 0.1 ns at the stage's estimate.
+  The new cells are kept from later repairs.
+
+In the signed-off layout the step kept one delay cell. Without it the read
+was -0.005 ns at the tree's estimate, with an offset of 0.284 ns. The
+built offset is 0.439 ns at the slow corner, 0.267 ns typical and 0.168 ns
+fast, by the project's clock report, so it is whole cells above the sizing
+above. The read has +0.174 ns in the flow's routed timing.
+
+The paths out of the data registers go to the control unit and the
+broadcast register. They lose the offset with its late derate, 1.05 x
+0.44 = 0.46 ns, and keep +3.437 ns.
+
+The table's clock pin now leads the registers that feed it, which
+shortens the setup of its address and data inputs. These already carry
+about 1 ns of hold delay at the slow corner. In the routed layout the
+address has +0.944 ns of setup and +0.283 ns of hold at the fast corner.
+
+Skew with the offset
+~~~~~~~~~~~~~~~~~~~~
+
+The offset counts in the skew limit of 0.6 ns over all sinks. Release
+1.0's tree had 0.265 ns of skew (run base-r9), so the offset cannot sit on
+top of a tree balanced as usual. With the table's clock pin moved up, it
+is the earliest flip-flop or SRAM pin of the tree at every corner, and the
+rest of the tree lies between it and its data registers. The skew over all
+flip-flops and SRAMs is then the offset and the registers' own spread:
+
+====== ============ ============ ========= ========= ==============
+Corner Table clock  Latest sink  Skew      Offset    Insertion max
+====== ============ ============ ========= ========= ==============
+slow   1.688 ns     2.136 ns     0.448 ns  0.439 ns  2.136 ns
+typ    1.200 ns     1.473 ns     0.273 ns  0.267 ns  1.473 ns
+fast   0.695 ns     0.869 ns     0.174 ns  0.168 ns  0.869 ns
+====== ============ ============ ========= ========= ==============
+
+At the slow and typical corners the latest sink is a table data register.
+An offset of 0.6 ns less the registers' spread is therefore the most the
+skew limit allows, 0.15 ns above the built one.
+
+Scheduler iteration
+~~~~~~~~~~~~~~~~~~~
+
+Each iteration is one cycle by architecture. At 8.0 ns synthesis and
+repair take the worst scheduler path (``matched`` through the grant and
+accept arbiters to the pointers) to +0.154 ns at placement with ideal
+clocks, a need of 7.61 ns, against 8.02 ns for release 1.0's netlist at
+10 ns (run eco-r4) and 8.04 ns in the derivative's outline (compact-r1).
+The RTL therefore stays as it is. A region that held the scheduler north
+of the table gained 0.16 ns at global route, but crowded the hot spot east
+of the table and moved the reset release's repeaters, so it was not kept.
+
+Other paths
+~~~~~~~~~~~
+
+A cell buffer's read data (``B_DOUT``) go straight into the egress read
+register, like the table's. The macro's clock to output is 6.922 ns with the
+late derate in the routed layout and the register asks for 0.320 ns of
+setup, which leaves +0.387 ns with no offset.
+
+The released reset reaches about 2,400 reset pins from the synchronizer
+beside ``rst_n``. It is built and repaired at 8.0 ns like any other net and
+keeps +1.830 ns. The 5 ns bound from ``rst_n`` to the synchronizer stays.
+The port budgets are shares of the period, so they shrink with it. The
+worst input keeps +1.04 ns and the worst output +1.72 ns.
+
+Setup margin and ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every repair of the grade aims 0.1 ns past the constraints
+(``SETUP_MARGIN``), because the sign-off timer read setup up to 0.06 ns
+worse than the flow's own extracted timing in release 1.0. The first
+routed layout (run fast-p1, no margin) missed by 0.200 ns on the table's
+address, where the route stage's hold cells met longer wires. The routed
+database therefore goes through the timing ECO round of the ECO revision
+(``make fast-route-eco``), which repairs what misses or comes within the
+margin on the extracted wires. On fast-p1 it resized 3 cells and ended at
++0.012 ns. With the margin in every repair (fast-p2) the routed layout had
++0.174 ns and the round changed nothing.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The tree keeps release 1.0's trunk and branch. Power scales with the clock
+to about 58 mW x 1.25 = 73 mW at the workload.
+
+Results
+~~~~~~~
+
+The grade passed its whole sign-off at 8.0 ns at its first whole run
+(run fast-r1, 29 checks, DRC and LVS included, run record "Fast speed grade
+closure"). The table sets it beside both revisions of release 1.0 and the
+derivative.
+
+================================ ============ ============ ============ ============
+Figure                           base-r9      eco-r4       compact-r1   fast-r1
+================================ ============ ============ ============ ============
+period                           10 ns        9.615 ns     9.615 ns     8.0 ns
+setup uncertainty                0.3 ns       0.3 ns       0.3 ns       0.24 ns
+worst setup, sign-off, slow      +1.679 ns    +1.294 ns    +1.271 ns    +0.164 ns
+label table read                 +1.742 ns    +1.357 ns    +1.395 ns    +0.174 ns
+scheduler iteration              +1.863 ns    +1.478 ns    +1.245 ns    +0.237 ns
+reset release                    +2.077 ns    +1.692 ns    +2.537 ns    +1.830 ns
+cell buffer read                 +2.456 ns    +2.071 ns    +1.972 ns    +0.387 ns
+ports in                         +2.165 ns    +1.973 ns    +1.633 ns    +1.042 ns
+ports out                        +3.125 ns    +2.913 ns    +3.053 ns    +1.719 ns
+worst hold, sign-off, fast       +0.050 ns    +0.050 ns    +0.043 ns    +0.042 ns
+insertion delay, slow            2.161 ns     2.161 ns     2.162 ns     2.136 ns
+skew, slow                       0.265 ns     0.265 ns     0.321 ns     0.448 ns
+table offset, slow               0.175 ns     0.175 ns     0.191 ns     0.439 ns
+port register spread, slow       0.148 ns     0.148 ns     0.164 ns     0.105 ns
+power, workload                  58.0 mW      60.3 mW      59.9 mW      72.9 mW
+static IR drop                   0.059%       0.061%       0.041%       0.070%
+placed cells                     79,000       79,000       78,759       79,892
+cell area                        1.823 mm2    1.823 mm2    1.821 mm2    1.832 mm2
+wire length                      6.20 m       6.20 m       6.05 m       6.40 m
+DRC markers                      0            0            0            0
+flow and sign-off run time       50 min       47 min       50 min       45 min
+================================ ============ ============ ============ ============
+
+The per-group rows are the flow's own extracted timing of each routed
+layout at its period (route stage, slow corner), with eco-r4 timed on the
+base layout at 9.615 ns. Insertion delay, skew and the table offset are the
+project's clock report, without derates. The offset of the other layouts is
+what their trees gave unasked. The port register spread and everything
+else are the sign-off command's. The grade's flow took 5 minutes to GDS
+and views and its sign-off run 40 minutes.
+
 Verification
 ------------
 

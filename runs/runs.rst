@@ -46,6 +46,12 @@ compact-r1    d58b504  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1
 base-rel11    306eaab  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
 eco-rel11     306eaab  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
 compact-rel11 306eaab  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
+fast-t1       73f2363  global route     -0.183   -2.562   -0.051 0        --   1.83       79,498
+fast-t2       73f2363  global route     +0.127   0.000    +0.034 0        --   --         --
+fast-t3       73f2363  global route     -0.342   --       -0.032 0        --   1.86       79,807
+fast-p1       73f2363  route, ECO try   -0.200   -0.381   +0.065 0        0    --         79,572
+fast-p2       73f2363  route            +0.174   0.000    +0.053 0        0    1.83       79,901
+fast-r1       73f2363  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -75,11 +81,23 @@ Records:
   whole sign-off at 104 MHz, and its figures beside release 1.0.
 - Release 1.1, runs base-rel11, eco-rel11 and compact-rel11: the release
   run of all three configurations from a clean checkout.
+- Fast speed grade trials, runs fast-t1, fast-t2 and fast-t3: the placed
+  trial at 8.0 ns, the trial trees with and without the label table's
+  clock offset, and the scheduler group.
+- Fast speed grade closure, runs fast-p1, fast-p2 and fast-r1: the first
+  routed layout and its miss, the setup margin and the ECO round, and the
+  whole sign-off at 125 MHz.
 
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
 The trials and compact-r1 ran on a working tree whose flow files equal
-those of commit d58b504. The trials' WNS and hold are those of global
+those of commit d58b504. The fast grade's runs ran on a working tree whose
+flow files equal those of commit 73f2363, fast-t1 to fast-t3 with
+``TABLE_CLOCK_LEVELS`` 0 or 1, an older offset step and no setup margin as
+their record says, and fast-p1 without the setup margin and the ECO stage.
+Their WNS is at the slow corner with 0.24 ns of uncertainty. fast-p1's
+figures are those of its routed layout, and the ECO round tried on it ended
+at +0.012 ns. fast-t2's area and cells were not kept. The trials' WNS and hold are those of global
 route before any repair there, and their area and cells those after the
 clock tree.
 base-p4 to base-p8 ran the flow to the routed database on the working
