@@ -141,8 +141,9 @@ after the mean clock arrival, and that of an output is the time that the
 chip needs after the output is valid. The block is timed with every input
 driven by an ``sg13g2_buf_4`` and with the loads in the table. In scan
 shift all inputs have 40% and all outputs 45% of the 40 ns period
-outside. Setup uncertainty is 0.3 ns at both functional periods, and hold
-uncertainty 0.05 ns.
+outside. Setup uncertainty is 0.3 ns at 10 ns and 9.615 ns, and 0.24 ns
+in the fast speed grade at 8.0 ns, whose port budgets are the same shares
+of its period. Hold uncertainty is 0.05 ns.
 
 Views
 -----
@@ -156,8 +157,12 @@ compact derivative (104 MHz in a die of 1,954.56 x 2,536.38 um) is built
 by ``make compact-gds compact-views`` into ``build/flow/compact/final/``
 and ``build/flow/compact/views/``, with the same files. Its pins keep the
 sides and order of release 1.0 at its own pitch, so the chip's routing to
-it must follow its own LEF. The ``build/`` folder is not part of the
-repository.
+it must follow its own LEF. The fast speed grade (125 MHz) is built by
+``make fast-gds fast-views`` into ``build/flow/fast/final/`` and
+``build/flow/fast/views/``. Its outline, pins, macros and grid equal
+release 1.0's, so it takes release 1.0's place and routing in the chip,
+but its timing views are its own. The ``build/`` folder is not part of
+the repository.
 
 ================================ ==============================================
 File                             Content
