@@ -11,7 +11,9 @@ table, written by in-band control cells, gives each flow its outgoing
 label, merge flag and class. The base revision runs at 100 MHz, and a
 timing ECO raises the next stepping to 104 MHz. A compact derivative lays
 the same design out again in a die a fifth smaller, closed at 104 MHz
-from synthesis on, for a lower-cost chip of the next stepping.
+from synthesis on, for a lower-cost chip of the next stepping. A fast
+speed grade closes the same design at 125 MHz in release 1.0's outline,
+so that it drops into the same place in the chip.
 
 ![Routed layout, run base-r9](runs/xbar_routed.png)
 
@@ -20,28 +22,27 @@ back-to-back pairs on the east edge with the egress pins in their shared
 channels, the label table at mid-height on the west side, and the ingress
 pins on the west edge.
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1: release 1.0, unchanged, and the compact derivative.
-`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-306eaab rebuilt all three layouts and gave SIGNOFF PASS under the release
-bars, with the record check passing, for `signoff/xbar.toml` (run
-base-rel11, 30 checks), `signoff/xbar_eco.toml` (eco-rel11, 31 checks) and
-`signoff/xbar_compact.toml` (compact-rel11, 30 checks), in 159 minutes
-(run record "Release 1.1"). Their figures equal those below to the last
-digit. Later commits change only documents (this README, `doc/` and
-`runs/`) and add `flow/scripts/gds_digest.py`, which compares GDS files
-without their time stamps and which no build step uses.
+This is release 1.2: release 1.0 and the compact derivative, both
+unchanged, and the fast speed grade. The whole `make signoff
+SIGNOFF_FLAGS=--record` of all four configurations was started on a clean
+checkout of commit d4958d1; this README gives its result once it ends.
 
 Release 1.0's figures come from `make signoff SIGNOFF_FLAGS=--record` on
 a clean checkout of commit 549452f, runs base-r9 (100 MHz) and eco-r4
 (104 MHz), and from the release runs of release 1.0 (base-rel and
-eco-rel, commit ca06598), unless a row says otherwise. Its layout did not
-change in release 1.1: the rebuilt final DEF is equal byte for byte and
-the GDS equal apart from its time stamps (run record "Compact derivative
-closure"). The derivative's figures come from run compact-r1, the flow
-and whole sign-off of its layout at commit d58b504 with `--record`. The
-size target is missed and stands in `signoff/pending` (see below).
+eco-rel, commit ca06598), unless a row says otherwise. The derivative's
+figures come from run compact-r1, the flow and whole sign-off of its
+layout at commit d58b504 with `--record`, and its release run
+compact-rel11 (commit 306eaab). Neither layout changed in release 1.2:
+every stage was rebuilt after the shared constraints and flow scripts
+changed, and the final DEFs came out equal byte for byte to those of the
+release runs of release 1.1, the GDS equal by its digest without time
+stamps (run record "Fast speed grade closure"). The grade's figures come
+from run fast-r1, the whole sign-off of its layout with `--record` on a
+working tree whose flow files equal those of commit 73f2363. The size
+target is missed and stands in `signoff/pending` (see below).
 
 ### Release 1.0
 
@@ -100,25 +101,59 @@ route (run record "Compact derivative outline trials").
 The derivative's routed layout and routing usage map are
 `runs/xbar_compact_routed.png` and `runs/xbar_compact_routing_usage.png`.
 
+### Fast speed grade
+
+The grade has the RTL, macros, outline, pin sides and order, macro places,
+grid, clock structure and scan of release 1.0, closed at 125 MHz (8.0 ns)
+from synthesis on with 3% setup uncertainty. The label table's data
+registers get their clock 0.44 ns after the table's clock pin, which the
+tree puts at its early end, because the table's own clock to output leaves
+no room for the read at 8.0 ns. Every repair aims 0.1 ns past the
+constraints, and the routed database goes through the timing ECO round
+before the final stage. Its settings are `fast/config.mk`, its budgets and
+offset are derived in the specification (section "Fast speed grade"), and
+its trials and closure have run records ("Fast speed grade trials", "Fast
+speed grade closure").
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock | 8.0 ns from synthesis on, slow 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | setup slack +0.164 ns (label table read); scheduler +0.237 ns, reset release +1.830 ns, cell buffer read +0.387 ns (flow's timing); shift mode +12.196 ns | fast-r1 sign-off |
+| Hold | 50 ps uncertainty, at every corner | +0.042 ns (fast corner) | fast-r1 sign-off |
+| Outline | release 1.0's, die at most 6,200,000 um2 | 2,183.52 x 2,838.78 um, 6,198,533 um2; outline, 772 pins in order, 9 macros and grid equal to release 1.0's routed layout | fast-r1 sign-off goals, drop-in check |
+| Insertion delay | at most 2.7 ns | 2.136 ns slow, 1.473 typical, 0.869 fast | fast-r1, clock report |
+| Skew | at most 0.6 ns over all sinks, offset counted | 0.448 ns slow, 0.273 typical, 0.174 fast | fast-r1, clock report |
+| Table offset | smallest that closes the read | 0.439 ns slow, 0.267 typical, 0.168 fast (one delay cell) | fast-r1, clock report |
+| Port registers | within 0.25 ns of their mean | 0.106 ns slow, 0.087 typical, 0.041 fast | fast-r1, clock report |
+| Static IR drop | 3% per rail | 0.070% (0.84 mV) at 72.9 mW | fast-r1 sign-off |
+| Throughput | 8 cells per cell time | 8.000 | fast-r1 bench |
+| First-beat latency | 8 cycles uncontended, 15 with eight lookups | 8 and 15 on the routed netlist | `make fast-netlist-bench NETLIST_STAGE=final` |
+| Cells | about 32,000 placed; at most 64,000 synthesized | 60,543 synthesized, 79,892 placed | fast-r1 sign-off |
+| Scan | chains of at most 1,000, 25 MHz shift | 20 chains of at most 961; shift met | fast-r1, scan shift |
+| Routing | no overflow, DRC and LVS clean | 5 gcell edges over the adjusted capacity, none over the real one; 0 DRC markers; LVS clean | fast-r1 |
+
+The grade's routed layout and routing usage map are
+`runs/xbar_fast_routed.png` and `runs/xbar_fast_routing_usage.png`.
+
 ## Hand-off
 
 Each revision's views are built by make from a clean checkout. The
 integration notes (`doc/integration.rst`, section "Views") say how to use
 them.
 
-| View | Base revision, 100 MHz | ECO revision, 104 MHz | Compact derivative, 104 MHz |
-| --- | --- | --- | --- |
-| GDS with the SRAMs merged in | `make gds`: `build/flow/base/final/xbar.gds` | `make eco`: `build/flow/eco/final/xbar.gds` | `make compact-gds`: `build/flow/compact/final/xbar.gds` |
-| LEF abstract | `make views`: `build/flow/base/views/xbar.lef` | `make eco`: `build/flow/eco/views/xbar.lef` | `make compact-views`: `build/flow/compact/views/xbar.lef` |
-| Liberty, slow and fast | `make views`: `build/flow/base/views/xbar_slow.lib`, `xbar_fast.lib` | `make eco`: `build/flow/eco/views/xbar_slow.lib`, `xbar_fast.lib` | `make compact-views`: `build/flow/compact/views/xbar_slow.lib`, `xbar_fast.lib` |
-| Netlist with scan | `make views`: `build/flow/base/views/xbar.v` | `make eco`: `build/flow/eco/views/xbar.v` | `make compact-views`: `build/flow/compact/views/xbar.v` |
-| SPEF, slow and fast | `make views`: `build/flow/base/views/xbar_slow.spef`, `xbar_fast.spef` | `make eco`: `build/flow/eco/views/xbar_slow.spef`, `xbar_fast.spef` | `make compact-views`: `build/flow/compact/views/xbar_slow.spef`, `xbar_fast.spef` |
-| SDC, functional and shift modes | `make views`: `build/flow/base/views/xbar_func.sdc`, `xbar_shift.sdc` | `make eco`: `build/flow/eco/views/xbar_func.sdc`, `xbar_shift.sdc` | `make compact-views`: `build/flow/compact/views/xbar_func.sdc`, `xbar_shift.sdc` |
+| View | Base revision, 100 MHz | ECO revision, 104 MHz | Compact derivative, 104 MHz | Fast speed grade, 125 MHz |
+| --- | --- | --- | --- | --- |
+| GDS with the SRAMs merged in | `make gds`: `build/flow/base/final/xbar.gds` | `make eco`: `build/flow/eco/final/xbar.gds` | `make compact-gds`: `build/flow/compact/final/xbar.gds` | `make fast-gds`: `build/flow/fast/final/xbar.gds` |
+| LEF abstract | `make views`: `build/flow/base/views/xbar.lef` | `make eco`: `build/flow/eco/views/xbar.lef` | `make compact-views`: `build/flow/compact/views/xbar.lef` | `make fast-views`: `build/flow/fast/views/xbar.lef` |
+| Liberty, slow and fast | `make views`: `build/flow/base/views/xbar_slow.lib`, `xbar_fast.lib` | `make eco`: `build/flow/eco/views/xbar_slow.lib`, `xbar_fast.lib` | `make compact-views`: `build/flow/compact/views/xbar_slow.lib`, `xbar_fast.lib` | `make fast-views`: `build/flow/fast/views/xbar_slow.lib`, `xbar_fast.lib` |
+| Netlist with scan | `make views`: `build/flow/base/views/xbar.v` | `make eco`: `build/flow/eco/views/xbar.v` | `make compact-views`: `build/flow/compact/views/xbar.v` | `make fast-views`: `build/flow/fast/views/xbar.v` |
+| SPEF, slow and fast | `make views`: `build/flow/base/views/xbar_slow.spef`, `xbar_fast.spef` | `make eco`: `build/flow/eco/views/xbar_slow.spef`, `xbar_fast.spef` | `make compact-views`: `build/flow/compact/views/xbar_slow.spef`, `xbar_fast.spef` | `make fast-views`: `build/flow/fast/views/xbar_slow.spef`, `xbar_fast.spef` |
+| SDC, functional and shift modes | `make views`: `build/flow/base/views/xbar_func.sdc`, `xbar_shift.sdc` | `make eco`: `build/flow/eco/views/xbar_func.sdc`, `xbar_shift.sdc` | `make compact-views`: `build/flow/compact/views/xbar_func.sdc`, `xbar_shift.sdc` | `make fast-views`: `build/flow/fast/views/xbar_func.sdc`, `xbar_shift.sdc` |
 
-The SDC of each revision and of the derivative is written for its layout: it gives its period
-as a value and names the register clock pin that its port budgets count
-from, so it reads without any script of the flow. `make own-checks`,
-`make eco-own-checks` and `make compact-own-checks` time each SDC in the timer alone with the netlist
+The SDC of each layout is written for it: it gives its period and setup
+uncertainty as values and names the register clock pin that its port
+budgets count from, so it reads without any script of the flow. `make
+own-checks`, `make eco-own-checks`, `make compact-own-checks` and `make
+fast-own-checks` time each SDC in the timer alone with the netlist
 and parasitics, and check that the LEF's pins are the routed pins on
 their sides, that the supply pins are on TopMetal1 alone and that nothing
 of the block lies on TopMetal2.
@@ -172,21 +207,30 @@ Closed:
   own checks of each, and gave SIGNOFF PASS for all three configurations
   under the release bars with the record check passing (runs base-rel11,
   eco-rel11 and compact-rel11, run record "Release 1.1").
+- The fast speed grade at 125 MHz in release 1.0's outline: SIGNOFF PASS
+  for `signoff/xbar_fast.toml` at its first whole run (fast-r1, 29 checks,
+  DRC and LVS included), with its own scan shift, reset, clock report
+  (the table offset stated at every corner), utilization, hand-off, target,
+  pin order and drop-in checks and the testbench's latency test on its
+  routed netlist passing on the same layout. Its review findings are DR22
+  to DR25. The scheduler met at 8.0 ns by synthesis and repair, so the RTL
+  is unchanged and no patch was needed.
+- The functional constraints take 3% of the period as setup uncertainty for
+  the grade, and say which period each layout uses; release 1.0 and the
+  derivative keep 0.3 ns, and their rebuilt final DEFs are equal byte for
+  byte to those of release 1.1.
 
 Open:
 
 - The sign-off leaves out the kit's extra DRC rules, as a release of
-  over 10,000 cells does, and the density rules after fill; neither was
-  run, for either release 1.0 or the derivative. A separate run of the
-  extra rules on the derivative's GDS was stopped after 126 minutes
-  without a verdict (run record "Release 1.1").
-- `make signoff` signs off all three configurations, but for release 1.1
-  it has not been run with `--record` as a whole: the record's rows of
-  `xbar` and `xbar_eco` are those of runs base-r9 and eco-r4, whose layout
-  is unchanged, and the rows of `xbar_compact` are those of its own whole
-  run compact-r1. The two whole runs of all three configurations (about
-  two and a half hours each) did not both fit in the time, and the run
-  with the release bars was kept; its record check passed for all three.
+  over 10,000 cells does, and the density rules after fill. A separate run
+  of the extra rules on release 1.0's GDS (`signoff/xbar_extra.toml`, run
+  base-extra) is under way: four of its six parts (latch-up rules among
+  them) ended with no marker in 22 to 44 minutes each, and the other two
+  had run for over an hour. Density after fill was not run.
+- `make signoff SIGNOFF_FLAGS=--release` was not run for release 1.2,
+  because a whole run of the four configurations takes about three hours
+  and only the run with `--record` fitted.
 - The design is about two and a half times the specification's size of
   32,000 cells, even at the smallest slot count: 79,000 cells placed
   (78,759 in the derivative),
@@ -200,11 +244,15 @@ Open:
   breakdown.
 - The scan chains are 20, not the 16 of the plan, for the same reason.
 - Global routing of release 1.0 leaves 2 gcell edges over the adjusted
-  capacity (none over the real track count) in the crossbar column. The
-  derivative leaves none.
+  capacity (none over the real track count) in the crossbar column, and
+  the fast grade 5. The derivative leaves none.
+- The fast grade's margins are thin by design: +0.164 ns of setup on the
+  table read and +0.042 ns of hold at sign-off. Its table offset is one
+  delay cell above the plan's sizing of 0.34 ns, because without it the
+  read missed by 5 ps at the tree's estimate.
 - The sign-off command's `frozen` check takes no start DEF equal to the
   final one, which the ECO round writes when it changes nothing; tried
-  again with the command's version 1.6d for release 1.1 (`--only frozen`
+  again with the command's version 1.6d for release 1.2 (`--only frozen`
   with the base DEF as start), it still stops with "frozen.start is the
   final layout itself". The ECO configuration starts it from the
   base netlist (ports, netlist, logic, clock tree), and the project's own
@@ -224,27 +272,30 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow
-through placement, the early sign-off run on the placed design, the
-equivalence proof of the placed netlist, the floorplan and scan target
-check, the scan shift and four-state reset checks, and the bad-input cases
-of these checks, then the derivative's flow through placement, its early
-sign-off run, its target check and its pin order check with its bad-input
-case, and ends with a line that counts the passed and failed steps. On a
-clean clone of commit 65d9be8 with an empty home folder it passed all 14
-steps in 21 minutes, as it did on commit 306eaab with a whole sign-off
-run beside it on the same machine. That is a minute over the aim of 20. The sign-off command's `function` checks took about 12 of them,
-release 1.0's flow to placement and early run 4, the equivalence proof
-and the own checks 2, and the derivative's flow to placement, early run,
-target and pin order checks 4. Release 1.0's steps alone took 16 minutes
-on a clean clone of commit bbf10bd. The `function` checks build the bench
+The test command is `make ci`, which `.ci/run` calls. It runs four groups
+side by side, each of them step by step, and the layouts at 4 threads each:
+
+- the sign-off command's lock, design, bench, coverage and mutant checks;
+- release 1.0's flow through placement, its early sign-off run, the
+  equivalence proof of the placed netlist, the floorplan and scan target
+  check, the scan shift and four-state reset checks, the testbench's
+  latency test on the synthesized netlist, and the bad-input cases of
+  these checks;
+- the derivative's flow through placement, its early run and its target
+  check;
+- the fast grade's flow through placement, its early run and its target
+  check.
+
+It then runs the pin order checks of the derivative and the grade against
+release 1.0, with the derivative's bad-input case, and ends with a line
+that counts the passed and failed steps. On a clean clone of commit
+d4958d1 with an empty home folder it passed all 20 steps in 11.5 minutes,
+with a whole `make signoff` running beside it on the same machine. The
+`function` group is the longest: the sign-off command builds the bench
 three times (bench, coverage, mutants) without optimization, one build
-after another, run about 4 minutes of mutants and a minute of mutant
-proofs, and each early run spends about 80 s in a timing audit on one
-thread; none of this is in the project's hands. The project's part was
-the bench's structure: each test runs in a process of its own, which cut
-each of the three builds from about 270 s to 77 s.
+after another, and runs about 4 minutes of mutants and a minute of mutant
+proofs; none of this is in the project's hands. The three layouts to
+placement and their early runs take about 6 minutes each beside it.
 
 Other targets:
 
@@ -253,8 +304,11 @@ Other targets:
 | `make place` | synthesis, floorplan with scan and power grid, placement |
 | `make gds views` | clock tree, routing, final database, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/flow/base/views/` |
 | `make eco` | the 104 MHz ECO round on the routed base database, with its GDS and views in `build/flow/eco/` |
-| `make signoff` | every stage to GDS for both revisions and the derivative, the project's own checks and the whole sign-off run of each (`signoff/xbar.toml`, `signoff/xbar_eco.toml`, `signoff/xbar_compact.toml`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS for both revisions, the derivative and the fast grade, the project's own checks and the whole sign-off run of each (`signoff/xbar.toml`, `signoff/xbar_eco.toml`, `signoff/xbar_compact.toml`, `signoff/xbar_fast.toml`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make compact-TARGET` | any flow or check target for the compact derivative, in `build/flow/compact/` with `compact/config.mk`: `compact-place`, `compact-gds`, `compact-views`, `compact-own-checks`, `compact-check-targets`, `compact-pin-order` |
+| `make fast-TARGET` | any flow or check target for the fast speed grade, in `build/flow/fast/` with `fast/config.mk`: `fast-place`, `fast-route-eco`, `fast-gds`, `fast-views`, `fast-own-checks`, `fast-check-targets`, `fast-pin-order`, `fast-netlist-bench` |
+| `make drop-in` | the fast grade's routed outline, pins and their order, macros and grid against release 1.0's |
+| `make netlist-bench` | the testbench's latency test (`NETLIST_TESTS` for others) on the synthesized netlist, or the routed one with `NETLIST_STAGE=final` |
 | `make route-trial` | an outline trial to global route, with its usage map (`compact-route-trial` for the derivative) |
 | `make own-checks` | scan shift, four-state reset, clock report, utilization and hand-off checks |
 | `make eco-own-checks` | frozen layout, scan shift, hand-off and clock report of the ECO revision |
@@ -290,4 +344,5 @@ build goes to `build/`.
 | `runs/` | the runs table, run records, the layout pictures and the usage maps |
 | `eco/` | the timing ECO round, its make include, design description and frozen layout check |
 | `compact/` | the compact derivative's settings, make include and design description |
+| `fast/` | the fast speed grade's settings, make include and design description |
 | `tests/cases/` | inputs that the project's own checks must reject |
