@@ -1,4 +1,5 @@
 include = "signoff/xbar.limits.toml"
+# Over an hour per part: the tools get eight times their usual time-out
 patience = 8
 design = "design.json"
 
@@ -64,7 +65,8 @@ reason = "scan flip-flops are swapped after the floorplan and stitched after glo
 [power]
 workload = "test=workload"
 
-# The kit's extra DRC rules run on one core for over an hour at this size; a release of
-# more than 10,000 cells leaves them out as well, so every run does
+# The kit's extra DRC rules, which the other configurations leave out. Each of their six
+# parts runs on one core, for 20 minutes to over an hour at this size, so this
+# configuration is run alone with --only drc and an --out of its own.
 [decks]
 extra_rules = true
