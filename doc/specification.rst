@@ -978,7 +978,8 @@ of about 0.44 ns. The clock tree stage builds it (``TABLE_CLOCK_LEVELS =
 
 - The table, its clock pin and its data registers are found by query.
 - The table's clock pin moves one buffer up the tree, onto the net that
-  drove its leaf buffer. It is then the earliest sink of the tree.
+  drove its leaf buffer. It is then the earliest flip-flop or SRAM pin of
+  the tree.
 - The data registers move onto three leaf buffers (``sg13g2_buf_4``, at
   most 8 registers each) on that same net, so that only those buffers, the
   delay cells and their short wires are uncommon.
@@ -1066,8 +1067,10 @@ margin on the extracted wires. On fast-p1 it resized 3 cells and ended at
 Clock and power
 ~~~~~~~~~~~~~~~
 
-The tree keeps release 1.0's trunk and branch. Power scales with the clock
-to about 58 mW x 1.25 = 73 mW at the workload.
+The tree keeps release 1.0's trunk and branch. Power scales with the clock,
+from 58.0 mW at 10 ns to about 58.0 x 1.25 = 72.5 mW, and the workload
+measured 72.9 mW (run fast-r1). The static drop grows with it to 0.070%,
+far under the limit of 3%.
 
 Results
 ~~~~~~~
