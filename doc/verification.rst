@@ -146,6 +146,17 @@ and the four-state reset run are separate: the sign-off command runs the
 bench on the synthesized and final netlists, and the project's own scripts
 run the scan shift and the four-state simulation.
 
+``make netlist-bench`` runs the bench's own runs on a layout's synthesized
+netlist, or on its routed one with ``NETLIST_STAGE=final``, in the same
+simulator with the kit's cell models and no delays. Every register starts
+at 0 there, as in the sign-off command's two-state build, because the bench
+holds ``rst_n`` low from time 0 without an edge and checks the outputs at
+the first clock edge. CI runs the ``latency`` run on release 1.0's
+synthesized netlist, and ``make signoff`` on the fast grade's routed one,
+where all twelve runs also pass. A copy of the netlist with one egress data
+bit inverted at its pin must fail with the bench's unexpected-cell message
+(``make netlist-bench-cases``).
+
 Known weaknesses
 ----------------
 

@@ -212,7 +212,8 @@ Closed:
   DRC and LVS included), with its own scan shift, reset, clock report
   (the table offset stated at every corner), utilization, hand-off, target,
   pin order and drop-in checks and the testbench's latency test on its
-  routed netlist passing on the same layout. Its review findings are DR22
+  routed netlist passing on the same layout. All twelve testbench runs
+  pass on its routed netlist as well. Its review findings are DR22
   to DR25. The scheduler met at 8.0 ns by synthesis and repair, so the RTL
   is unchanged and no patch was needed.
 - The functional constraints take 3% of the period as setup uncertainty for
