@@ -1,0 +1,46 @@
+Extra DRC rules, run base-extra
+===============================
+
+The sign-off runs leave out the kit's extra DRC rules, as a release of over
+10,000 cells does. They were run once on release 1.0's GDS, the layout of
+runs base-r9 and base-rel11 (digest ``60d45001...`` without time stamps),
+with ``signoff/xbar_extra.toml``. That configuration is ``signoff/xbar.toml``
+with ``extra_rules = true`` and a patience of 8, and it ran alone as
+``signoff run signoff/xbar_extra.toml --only drc -j 4 --out
+build/signoff/base-extra``, beside the other work of the session, on a
+working tree whose flow files equal those of commit 73f2363.
+
+The check ran 862 of the kit's KLayout rules, against 590 in a sign-off
+run, and found no marker:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6703 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL xbar_extra (not signed off): 1 passed; not run: lock, design, ...
+
+The deck ran in parts, the extra rules in six of one core each:
+
+============ ============= =======
+Part         Run time      Markers
+============ ============= =======
+extra 0      6,113 s       0
+extra 1      1,336 s       0
+extra 2      2,633 s       0
+extra 3      2,503 s       0
+extra 4      4,315 s       0
+extra 5      1,651 s       0
+wells        885 s         0
+front end    1,214 s       0
+back end     1,131 s       0
+============ ============= =======
+
+The whole check took 112 minutes on 4 cores. Parts 1 to 3 hold the
+latch-up rules (``LU.a``, ``LU.d``, ``LU.d1``), and part 0 most of the
+others. The kit's SRAMs are black boxes to the deck.
+
+Not run: the extra rules on the compact derivative's and the fast grade's
+GDS, and the density rules after fill on any layout. The derivative's run in
+release 1.1 was stopped after 126 minutes, before this run showed that the
+longest part takes about 100 minutes.

@@ -223,12 +223,12 @@ Closed:
 
 Open:
 
-- The sign-off leaves out the kit's extra DRC rules, as a release of
-  over 10,000 cells does, and the density rules after fill. A separate run
-  of the extra rules on release 1.0's GDS (`signoff/xbar_extra.toml`, run
-  base-extra) is under way: four of its six parts (latch-up rules among
-  them) ended with no marker in 22 to 44 minutes each, and the other two
-  had run for over an hour. Density after fill was not run.
+- The sign-off runs leave out the kit's extra DRC rules, as a release of
+  over 10,000 cells does, and the density rules after fill. The extra
+  rules ran once, on release 1.0's GDS (run base-extra, 862 rules, no
+  marker, 112 minutes; run record "Extra DRC rules"). They were not run on
+  the derivative's or the grade's GDS, and density after fill was not run
+  on any layout.
 - `make signoff SIGNOFF_FLAGS=--release` was not run for release 1.2,
   because a whole run of the four configurations takes about three hours
   and only the run with `--record` fitted.
