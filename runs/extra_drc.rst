@@ -1,5 +1,5 @@
-Extra DRC rules, run base-extra
-===============================
+Extra DRC rules, runs base-extra and fast-extra
+===============================================
 
 The sign-off runs leave out the kit's extra DRC rules, as a release of over
 10,000 cells does. They were run once on release 1.0's GDS, the layout of
@@ -20,27 +20,32 @@ run, and found no marker:
             note: density was not checked
     SIGNOFF PARTIAL xbar_extra (not signed off): 1 passed; not run: lock, design, ...
 
+The fast speed grade's GDS (the layout of fast-r1, digest ``af8aa9e4...``)
+then went through the same check once that grade was signed off (run
+fast-extra, ``-D flow=build/flow/fast``, 00:02 to 02:05 beside the release
+run), with the same result: 862 rules, no marker.
+
 The deck ran in parts, the extra rules in six of one core each:
 
-============ ============= =======
-Part         Run time      Markers
-============ ============= =======
-extra 0      6,113 s       0
-extra 1      1,336 s       0
-extra 2      2,633 s       0
-extra 3      2,503 s       0
-extra 4      4,315 s       0
-extra 5      1,651 s       0
-wells        885 s         0
-front end    1,214 s       0
-back end     1,131 s       0
-============ ============= =======
+============ ============= ============= =======
+Part         base-extra    fast-extra    Markers
+============ ============= ============= =======
+extra 0      6,113 s       6,878 s       0
+extra 1      1,336 s       1,466 s       0
+extra 2      2,633 s       2,815 s       0
+extra 3      2,503 s       2,657 s       0
+extra 4      4,315 s       4,590 s       0
+extra 5      1,651 s       1,601 s       0
+wells        885 s         802 s         0
+front end    1,214 s       1,220 s       0
+back end     1,131 s       1,462 s       0
+============ ============= ============= =======
 
-The whole check took 112 minutes on 4 cores. Parts 1 to 3 hold the
+The whole check took 112 and 123 minutes on 4 cores. Parts 1 to 3 hold the
 latch-up rules (``LU.a``, ``LU.d``, ``LU.d1``), and part 0 most of the
 others. The kit's SRAMs are black boxes to the deck.
 
-Not run: the extra rules on the compact derivative's and the fast grade's
-GDS, and the density rules after fill on any layout. The derivative's run in
+Not run: the extra rules on the compact derivative's GDS, and the density
+rules after fill on any layout. The derivative's run in
 release 1.1 was stopped after 126 minutes, before this run showed that the
 longest part takes about 100 minutes.

@@ -53,6 +53,7 @@ fast-p1       73f2363  route, ECO try   -0.200   -0.381   +0.065 0        0    -
 fast-p2       73f2363  route            +0.174   0.000    +0.053 0        0    1.83       79,901
 fast-r1       73f2363  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
 base-extra    73f2363  extra DRC rules  --       --       --     --       0    1.82       79,000
+fast-extra    73f2363  extra DRC rules  --       --       --     --       0    1.83       79,892
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -88,8 +89,8 @@ Records:
 - Fast speed grade closure, runs fast-p1, fast-p2 and fast-r1: the first
   routed layout and its miss, the setup margin and the ECO round, and the
   whole sign-off at 125 MHz.
-- Extra DRC rules, run base-extra: the kit's extra rules on release 1.0's
-  GDS, with no marker.
+- Extra DRC rules, runs base-extra and fast-extra: the kit's extra rules on
+  the GDS of release 1.0 and of the fast grade, with no marker.
 
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.

@@ -225,10 +225,10 @@ Open:
 
 - The sign-off runs leave out the kit's extra DRC rules, as a release of
   over 10,000 cells does, and the density rules after fill. The extra
-  rules ran once, on release 1.0's GDS (run base-extra, 862 rules, no
-  marker, 112 minutes; run record "Extra DRC rules"). They were not run on
-  the derivative's or the grade's GDS, and density after fill was not run
-  on any layout.
+  rules ran on the GDS of release 1.0 and of the fast grade (runs
+  base-extra and fast-extra, 862 rules, no marker, 112 and 123 minutes;
+  run record "Extra DRC rules"). They were not run on the derivative's
+  GDS, and density after fill was not run on any layout.
 - `make signoff SIGNOFF_FLAGS=--release` was not run for release 1.2,
   because a whole run of the four configurations takes about three hours
   and only the run with `--record` fitted.
