@@ -54,6 +54,10 @@ fast-p2       73f2363  route            +0.174   0.000    +0.053 0        0    1
 fast-r1       73f2363  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
 base-extra    73f2363  extra DRC rules  --       --       --     --       0    1.82       79,000
 fast-extra    73f2363  extra DRC rules  --       --       --     --       0    1.83       79,892
+base-rec12    d4958d1  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
+eco-rec12     d4958d1  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
+compact-rec12 d4958d1  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
+fast-rec12    d4958d1  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -91,9 +95,14 @@ Records:
   whole sign-off at 125 MHz.
 - Extra DRC rules, runs base-extra and fast-extra: the kit's extra rules on
   the GDS of release 1.0 and of the fast grade, with no marker.
+- Release 1.2, runs base-rec12, eco-rec12, compact-rec12 and fast-rec12:
+  the whole ``make signoff`` of all four configurations with the record,
+  from a clean checkout.
 
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
+base-rec12 to fast-rec12 are the whole run of release 1.2 with
+``--record``.
 The trials and compact-r1 ran on a working tree whose flow files equal
 those of commit d58b504. The fast grade's runs ran on a working tree whose
 flow files equal those of commit 73f2363, fast-t1 to fast-t3 with

@@ -25,9 +25,17 @@ pins on the west edge.
 ## Release 1.2
 
 This is release 1.2: release 1.0 and the compact derivative, both
-unchanged, and the fast speed grade. The whole `make signoff
-SIGNOFF_FLAGS=--record` of all four configurations was started on a clean
-checkout of commit d4958d1; this README gives its result once it ends.
+unchanged, and the fast speed grade. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit d4958d1 rebuilt all
+four layouts from an empty build folder, passed the own checks of each, and
+gave SIGNOFF PASS for `signoff/xbar.toml` (run base-rec12, 29 checks),
+`signoff/xbar_eco.toml` (eco-rec12, 30 checks), `signoff/xbar_compact.toml`
+(compact-rec12, 29 checks) and `signoff/xbar_fast.toml` (fast-rec12, 29
+checks), in 204 minutes (run record "Release 1.2"). The record it wrote is
+equal line for line to the committed `runs/signoff.csv`, so every figure
+below reproduces to the last digit. Later commits change only documents
+(this README, `doc/` and `runs/`), the tools notes and the comments of the
+extra DRC configuration.
 
 Release 1.0's figures come from `make signoff SIGNOFF_FLAGS=--record` on
 a clean checkout of commit 549452f, runs base-r9 (100 MHz) and eco-r4
@@ -36,10 +44,10 @@ eco-rel, commit ca06598), unless a row says otherwise. The derivative's
 figures come from run compact-r1, the flow and whole sign-off of its
 layout at commit d58b504 with `--record`, and its release run
 compact-rel11 (commit 306eaab). Neither layout changed in release 1.2:
-every stage was rebuilt after the shared constraints and flow scripts
-changed, and the final DEFs came out equal byte for byte to those of the
-release runs of release 1.1, the GDS equal by its digest without time
-stamps (run record "Fast speed grade closure"). The grade's figures come
+rebuilt from an empty build folder after the shared constraints and flow
+scripts changed, their final DEFs are equal byte for byte to those of the
+release runs of release 1.1, and their GDS equal by its digest without
+time stamps (run record "Release 1.2"). The grade's figures come
 from run fast-r1, the whole sign-off of its layout with `--record` on a
 working tree whose flow files equal those of commit 73f2363. The size
 target is missed and stands in `signoff/pending` (see below).
@@ -207,6 +215,9 @@ Closed:
   own checks of each, and gave SIGNOFF PASS for all three configurations
   under the release bars with the record check passing (runs base-rel11,
   eco-rel11 and compact-rel11, run record "Release 1.1").
+- Release 1.2's whole run with the record: all four configurations signed
+  off from a clean checkout (runs base-rec12 to fast-rec12), with the
+  record reproduced line for line.
 - The fast speed grade at 125 MHz in release 1.0's outline: SIGNOFF PASS
   for `signoff/xbar_fast.toml` at its first whole run (fast-r1, 29 checks,
   DRC and LVS included), with its own scan shift, reset, clock report
@@ -230,8 +241,11 @@ Open:
   run record "Extra DRC rules"). They were not run on the derivative's
   GDS, and density after fill was not run on any layout.
 - `make signoff SIGNOFF_FLAGS=--release` was not run for release 1.2,
-  because a whole run of the four configurations takes about three hours
-  and only the run with `--record` fitted.
+  because a whole run of the four configurations takes about three and a
+  half hours and only the run with `--record` fitted. The release bars
+  were last applied to release 1.0 and the derivative in release 1.1
+  (runs base-rel11, eco-rel11, compact-rel11), whose layouts are
+  unchanged; the grade has not been run under them.
 - The design is about two and a half times the specification's size of
   32,000 cells, even at the smallest slot count: 79,000 cells placed
   (78,759 in the derivative),
