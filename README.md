@@ -34,8 +34,9 @@ gave SIGNOFF PASS for `signoff/xbar.toml` (run base-rec12, 29 checks),
 checks), in 204 minutes (run record "Release 1.2"). The record it wrote is
 equal line for line to the committed `runs/signoff.csv`, so every figure
 below reproduces to the last digit. Later commits change only documents
-(this README, `doc/` and `runs/`), the tools notes and the comments of the
-extra DRC configuration.
+(this README, `doc/` and `runs/`) and the tools notes, and add
+`signoff/xbar_extra.toml`, the configuration of the separate extra DRC
+runs, which no make target uses.
 
 Release 1.0's figures come from `make signoff SIGNOFF_FLAGS=--record` on
 a clean checkout of commit 549452f, runs base-r9 (100 MHz) and eco-r4
@@ -49,7 +50,8 @@ scripts changed, their final DEFs are equal byte for byte to those of the
 release runs of release 1.1, and their GDS equal by its digest without
 time stamps (run record "Release 1.2"). The grade's figures come
 from run fast-r1, the whole sign-off of its layout with `--record` on a
-working tree whose flow files equal those of commit 73f2363. The size
+working tree whose flow files equal those of commit 73f2363, which
+fast-rec12 rebuilt to the same DEF and reproduced. The size
 target is missed and stands in `signoff/pending` (see below).
 
 ### Release 1.0
@@ -248,9 +250,10 @@ Open:
   unchanged; the grade has not been run under them.
 - The design is about two and a half times the specification's size of
   32,000 cells, even at the smallest slot count: 79,000 cells placed
-  (78,759 in the derivative),
-  over the ceiling of 64,000 in the specification's limits, which the
-  sign-off size check holds only to the synthesized count (60,386). It
+  (78,759 in the derivative, 79,892 in the fast grade), over the ceiling
+  of 64,000 in the specification's limits, which the sign-off size check
+  holds only to the synthesized count (60,386, and 60,543 in the grade
+  synthesized at 8.0 ns). It
   stands in `signoff/pending`. The plan did not count the packet states
   per input and class (800 flip-flops in each output module) or the 800
   clock gates of the descriptor files, and of the 22,274 cells that the
