@@ -307,8 +307,9 @@ side by side, each of them step by step, and the layouts at 4 threads each:
 It then runs the pin order checks of the derivative and the grade against
 release 1.0, with the derivative's bad-input case, and ends with a line
 that counts the passed and failed steps. On a clean clone of commit
-d4958d1 with an empty home folder it passed all 20 steps in 11.5 minutes,
-with a whole `make signoff` running beside it on the same machine. The
+8ed71a3 with an empty home folder it passed all 20 steps in 11 minutes,
+and on one of commit d4958d1 in 11.5 minutes with a whole `make signoff`
+running beside it on the same machine. The
 `function` group is the longest: the sign-off command builds the bench
 three times (bench, coverage, mutants) without optimization, one build
 after another, and runs about 4 minutes of mutants and a minute of mutant
