@@ -88,6 +88,15 @@ Not run
 -------
 
 ``make signoff SIGNOFF_FLAGS=--release`` was not run for release 1.2. A
-whole make of the four configurations takes about three and a half hours, and only one fitted
-in the time, so the run with the record was made, which release 1.1 had left
-out.
+whole make of the four configurations takes about three and a half hours,
+and only one fitted in the time, so the run with the record was made, which
+release 1.1 had left out. The grade alone then ran under the release bars
+in the working folder, on the layout that fast-rec12 rebuilt to the same
+DEF (``signoff run signoff/xbar_fast.toml -j 8 --release``, run
+fast-rel12, 44 minutes)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS xbar_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.0 and the derivative last ran under the release bars in release
+1.1 (base-rel11, eco-rel11, compact-rel11), and their layouts are unchanged.

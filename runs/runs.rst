@@ -58,6 +58,7 @@ base-rec12    d4958d1  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1
 eco-rec12     d4958d1  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
 compact-rec12 d4958d1  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
 fast-rec12    d4958d1  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
+fast-rel12    eba9c49  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -102,7 +103,7 @@ Records:
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
 base-rec12 to fast-rec12 are the whole run of release 1.2 with
-``--record``.
+``--record``, and fast-rel12 the grade alone under the release bars.
 The trials and compact-r1 ran on a working tree whose flow files equal
 those of commit d58b504. The fast grade's runs ran on a working tree whose
 flow files equal those of commit 73f2363, fast-t1 to fast-t3 with

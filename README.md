@@ -242,12 +242,15 @@ Open:
   base-extra and fast-extra, 862 rules, no marker, 112 and 123 minutes;
   run record "Extra DRC rules"). They were not run on the derivative's
   GDS, and density after fill was not run on any layout.
-- `make signoff SIGNOFF_FLAGS=--release` was not run for release 1.2,
-  because a whole run of the four configurations takes about three and a
-  half hours and only the run with `--record` fitted. The release bars
-  were last applied to release 1.0 and the derivative in release 1.1
+- `make signoff SIGNOFF_FLAGS=--release` was not run as a whole for
+  release 1.2, because a whole run of the four configurations takes about
+  three and a half hours and only the run with `--record` fitted. The
+  grade alone passed under the release bars on the same layout (`signoff
+  run signoff/xbar_fast.toml --release`, run fast-rel12, 30 checks, record
+  check passing, in the working folder after the release run), and
+  release 1.0 and the derivative last passed under them in release 1.1
   (runs base-rel11, eco-rel11, compact-rel11), whose layouts are
-  unchanged; the grade has not been run under them.
+  unchanged.
 - The design is about two and a half times the specification's size of
   32,000 cells, even at the smallest slot count: 79,000 cells placed
   (78,759 in the derivative, 79,892 in the fast grade), over the ceiling
