@@ -20,17 +20,7 @@ foreach corner {slow fast} {
 report_corners start $stage_dir
 
 # Note every cell of the base revision, fill aside
-proc cell_places {block} {
-    set places {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isFiller]} {
-            continue
-        }
-        dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $places
-}
+source eco/cell_places.tcl
 set start [cell_places $block]
 
 # Repair only when a path misses, or for setup comes within the setup margin
