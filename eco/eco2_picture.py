@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Picture of a functional ECO: new cells and the nets routed again"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "scripts"))
+from congestion_map import write_png  # noqa: E402
+
+BACKGROUND = (255, 255, 255)
+CELL = (214, 214, 214)
+MACRO = (150, 150, 150)
+REWIRED = (30, 90, 220)
+ROUTER = (240, 140, 0)
+NEW = (220, 20, 20)
+
+
+def read_changes(path):
+    # New cells and the two kinds of rerouted nets from the change report
+    new_cells, rewired, moved = set(), set(), set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] == "added":
+            new_cells.add(words[2])
+        elif len(words) == 2 and words[0] == "rewired":
+            rewired.add(words[1])
+        elif len(words) == 2 and words[0] == "rerouted":
+            moved.add(words[1])
+    if not new_cells:
+        sys.exit(f"FAIL picture: no added cell in {path}")
+    return new_cells, rewired, moved
+
+
+def read_layout(path, nets_of_interest):
+    # Cell boxes and the wire segments of the named nets
+    units = None
+    sizes = {}
+    cells = []
+    segments = {}
+    section = None
+    record = []
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and len(words) > 3:
+                units = int(words[3])
+            if section is None:
+                if words[0] in ("COMPONENTS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            record.append(line.strip())
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(record)
+            record = []
+            if section == "COMPONENTS":
+                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+                if match and not match.group(2).startswith("sg13g2_fill_"):
+                    cells.append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4))))
+            else:
+                name = text.split()[1]
+                if name not in nets_of_interest:
+                    continue
+                for part in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+                    points = point.findall(part)
+                    previous = None
+                    for x, y in points:
+                        current = (int(x) if x != "*" else previous[0], int(y) if y != "*" else previous[1])
+                        if previous is not None:
+                            segments.setdefault(name, []).append(previous + current)
+                        previous = current
+    if units is None or not cells:
+        sys.exit(f"FAIL picture: {path} has no units or no components")
+    return units, cells, segments
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF after the ECO")
+    parser.add_argument("--changes", required=True, help="change report of count_changes.py")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files for the cell sizes")
+    parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
+    parser.add_argument("--png", required=True, help="picture")
+    args = parser.parse_args()
+
+    new_cells, rewired, moved = read_changes(args.changes)
+    sizes = {}
+    for lef in args.lef:
+        macro = None
+        for line in Path(lef).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    units, cells, segments = read_layout(args.def_path, rewired | moved)
+
+    # Frame the new cells with a margin of 40 um
+    new_places = [(x, y) for name, _, x, y in cells if name in new_cells]
+    margin = 40 * units
+    x0 = min(x for x, _ in new_places) - margin
+    y0 = min(y for _, y in new_places) - margin
+    x1 = max(x for x, _ in new_places) + margin
+    y1 = max(y for _, y in new_places) + margin
+    width = args.width
+    scale = width / (x1 - x0)
+    height = int((y1 - y0) * scale) + 1
+    pixels = bytearray(BACKGROUND * (width * height))
+    print(f"picture: {len(new_places)} new cells, {len(rewired)} nets with changed pins, "
+          f"{len(moved)} nets moved by the router, area {x0 / units:.0f} {y0 / units:.0f} {x1 / units:.0f} "
+          f"{y1 / units:.0f} um")
+
+    def fill(left, bottom, right, top, rgb):
+        for row in range(max(0, int((y1 - top) * scale)), min(height, int((y1 - bottom) * scale) + 1)):
+            for column in range(max(0, int((left - x0) * scale)), min(width, int((right - x0) * scale) + 1)):
+                pixels[3 * (row * width + column):3 * (row * width + column) + 3] = bytes(rgb)
+
+    # Draw the cells, then the wires, then the new cells on top
+    for name, master, x, y in cells:
+        if name in new_cells or master not in sizes:
+            continue
+        dx, dy = (units * value for value in sizes[master])
+        if x + dx < x0 or x > x1 or y + dy < y0 or y > y1:
+            continue
+        fill(x, y, x + dx, y + dy, MACRO if master.startswith("RM_") else CELL)
+    for names, rgb in ((moved, ROUTER), (rewired, REWIRED)):
+        for name in names:
+            for sx0, sy0, sx1, sy1 in segments.get(name, []):
+                fill(min(sx0, sx1), min(sy0, sy1), max(sx0, sx1), max(sy0, sy1), rgb)
+    for name, master, x, y in cells:
+        if name in new_cells:
+            dx, dy = (units * value for value in sizes.get(master, (2.0, 3.78)))
+            fill(x - units, y - units, x + dx + units, y + dy + units, NEW)
+
+    write_png(args.png, pixels, width, height)
+    print(f"picture: wrote {args.png}, {width} x {height}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,455 @@
+# Functional ECO: status counters cleared on read
+
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+source flow/scripts/read_corners.tcl
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+source flow/scripts/report_corners.tcl
+source flow/scripts/extract_corners.tcl
+source flow/scripts/cell_log.tcl
+source eco/cell_places.tcl
+source eco/report_clear_nets.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "eco2: clock period [get_property [get_clocks clk] period] ns"
+
+# Note every start cell and the nets they use
+set start [cell_places $block]
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
+log_cells start
+
+# Find the registers by name
+# Names are matched without the netlist's escapes, and each register must have exactly
+# the bits that the RTL gives it. Tie cells of a flip-flop's pins share its name.
+set registers {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^(.*)\[(\d+)\]\$_DFF} [string map {\\ ""} [$inst getName]] -> name bit]} {
+        dict set registers $name $bit $inst
+    } elseif {[regexp {^(.*)\$_DFF} [string map {\\ ""} [$inst getName]] -> name]} {
+        dict set registers $name 0 $inst
+    }
+}
+proc register_bits {name width} {
+    global registers
+    if {![dict exists $registers $name] || [dict size [dict get $registers $name]] != $width} {
+        error "eco2: register $name with $width bits not found"
+    }
+    return [lmap bit [lsort -integer [dict keys [dict get $registers $name]]] {dict get $registers $name $bit}]
+}
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "eco2: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+# Add a cell beside a place, with its inputs and output net
+# Each input is a net. The output net is made here unless one is given.
+set added {}
+proc add_cell {master name place inputs {output ""}} {
+    global block added
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$cell eq "NULL"} {
+        error "eco2: cell $name of $master not made"
+    }
+    foreach {pin net} $inputs {
+        [$cell findITerm $pin] connect $net
+    }
+    if {$output eq ""} {
+        set output [odb::dbNet_create $block ${name}_out]
+    }
+    foreach term [$cell getITerms] {
+        if {[$term isOutputSignal]} {
+            $term connect $output
+        }
+    }
+    $cell setLocation {*}$place
+    $cell setPlacementStatus PLACED
+    lappend added $cell
+    return $output
+}
+proc place_of {insts} {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    return [list [expr {round([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {round([::tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+# Find the counters, their increments and the decode registers
+set state [register_bits u_ctrl.state 3]
+set opcode [register_bits u_ctrl.opcode 4]
+set address [register_bits u_ctrl.address 10]
+set counters [list u_ctrl.ctrl_refused [register_bits u_ctrl.ctrl_refused 16]]
+for {set n 0} {$n < 8} {incr n} {
+    lappend counters u_ig$n.errors [register_bits u_ig$n.errors 16]
+    lappend counters u_out$n.drops [register_bits u_out$n.drops 16]
+}
+# Take a register's value from a net with room for one more load
+# The Liberty fanout limit is 8. Where the output net is full, a buffer on it gives the
+# same value.
+proc tap {inst} {
+    set best [pin_net $inst Q]
+    foreach term [$best getITerms] {
+        set load [$term getInst]
+        if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            continue
+        }
+        set copy [pin_net $load X]
+        if {[loads $copy] < [loads $best]} {
+            set best $copy
+        }
+    }
+    if {[loads $best] >= 8} {
+        error "eco2: no net with room for [$inst getName]"
+    }
+    return $best
+}
+proc loads {net} {
+    return [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]]
+}
+
+# Decode the clear in the control unit
+# A read clears at the edge that ends phase 11 of the execute cell time, with opcode 4
+# and a counter address: 0x08, 0x10 + N or 0x18 + N. Every counter address is readable,
+# so such a read has no error. The phase registers' outputs are at the fanout limit, so
+# the end of phase 11 is taken from the state register instead. The execute state is
+# state 2 and moves to state 3 at that edge and at no other, so with the state at 2 the
+# next value of state bit 0 is 1 exactly in phase 11.
+lassign $state s0 s1 s2
+set place [place_of $state]
+set state_1_low [add_cell sg13g2_inv_1 eco2_state_1_low $place [list A [tap $s1]]]
+set execute [add_cell sg13g2_nor3_1 eco2_execute $place [list A [tap $s2] B [tap $s0] C $state_1_low]]
+set execute_end [add_cell sg13g2_and2_1 eco2_execute_end $place [list A $execute B [pin_net $s0 D]]]
+
+lassign $opcode o0 o1 o2 o3
+set place [place_of $opcode]
+set opcode_2_low [add_cell sg13g2_inv_1 eco2_opcode_2_low $place [list A [tap $o2]]]
+set register_read [add_cell sg13g2_nor4_1 eco2_register_read $place \
+    [list A [tap $o0] B [tap $o1] C $opcode_2_low D [tap $o3]]]
+
+set place [place_of $address]
+lassign [lrange $address 6 9] a6 a7 a8 a9
+set address_high_low [add_cell sg13g2_nor4_1 eco2_address_high_low $place \
+    [list A [tap $a6] B [tap $a7] C [tap $a8] D [tap $a9]]]
+set read_edge_high [add_cell sg13g2_and3_1 eco2_read_edge_high $place \
+    [list A $execute_end B $register_read C $address_high_low]]
+set read_edge [add_cell sg13g2_nor2b_1 eco2_read_edge $place [list A [tap [lindex $address 5]] B_N $read_edge_high]]
+set bit_low {}
+set bit_high {}
+for {set bit 0} {$bit < 5} {incr bit} {
+    set low [add_cell sg13g2_inv_1 eco2_address_${bit}_low $place [list A [tap [lindex $address $bit]]]]
+    lappend bit_low $low
+    lappend bit_high [add_cell sg13g2_inv_1 eco2_address_${bit}_high $place [list A $low]]
+}
+set group_refused [add_cell sg13g2_and3_1 eco2_group_refused $place \
+    [list A $read_edge B [lindex $bit_low 4] C [lindex $bit_high 3]]]
+set group_errors [add_cell sg13g2_and3_1 eco2_group_errors $place \
+    [list A $read_edge B [lindex $bit_high 4] C [lindex $bit_low 3]]]
+set group_drops [add_cell sg13g2_and3_1 eco2_group_drops $place \
+    [list A $read_edge B [lindex $bit_high 4] C [lindex $bit_high 3]]]
+set select {}
+for {set n 0} {$n < 8} {incr n} {
+    set literals {}
+    foreach bit {0 1 2} pin {A B C} {
+        lappend literals $pin [lindex [expr {($n >> $bit) & 1 ? $bit_high : $bit_low}] $bit]
+    }
+    lappend select [add_cell sg13g2_and3_1 eco2_select_$n $place $literals]
+}
+set clear [dict create u_ctrl.ctrl_refused \
+    [add_cell sg13g2_and2_1 eco2_clear_refused $place [list A $group_refused B [lindex $select 0]]]]
+for {set n 0} {$n < 8} {incr n} {
+    dict set clear u_ig$n.errors \
+        [add_cell sg13g2_and2_1 eco2_clear_errors_$n $place [list A $group_errors B [lindex $select $n]]]
+    dict set clear u_out$n.drops \
+        [add_cell sg13g2_and2_1 eco2_clear_drops_$n $place [list A $group_drops B [lindex $select $n]]]
+}
+
+# Load each counter at the clear edge
+# A bit that the clear edge's increment sets takes a multiplexer, and every other bit a
+# gate that forces it to 0. The ingress breach at that edge is the breach flag's next
+# value while the flag is low, because phase 11 is never beat 0. No control cell starts
+# in phase 11, so ctrl_refused loads 0. The drop counter loads the registered increment,
+# which has 7 bits.
+proc load_bit {counter bit clear_net increment} {
+    set inst [lindex [dict get $::counters $counter] $bit]
+    set d_term [$inst findITerm D]
+    set next [$d_term getNet]
+    $d_term disconnect
+    set name eco2_[string map {. _} $counter]_$bit
+    set output [odb::dbNet_create $::block ${name}_out]
+    set place [$inst getLocation]
+    if {$increment eq ""} {
+        add_cell sg13g2_nor2b_1 $name $place [list A $clear_net B_N $next] $output
+    } else {
+        add_cell sg13g2_mux2_1 $name $place [list A0 $next A1 $increment S $clear_net] $output
+    }
+    $d_term connect $output
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+    load_bit u_ctrl.ctrl_refused $bit [dict get $clear u_ctrl.ctrl_refused] ""
+}
+for {set n 0} {$n < 8} {incr n} {
+    set seen [register_bits u_ig$n.breach_seen 1]
+    set breach [add_cell sg13g2_nor2b_1 eco2_u_ig${n}_breach [$seen getLocation] \
+        [list A [tap $seen] B_N [pin_net $seen D]]]
+    load_bit u_ig$n.errors 0 [dict get $clear u_ig$n.errors] $breach
+    for {set bit 1} {$bit < 16} {incr bit} {
+        load_bit u_ig$n.errors $bit [dict get $clear u_ig$n.errors] ""
+    }
+    set increment [register_bits u_out$n.drop_increment 7]
+    for {set bit 0} {$bit < 16} {incr bit} {
+        load_bit u_out$n.drops $bit [dict get $clear u_out$n.drops] [expr {$bit < 7 ? [tap [lindex $increment $bit]] : ""}]
+    }
+}
+puts "eco2: [llength $added] cells added for the change"
+log_cells change
+
+# Legalize with the start cells locked
+remove_fillers
+global_route -start_incremental
+proc lock_start_cells {} {
+    global block start
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Stop if a step has moved, resized or removed a start cell
+proc check_start_cells {step} {
+    global block start
+    set changed {}
+    dict for {name place} [cell_places $block] {
+        if {[dict exists $start $name] && [dict get $start $name] ne $place} {
+            lappend changed "$name [dict get $start $name] -> $place"
+        }
+    }
+    set removed [expr {[dict size $start] - [llength [lmap name [dict keys $start] {
+        expr {[$block findInst $name] ne "NULL" ? 1 : [continue]}}]]}]
+    puts "eco2: $step: [llength $changed] start cells changed, $removed removed"
+    if {[llength $changed] || $removed} {
+        error "eco2: $step changed start cells: [lrange $changed 0 9]"
+    }
+}
+set locked [lock_start_cells]
+detailed_placement
+unlock $locked
+check_start_cells legalization
+
+# Buffer the clear nets
+# Only the new nets may be repaired. Every other net and every start cell is held, so
+# that the repair of slew, capacitance and fanout adds buffers on the clear nets alone.
+set_dont_touch [get_nets *]
+set_dont_touch [get_cells *]
+foreach net [dict values $clear] {
+    unset_dont_touch [get_nets [$net getName]]
+}
+estimate_parasitics -placement
+set locked [lock_start_cells]
+repair_design
+unlock $locked
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+log_cells buffer_clear
+check_start_cells repair
+set locked [lock_start_cells]
+detailed_placement
+unlock $locked
+check_start_cells legalization
+check_placement -verbose
+
+# Route the touched nets again
+# A net is touched when a new cell uses it. Its old wiring is removed, and the router
+# routes it again within the unchanged wires of the others.
+set touched {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco2: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# Hold every other wire
+# The router moves wires of nearby nets to make way, even under dont_touch. Each held net
+# becomes special for the route, with a copy of its shapes as special wire, which the
+# router leaves as it is, and gets its own wire back once the touched nets are routed.
+# A net with wire on the two lowest metals over a new cell, or within the margin
+# around it, is not held, because the new cell's pins need that room. With every net
+# held, the route ended with 345 shorts and spacing faults, and with every clock net held
+# it ended with 22.
+proc new_cell_boxes {margin} {
+    global block start
+    set grid 20000
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start [$inst getName]] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        for {set x [expr {[lindex $corners 0] / $grid}]} {$x <= [lindex $corners 2] / $grid} {incr x} {
+            for {set y [expr {[lindex $corners 1] / $grid}]} {$y <= [lindex $corners 3] / $grid} {incr y} {
+                dict lappend boxes $x,$y $corners
+            }
+        }
+    }
+    return $boxes
+}
+proc over_new_cell {boxes shape} {
+    set grid 20000
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+    } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+    }
+    if {$level > 2} {
+        return 0
+    }
+    foreach key [list [expr {[$shape xMin] / $grid}],[expr {[$shape yMin] / $grid}] \
+            [expr {[$shape xMax] / $grid}],[expr {[$shape yMax] / $grid}]] {
+        if {![dict exists $boxes $key]} {
+            continue
+        }
+        foreach box [dict get $boxes $key] {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc hold_nets {touched margin} {
+    global block
+    set boxes [new_cell_boxes $margin]
+    set held {}
+    set freed {}
+    set shape [odb::new_dbShape]
+    set shapes [odb::new_dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+            continue
+        }
+        set copies {}
+        set free 0
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[over_new_cell $boxes $shape]} {
+                set free 1
+                break
+            }
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend copies [list $via {*}[$shape getViaXY]]
+            } else {
+                lappend copies [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        if {$free} {
+            lappend freed [$net getName]
+            continue
+        }
+        set copy [odb::dbSWire_create $net ROUTED]
+        foreach item $copies {
+            odb::dbSBox_create $copy {*}$item NONE
+        }
+        odb::dbWire_detach $wire
+        $net setSpecial
+        lappend held [list $net $wire]
+    }
+    odb::delete_dbShape $shape
+    odb::delete_dbWireShapeItr $shapes
+    puts "eco2: [llength $held] nets held, [llength $freed] nets beside new cells free to move"
+    set stream [open $::stage_dir/freed_nets.txt w]
+    puts $stream [join [lsort $freed] \n]
+    close $stream
+    return $held
+}
+proc release_nets {held} {
+    foreach item $held {
+        lassign $item net wire
+        $net destroySWires
+        $net clearSpecial
+        odb::dbWire_attach $wire $net
+    }
+}
+set held [hold_nets $touched [expr {round($::env(ECO2_FREE_MARGIN) * $dbu)}]]
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] end] \
+    -output_drc $stage_dir/route_drc.rpt -verbose 1
+log_cells detailed_route
+release_nets $held
+check_start_cells routing
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Check the database
+check_placement -verbose
+set grid_check_options {}
+source flow/scripts/check_supplies.tcl
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "eco2: antenna violations $antennas"
+detailed_route -check_only -output_drc $stage_dir/route_check.rpt -verbose 0
+set stream [open $stage_dir/route_check.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+puts "eco2: router violations $markers"
+
+# Write the database and the touched nets
+write_db $stage_dir/$::env(DESIGN).odb
+write_def $stage_dir/$::env(DESIGN).def
+write_verilog $stage_dir/$::env(DESIGN).v
+set stream [open $stage_dir/touched_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+set stream [open $stage_dir/clear_nets.txt w]
+dict for {counter net} $clear {
+    puts $stream "$counter [$net getName]"
+}
+close $stream
+
+# Time the extracted wires
+extract_corners $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $stage_dir
+report_corners eco2 $stage_dir
+report_clear_nets eco2 $stage_dir $clear
