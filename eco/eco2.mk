@@ -1,5 +1,7 @@
 # 104 MHz stepping with counters cleared on read (level xbar_eco2)
 
+include eco/eco2_bench.mk
+
 ECO2_DIR = build/flow/eco2
 ECO2_SOURCES = $(BUILD)/eco2/src
 ECO2_PATCHES = $(wildcard eco/counters_clear_rtl.patch eco/counters_clear_model.patch eco/counters_clear_tb.patch)
@@ -68,7 +70,6 @@ eco2-round:
 		$(call run_layout,eco/timing_eco.tcl,$(FINAL_DIR)/eco.log,$(FINAL_CHECKS),$(ROUTE_ALLOW)))
 	@grep -E '^eco: ' $(FINAL_DIR)/eco.log
 
-include eco/eco2_bench.mk
 
 # Changed instances of the change and the round against the ECO revision
 # The count is made from the DEFs, so that it covers both steps against one start.
