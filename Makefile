@@ -13,10 +13,11 @@ include flow/netlist_bench.mk
 include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
+include eco/eco2.mk
 include compact/compact.mk
 include fast/fast.mk
 
-.PHONY: help ci bench function early checks signoff
+.PHONY: help ci bench function eco2-function early checks signoff
 
 help:
 	@echo "make ci        the CI suite: lock, design, bench, mutants, flow to placement, early sign-off, equivalence, target checks"
@@ -31,16 +32,18 @@ help:
 	@echo "make eco       the 104 MHz timing ECO round on the routed base, with its GDS and views"
 	@echo "make compact-TARGET  any flow or check target for the compact derivative (compact-gds, compact-views, compact-own-checks)"
 	@echo "make fast-TARGET  any flow or check target for the fast speed grade (fast-gds, fast-views, fast-own-checks)"
-	@echo "make signoff   the whole sign-off of both revisions of release 1.0, the compact derivative and the fast speed grade"
+	@echo "make eco2      the 104 MHz stepping with counters cleared on read: functional ECO on the ECO revision, GDS and views"
+	@echo "make eco2-bench  the patched testbench on the patched RTL of that stepping"
+	@echo "make signoff   the whole sign-off of both revisions of release 1.0, the compact derivative, the fast speed grade and the stepping"
 
 # Testbench runs on the RTL
 bench:
 	BUILD_DIR=$(BUILD)/tb tb/run_bench.sh
 
-# Whole sign-off of both revisions, the derivative and the grade: every stage to GDS and
-# views, the ECO rounds, the command, and our own checks. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-signoff: gds views eco compact-gds compact-views fast-gds fast-views
+# Whole sign-off of both revisions, the derivative, the grade and the stepping: every stage
+# to GDS and views, the ECO rounds, the command, and our own checks. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+signoff: gds views eco compact-gds compact-views fast-gds fast-views eco2
 	$(MAKE) --no-print-directory own-checks handoff-cases SCAN_STAGE=final
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory compact-own-checks compact-pin-order compact-pin-order-cases SCAN_STAGE=final PIN_STAGE=final
@@ -49,11 +52,17 @@ signoff: gds views eco compact-gds compact-views fast-gds fast-views
 	signoff run signoff/xbar.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/xbar_eco.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/xbar_compact.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco2-own-checks eco2-equiv eco2-bench-stop eco2-bench-cases SCAN_STAGE=final
 	signoff run signoff/xbar_fast.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/xbar_eco2.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Function checks of the sign-off command
 function:
 	signoff run signoff/xbar.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/function
+
+# Function checks of the stepping's patched testbench on its patched RTL
+eco2-function: eco2-sources
+	signoff run signoff/xbar_eco2.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/eco2-function
 
 # Constraints and taps on the placed design
 SIGNOFF_NAME ?= xbar
@@ -64,8 +73,9 @@ early: place
 # The groups run side by side, each step of a group after the one before it, and the
 # layouts at CI_THREADS threads each. The pin order checks need release 1.0's floorplan,
 # so they run once the groups are done.
-CI_GROUPS = function base compact fast
+CI_GROUPS = function base compact fast eco2
 CI_STEPS_function = function
+CI_STEPS_eco2 = eco2-function eco2-bench-stop eco2-bench-cases
 CI_STEPS_base = place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases \
 	netlist-bench netlist-bench-cases
 CI_STEPS_compact = compact-place compact-early compact-check-targets
