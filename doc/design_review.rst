@@ -327,3 +327,88 @@ the grade.
      - the testbench's latency test on the grade's synthesized and routed
        netlists (``make fast-netlist-bench NETLIST_STAGE=final``: 8 cycles
        uncontended, 8 to 15 with eight lookups)
+
+The specification's section on the functional ECO of the 104 MHz stepping
+(counters cleared on read) was reviewed against the statement of work
+before the change was made. The section was fixed for each of five
+findings, DR26 to DR30, and each is covered by a testbench run of the
+patched testbench or a run of the stepping. The review also noted that the
+sign-off command's frozen check compares placement, pins and outline here
+for the first time, so a start cell that the change leaves without a load
+must be named under the table's exceptions, and that the change and the
+timing round are counted together against the ECO revision's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR26
+     - An output's drop counter adds one and the cells already queued when
+       a reassembly queue is purged. With ``drops`` at 12 and a purge of 4
+       queued cells plus the lost cell at the clear edge, the reply gets 12
+       and the counter must hold 5, but a clear that forces 0 (or 0 plus
+       one) loses 5 (or 4) drops. A counter at 65535 with an event at the
+       clear edge stays blocked by the old stop test and reads 0 instead
+       of 1.
+     - serious
+     - At the clear edge each counter loads that edge's own increment,
+       counted from 0 and stopped at 65535. The clear selects the increment
+       in place of the sum.
+     - ``+test=counter_edge`` (a single drop, a purge and a breach at the
+       clear edge), ``+test=counter_stop`` (the stop at the clear edge) and
+       ``+test=counter_poll`` (reads add up to the events under random
+       traffic), on the patched RTL; the equivalence of the routed netlist
+       with the patched RTL
+   * - DR27
+     - The timing ECO round read the start database's parasitics, which
+       hold none of the new clear nets, and repaired only setup and hold
+       misses. A clear net of 2 to 3 mm driven by one decode gate then shows
+       slack and is never buffered, and sign-off's slew and capacitance
+       checks fail.
+     - serious
+     - The change buffers each clear net by repair of slew, capacitance and
+       fanout on the clear nets alone, before routing. The timing round
+       reads parasitics extracted from the changed routed database. The
+       clear nets' slew, capacitance and slack are reported before
+       sign-off.
+     - the clear net report of the change stage (``make eco2``), and the
+       sign-off ``electrical`` and ``slack`` checks of ``xbar_eco2``
+   * - DR28
+     - A counter gains at most about one event per cell time, so its stop
+       at 65535 is at least 1,048,560 cycles away, 26 times the testbench
+       watchdog and far beyond a run on the 79,000-cell netlist. The
+       planned stop case could not run.
+     - serious
+     - The stop cases run on the patched RTL with the counter set a few
+       counts below its stop by the testbench, and the equivalence proof
+       carries them to the netlist.
+     - ``+test=counter_stop`` (``make eco2-bench-stop``) on the patched
+       RTL; ``make eco2-equiv`` and the sign-off ``equiv`` and ``rtl``
+       checks
+   * - DR29
+     - The reply's data register takes the register value at the edge
+       that ends phase 11, but the access strobe decoded from the same
+       registers is at phase 9. A clear there, with the counter at 7 and
+       one event in phase 10, reports 1, loses the 7 and reports the one
+       event again in the next read.
+     - minor
+     - The clear edge is the edge that ends phase 11 of the execute cell
+       time, where the reply takes the value.
+     - ``+test=counter_edge`` (an event between phases 9 and 11 of the
+       read) and ``+test=counter_poll``
+   * - DR30
+     - After reset the table is cleared first, the first grant comes in
+       phase 7 of the first cell time, and a control cell can be sent only
+       under it, so no read can execute in the first cell time after
+       reset. ``ctrl_refused`` counts at the edge that ends phase 1, so it
+       never has an event at the clear edge.
+     - minor
+     - The reset case reads a counter in the control cell sent under the
+       first grant after reset. The clear-edge cases are for
+       ``ingress_errors`` and ``output_drops`` alone.
+     - ``+test=counter_reset``

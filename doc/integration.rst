@@ -1,13 +1,15 @@
 Integration
 ===========
 
-``xbar`` is a hard block of about 32,000 cells and nine SRAM macros in
-IHP SG13G2. It sits between the eight ingress traffic managers on its west
-side and the eight egress framers on its east side. It is delivered in
-two revisions with the same outline, pins and power grid: the base
-revision at 100 MHz (10 ns) and the ECO revision at 104 MHz (9.615 ns).
-You can change from one to the other by swapping the views, without
-touching the chip floorplan.
+``xbar`` is a hard block of about 79,000 placed cells and nine SRAM
+macros in IHP SG13G2. It sits between the eight ingress traffic managers on
+its west side and the eight egress framers on its east side. Four levels
+share release 1.0's outline, pins and power grid: the base revision at
+100 MHz (10 ns), the ECO revision at 104 MHz (9.615 ns), the fast speed
+grade at 125 MHz (8.0 ns) and the 104 MHz stepping ``xbar_eco2``, whose
+status counters are cleared when read. You can change from one to another
+by swapping the views, without touching the chip floorplan. The compact
+derivative at 104 MHz has a smaller outline of its own.
 
 The behaviour at the ports is given on the Interface page, and the
 layout and its margins on the Specification page.
@@ -15,9 +17,9 @@ layout and its margins on the Specification page.
 Outline and pins
 ----------------
 
-The block is a rectangle 1.3 times as tall as it is wide, with a core
-about 1.95 mm wide and 2.54 mm tall. The LEF view gives the exact size and the layer
-and position of every pin.
+The block is a rectangle 1.3 times as tall as it is wide, with a die of
+2,183.52 x 2,838.78 um and a core of 2,163.36 x 2,816.10 um. The LEF view
+gives the exact size and the layer and position of every pin.
 
 ======== ============================================================ =====
 Edge     Pins, in order                                               Count
@@ -26,8 +28,8 @@ west     ingress ports 0 to 7 from south to north, all pins of one    440
          port together (``igN_*``, 55 each)
 east     egress ports 0 to 7 from south to north (``egN_*``, 36       288
          each), two ports in the channel inside each SRAM pair
-south    ``clk`` at the west end, then ``rst_n``, ``test_mode``,      36
-         ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+south    ``clk`` at the west end, then ``rst_n``, ``test_mode``,      44
+         ``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``
 ======== ============================================================ =====
 
 Place the ingress managers to the west and the framers to the east, each
@@ -161,8 +163,12 @@ it must follow its own LEF. The fast speed grade (125 MHz) is built by
 ``make fast-gds fast-views`` into ``build/flow/fast/final/`` and
 ``build/flow/fast/views/``. Its outline, pins, macros and grid equal
 release 1.0's, so it takes release 1.0's place and routing in the chip,
-but its timing views are its own. The ``build/`` folder is not part of
-the repository.
+but its timing views are its own. The stepping ``xbar_eco2`` is built by
+``make eco2``, a functional ECO on the ECO revision's routed database,
+into ``build/flow/eco2/final/`` and ``build/flow/eco2/views/``. It keeps
+the ECO revision's outline, pins, macros, grid and clock tree, and its
+counters are read as the Interface page says under "Counter reads". The
+``build/`` folder is not part of the repository.
 
 ================================ ==============================================
 File                             Content
@@ -186,7 +192,7 @@ Each revision's constraints are written for its layout and read without
 any script of the flow: the period is given as a value (10 ns or
 9.615 ns), the clock is propagated, and the port budgets count from the
 clock pin of the register nearest the mean clock arrival, which is named
-in the file. ``make own-checks`` and ``make eco-own-checks`` read each of
-them with the netlist and the slow parasitics in the timer alone, and
+in the file. ``make own-checks``, ``make eco-own-checks`` and the
+``compact-``, ``fast-`` and ``eco2-`` forms read each of them with the netlist and the slow parasitics in the timer alone, and
 check that the LEF pins equal the routed pins, that the supply pins are
 on TopMetal1 alone and that nothing of the block lies on TopMetal2.

@@ -341,6 +341,54 @@ Address Register            Access Reset   Meaning
 The eight threshold registers are 7 bits wide (bits 6:0 of the write data).
 The counters are 16 bits wide and stop at 65535.
 
+Counter reads
+-------------
+
+The 17 counters are read the same way on every level, by a register read
+(opcode 4) of their address. What the read does to the counter depends on
+the level:
+
+=============================== ===========================================
+Level                           Counter after a register read
+=============================== ===========================================
+``xbar`` (release 1.0),         unchanged: the counter keeps counting from
+``xbar_eco``, ``xbar_compact``, its value until reset
+``xbar_fast``
+``xbar_eco2``                   cleared: the read returns the value and the
+                                counter starts again from 0
+=============================== ===========================================
+
+In ``xbar_eco2`` the value is taken into the reply, and the counter
+cleared, at the clear edge: the rising edge that ends phase 11 of the cell
+time after the control cell arrived, the same edge at which a table read
+or a packet status is taken. An event counted at the clear edge is not in
+the reply. The counter loads that edge's own count from 0, so the event is
+the first count of the next interval and appears in the next read:
+
+=========================================== ===============================
+Event at the clear edge                     Counter after the edge
+=========================================== ===============================
+none                                        0
+breach on port N (``ingress_errors``)       1
+cell lost at output N (``output_drops``)    1
+reassembly queue of k cells purged at       k + 1
+output N, with its lost cell
+=========================================== ===============================
+
+``ctrl_refused`` counts at the edge that ends phase 1 of a cell time, so it
+has no event at the clear edge. An event between the access in phase 9 and
+the clear edge is in the reply. Every event is counted in exactly one read,
+as long as the counter does not reach 65535 between two reads. A counter
+that has reached 65535 returns 65535 and starts again from 0 (or from the
+clear edge's count).
+
+Only an accepted register read of a counter's own address clears it, and
+only that counter. These leave every counter as it was, on every level: a
+refused control cell, a command with an error, a write to a counter's
+address (an error, since the counters are read-only), a table read or
+write, a packet status read and a read or write of a threshold register.
+Reset clears every counter.
+
 Merging a flow onto a label in use
 ----------------------------------
 

@@ -1114,6 +1114,117 @@ what their trees gave unasked. The port register spread and everything
 else are the sign-off command's. The grade's flow took 5 minutes to GDS
 and views and its sign-off run 40 minutes.
 
+Functional ECO: counters cleared on read
+----------------------------------------
+
+The 104 MHz stepping gets one change of function before its masks are made:
+its 17 status counters are cleared when they are read. A control processor
+that polls them then gets the events of each interval, and a counter
+reaches its stop at 65535 only if that many events fall between two reads.
+The change is a functional ECO on the routed database of the ECO revision
+(run eco-r4, 79,009 instances), and the result is the level ``xbar_eco2``.
+Release 1.0, its ECO revision, the compact derivative and the fast speed
+grade keep their function, RTL, testbench and layouts.
+
+Function
+~~~~~~~~
+
+The counters are ``ctrl_refused`` (0x08) in the control unit,
+``ingress_errors`` of port N (0x10 + N) in ingress port N and
+``output_drops`` of output N (0x18 + N) in output module N. An accepted
+register read of a counter's address, which never has an error, returns
+the counter and clears it. The clear edge is the edge that ends phase 11
+of the execute cell time, where the reply's data register takes the value,
+and not the access strobe of phase 9: a clear at phase 9 would lose the
+events of phases 9 to 11 and report an event of phase 10 twice.
+
+At the clear edge the counter loads that edge's own increment, counted
+from 0 and stopped at 65535, so the events of that edge are the first of
+the next interval. A drop counter can add more than one at an edge (one
+and the cells already queued, when a reassembly queue is purged), so the
+clear selects the increment in place of the sum, rather than forcing the
+counter to 0 or 1. No other command clears a counter. The read behaviour
+of each level is on the Interface page under "Counter reads".
+
+``ctrl_refused`` counts at the edge that ends phase 1 and so never has an
+event at the clear edge. An ingress breach at the clear edge is the
+breach flag's next value while the flag is low, since phase 11 is never
+beat 0. A drop counter's increment is the registered ``drop_increment`` of
+its output, which has 7 bits.
+
+The RTL change is ``eco/counters_clear_rtl.patch``, applied by make to a
+copy of the frozen RTL (``make eco2-sources``). It adds the clear decode to
+the control unit and a clear input to each ingress port and output module.
+No flip-flop is added, and the counters keep their register names, so the
+scan chains, the clock tree and the reset tree keep their sinks. The
+reference model and the testbench are patched the same way, for this level
+alone.
+
+Layout
+~~~~~~
+
+``eco/functional_eco.tcl`` makes the change on the ECO revision's final
+database in these steps:
+
+1. Find the counters, the decode registers (state, opcode, address) and
+   the increments by register name.
+2. Build the decode beside the control unit's registers. The phase
+   registers' outputs are at the Liberty fanout limit of 8, so the end of
+   phase 11 is taken from the state register: the execute state (2) moves
+   to state 3 at that edge and at no other, so with the state at 2 the next
+   value of state bit 0 is 1 exactly in phase 11. Every tapped register
+   output gets one load, from a buffered copy where the output is full.
+3. Put a 2-input multiplexer (bits that the increment can set) or a
+   forcing gate (every other bit) in front of each counter bit's D pin, on
+   the counter flip-flop's own place.
+4. Legalize the new cells with every start cell locked, buffer the 17
+   clear nets by repair of slew, capacitance and fanout on those nets
+   alone (every other net and cell held), and legalize again.
+5. Route again the nets that a new cell uses, with every other wire held,
+   then fill, check and extract.
+
+A timing round (``eco/timing_eco.tcl``) then reads the parasitics
+extracted after the change, since the start's hold none of the new nets,
+and repairs only a miss. The change adds 382 cells: 250 gates, 64
+multiplexers, 12 inverters and 56 clear-net buffers, which is 0.48% of the
+start's instances against the limit of 4%. The round adds none.
+``make eco2-count`` counts both steps from their DEFs against the start.
+
+All 17 counters stand within about 0.7 mm of the decode, because the
+placer put them beside the control unit's read multiplexer, where the plan
+had assumed 2 to 3 mm for the drop counters. The clear paths have the whole
+period less the uncertainty, 9.615 - 0.3 = 9.315 ns, between two registers
+of equal clock arrival. The longest starts at the phase register and runs
+through the buffered phase decode of the state register's next value
+(3.9 ns), the clear decode (1.9 ns) and two or three clear-net buffers to
+a counter's multiplexer, and meets the slow corner with +1.499 ns after
+extraction. The clear nets' slew, capacitance and slack are reported for
+every counter (``clear_nets_eco2.rpt`` of the change stage).
+
+Only the nets that a new cell uses are routed again, and every other wire
+is held as special wiring during the route. A net with wire on Metal1 or
+Metal2 over a new cell, or within 1 um of one, is left free, because the
+new cell's pins need that room: with every wire held the route ended with
+345 shorts and spacing faults. Of the 777 nets left free, the router moved
+161 (12 of them clock leaf nets, whose buffers and sinks stay as they
+are).
+
+Frozen rules and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins and their order, macros, grid, the clock tree's cells,
+places and sinks, and every start cell's place and master stay as they
+are. The sign-off configuration ``signoff/xbar_eco2.toml`` starts its
+frozen table from the ECO revision's final DEF and keeps ports, pins, pin
+order, outline, clock tree and placement. The change leaves no start cell
+without a load, so the table names no exception. The routed netlist is
+proved equal to the patched RTL by the equivalence checker (``make
+eco2-equiv``), and the sign-off command compares it with the patched RTL's
+synthesized netlist and with the patched RTL. ``make eco2-own-checks``
+runs the frozen layout check against the ECO revision, the scan shift
+through every chain, the four-state reset run on the patched RTL, the
+clock report, the hand-off check and the count of changed instances.
+
 Verification
 ------------
 

@@ -138,6 +138,70 @@ never read them, or on packets that are already being discarded. The
 command's own proof did not settle it within its time, so it is listed
 as a survivor.
 
+Counters cleared on read
+------------------------
+
+The stepping ``xbar_eco2`` clears its counters when they are read, so its
+reference model and testbench are patched copies (``eco/counters_clear_model.patch``
+and ``eco/counters_clear_tb.patch``, applied with the RTL patch by ``make
+eco2-sources``). The locked testbench stays as it is for the other four
+levels. The model predicts a counter read at the clear edge, and a purge
+counts one and the queued cells. The bench's drop checks, which compared a
+read with the read before plus the discards, expect the discards alone,
+because the read before the case clears the counter.
+
+The patched bench adds these runs. The sign-off command takes at most 12
+runs, so the ``control`` run goes on with the first four, each from a
+reset, and each can also be run alone (``make eco2-bench
+ECO2_RUNS=+test=counter_edge``):
+
+====================== =======================================================
+Run                    What it checks
+====================== =======================================================
+``counter_clear``      each of the 17 counters read twice (its count, then 0);
+                       after new events, no counter clears on a threshold
+                       read, table read or write, packet status, register
+                       write, unknown opcode, error address or refused
+                       control cell; a last read of all 17 in reverse order
+``counter_edge``       breaches, single drops and a purge of 4 queued cells
+                       placed before, at and after the clear edge, each in
+                       the right read (DR26); a drop in phase 10 is in the
+                       reply (DR29); a refused cell in the execute cell time
+``counter_reset``      a reset in mid-traffic and a read under the first
+                       grant after it, with breaches before and after its
+                       clear edge (DR30)
+``counter_poll``       250 cell times of random traffic with breaches, drops,
+                       purges and refused cells, counters polled at random;
+                       the reads of each counter add up to the events that
+                       the bench counted
+``counter_stop``       counters set by the bench to 65532 to 65535, read at
+                       and after the stop, with events and purges at the
+                       clear edge and in phase 10 (DR26, DR28)
+====================== =======================================================
+
+``counter_stop`` sets the counters through a small module bound into the
+design (``tb/xbar_counter_deposit.sv`` of the patched copy). The sign-off
+command refuses a bench that reaches into the design, so the run is not in
+the sign-off's list and its mutants do not see it. ``make eco2-bench-stop``
+runs it on the patched RTL, and the equivalence proof of the routed
+netlist carries it to the layout. ``make eco2-bench-cases`` runs the five
+new runs on the unpatched RTL, where each must fail on a counter value.
+The sign-off command's function checks passed on the patched copy (15 of
+15 bench items, coverage, 30 of 30 mutants over all modules and 19 of 20
+in control logic, the survivor being mutant 104 above). None of those 50
+mutants fell in the clear logic. In a second draw of other mutants, one
+survivor changed the ingress counter's stop constant, which only
+``counter_stop`` reaches, and that run now covers every counter; two
+counter survivors of other draws were equivalent.
+
+Two timings the Interface page leaves open are fixed in these runs as the
+RTL of every level has them: a breach is counted at the edge after its
+first offending beat, and a drop at the edge that ends phase 5 plus the
+cells looked up ahead. If either moves, the expected values of
+``counter_edge`` move with it. The bench keeps the model's counter events
+in an associative array, because the sign-off command's simulator loses
+``push_back`` on a queue held in a fixed array of 17.
+
 What is not covered here
 ------------------------
 
