@@ -13,13 +13,13 @@ source flow/scripts/extract_corners.tcl
 set block [ord::get_db_block]
 puts "eco: clock period [get_property [get_clocks clk] period] ns"
 
-# Time the base revision's extracted wires
+# Time the input database's extracted wires
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
 }
 report_corners start $stage_dir
 
-# Note every cell of the base revision, fill aside
+# Note every cell of the input database, fill aside
 source eco/cell_places.tcl
 set start [cell_places $block]
 
@@ -80,7 +80,9 @@ if {$setup_wns < $::env(SETUP_MARGIN) || $hold_wns < 0} {
     global_connect
 }
 
-# Count the changed cells against the base revision
+# Count the changed cells against the input database
+# The stepping with cleared counters counts its change and this round together against
+# the ECO revision in make eco2-count.
 set now [cell_places $block]
 set added 0
 set resized 0
@@ -123,7 +125,7 @@ write_def $stage_dir/$::env(DESIGN).def
 write_verilog $stage_dir/$::env(DESIGN).v
 
 # Time the round's wires
-# Unchanged wiring keeps the base revision's parasitics, which are copied beside the
+# Unchanged wiring keeps the input database's parasitics, which are copied beside the
 # database for the clock report.
 if {$changed > 0} {
     extract_corners $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $stage_dir
