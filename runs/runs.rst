@@ -59,6 +59,14 @@ eco-rec12     d4958d1  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1
 compact-rec12 d4958d1  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
 fast-rec12    d4958d1  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
 fast-rel12    eba9c49  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
+eco2-t1       tree     ECO change       +1.355   0.000    +0.067 0        0    1.83       79,362
+eco2-t2       tree     ECO change       --       --       --     0        345  --         --
+eco2-t3       tree     ECO change       +1.259   0.000    --     0        0    1.83       79,382
+eco2-t4       tree     ECO change       +1.356   0.000    +0.067 0        0    1.83       79,382
+eco2-t5       tree     ECO change       --       --       --     0        22   --         --
+eco2-p1       tree     GDS, 2 errors    +1.356   0.000    +0.066 0        0    1.83       79,382
+eco2-p2       3174754  GDS, 23 checks   +1.294   0.000    +0.050 0        0    1.83       79,382
+eco2-r1       7785b75  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.83       79,382
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -99,9 +107,21 @@ Records:
 - Release 1.2, runs base-rec12, eco-rec12, compact-rec12 and fast-rec12:
   the whole ``make signoff`` of all four configurations with the record,
   from a clean checkout.
+- Release notes: each level's figures by release, and the open items.
+- Functional ECO of the 104 MHz stepping, runs eco2-t1 to eco2-r1: the
+  counters cleared on read as a change on the ECO revision's routed
+  database, the trials of its route, the clear nets and the whole
+  sign-off of ``xbar_eco2``.
 
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
+eco2-t1 to eco2-t5 are trials of the functional ECO's change stage on
+the working tree, with the flow's own timing after extraction and the
+router's markers in the DRC column (eco2-t2 and eco2-t5 did not close).
+eco2-p1 and eco2-p2 ran the change through GDS and views, and the sign-off
+command's logic, timing, layout and deck groups on them; eco2-p1 stopped in
+two checks on a name that a cell and a net shared. Their area and cells are
+those of the stepping, whose start (eco-r4) has 79,000 placed cells.
 base-rec12 to fast-rec12 are the whole run of release 1.2 with
 ``--record``, and fast-rel12 the grade alone under the release bars.
 The trials and compact-r1 ran on a working tree whose flow files equal
