@@ -1,0 +1,607 @@
+Release notes
+=============
+
+Downstream-XBAR is released by level. Release 1.0 holds the base revision
+``xbar`` at 100 MHz and the ECO revision ``xbar_eco``, in which a timing ECO
+raises the next stepping to 104 MHz. Release 1.1 adds the compact derivative
+``xbar_compact``, a lower-cost chip of the next stepping, and release 1.2
+adds the fast speed grade ``xbar_fast``. Release 1.3 is in progress. It adds
+``xbar_eco2``, the 104 MHz stepping with its status counters cleared on
+read, made by a functional ECO on the routed database of eco-r4. That level
+has no run yet.
+
+This record keeps the figures of each level with the run that made it, and
+the detail behind the short items of the README. The runs themselves are
+described in the records named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 40 28
+
+   * - Release
+     - Adds
+     - Runs and commits
+     - Records
+   * - 1.0
+     - ``xbar``, ``xbar_eco``
+     - base-r9 and eco-r4 with ``--record`` (549452f), base-rel and eco-rel
+       with ``--release`` (ca06598)
+     - "Release 1.0"
+   * - 1.1
+     - ``xbar_compact``
+     - compact-r1 with ``--record`` (d58b504), base-rel11, eco-rel11 and
+       compact-rel11 with ``--release`` (306eaab)
+     - "Compact derivative closure", "Release 1.1"
+   * - 1.2
+     - ``xbar_fast``
+     - fast-r1 with ``--record`` (flow files of 73f2363), base-rec12 to
+       fast-rec12 with ``--record`` (d4958d1), fast-rel12 with
+       ``--release``
+     - "Fast speed grade closure", "Release 1.2"
+   * - 1.3
+     - ``xbar_eco2``
+     - pending
+     - none yet
+
+Where the figures come from
+---------------------------
+
+The figures of release 1.0 come from ``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout of commit 549452f (runs base-r9 at 100 MHz and eco-r4 at
+104 MHz), and from the release runs base-rel and eco-rel at commit ca06598,
+unless a row says otherwise. The derivative's figures come from run
+compact-r1, the flow and whole sign-off of its layout at commit d58b504 with
+``--record``, and from its release run compact-rel11 at commit 306eaab. The
+grade's figures come from run fast-r1, the whole sign-off of its layout with
+``--record`` on a working tree whose flow files equal those of commit
+73f2363. fast-rec12 rebuilt that layout to the same DEF and reproduced the
+figures.
+
+For release 1.2, ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean
+checkout of commit d4958d1. It rebuilt all four layouts from an empty build
+folder, passed the own checks of each, and gave SIGNOFF PASS in 204 minutes:
+
+================================ ============= ======
+Configuration                    Run           Checks
+================================ ============= ======
+``signoff/xbar.toml``            base-rec12    29
+``signoff/xbar_eco.toml``        eco-rec12     30
+``signoff/xbar_compact.toml``    compact-rec12 29
+``signoff/xbar_fast.toml``       fast-rec12    29
+================================ ============= ======
+
+The record that it wrote is equal line for line to the committed
+``runs/signoff.csv``, so every figure below reproduces to the last digit
+(run record "Release 1.2"). Release 1.0 and the derivative did not change in
+release 1.2. They were rebuilt from an empty build folder after the shared
+constraints and flow scripts changed, and their final DEFs are equal byte for
+byte to those of the release runs of release 1.1, and their GDS equal by its
+digest without time stamps.
+
+The commits after d4958d1 change only documents (the README, ``doc/`` and
+``runs/``) and the tools notes. They also add ``signoff/xbar_extra.toml``,
+the configuration of the separate extra DRC runs, which no make target uses.
+
+Release 1.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Throughput
+     - 8 cells per cell time, sustained
+     - 8.000
+     - bench ``+test=workload``
+   * - First-beat latency
+     - 8 cycles uncontended, 15 with eight lookups
+     - 8 and 15
+     - bench ``+test=latency``
+   * - Core clock, base
+     - 10 ns at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty
+     - setup slack +1.679 ns (label table read), reset release +2.082 ns,
+       shift mode +10.365 ns
+     - base-r9 sign-off
+   * - Core clock, ECO
+     - 9.615 ns, same conditions
+     - setup slack +1.294 ns (label table read), reset release +1.697 ns
+     - eco-r4 sign-off
+   * - Hold
+     - 50 ps uncertainty, at every corner
+     - +0.050 ns (fast corner), both revisions
+     - base-r9, eco-r4
+   * - ECO
+     - at most 4% of instances changed
+     - 0 of 79,009 (0%), because the base layout meets 9.615 ns as routed
+     - eco-r4
+   * - Insertion delay
+     - at most 2.7 ns, SRAM clock pins included
+     - 2.161 ns slow, 1.500 typical, 0.896 fast
+     - base-r9, clock report
+   * - Skew
+     - at most 0.6 ns
+     - 0.265 ns slow, 0.197 typical, 0.130 fast
+     - base-r9, clock report
+   * - Port registers
+     - within 0.25 ns of their mean
+     - 0.111 ns slow, 0.096 typical, 0.041 fast
+     - base-r9, clock report
+   * - Static IR drop
+     - 3% per rail
+     - 0.059% (0.71 mV) at 58.0 mW, and 0.061% (0.74 mV) at 60.3 mW at
+       104 MHz
+     - base-r9, eco-r4 sign-off
+   * - Cells
+     - about 32,000 placed
+     - 60,386 synthesized, 79,000 placed
+     - base-r9 sign-off
+   * - Slot count
+     - 32 to 64, nearest 32,000 cells
+     - 32 (64 gives 82,086 synthesized)
+     - trial-64, base-p2
+   * - Outline
+     - 1.3 tall to 1 wide, 48% starting utilization, die at most
+       6,200,000 um2
+     - die 2,183.5 x 2,838.8 um (1.300), 6,198,533 um2, frozen, 48.9%
+     - base-r9 sign-off goals, utilization
+   * - Layers
+     - signals Metal1 to Metal5, grid on Metal5 and TopMetal1
+     - signals Metal1 to Metal5, grid on Metal1, TopMetal1 and Metal5 over
+       the SRAMs, nothing on TopMetal2
+     - base-r9 sign-off routing, hand-off check
+   * - Scan
+     - full scan, chains of at most 1,000, 25 MHz shift
+     - 19,218 flip-flops in 20 chains of at most 961, shift met
+     - base-r9, scan shift
+
+The clock tree figures are without derates, from the project's clock report
+at each corner. The sign-off clocks check passes on the same layout, with the
+port registers within 0.148 ns of their mean at the slow corner. The IR drop
+is fed over all 36 TopMetal1 pin straps of each rail, as the block's pins
+are, so the chip's own grid adds its drop on top.
+
+Compact derivative
+------------------
+
+The derivative takes the RTL, macros, pin sides and order, clock structure,
+grid layers, scan and targets of release 1.0 into a die a fifth smaller. It
+departs from the statement of work in two ways, on purpose. Its outline
+starts at 61.3% utilization against the statement of work's 48%, and it is
+closed at 104 MHz from synthesis on, without a 100 MHz base and an ECO round,
+so it has no count of changed instances. Its settings are
+``compact/config.mk`` and its derivation is in the specification (section
+"Compact derivative"). The label table's place at the south edge was chosen
+by trials at global route (run record "Compact derivative outline trials").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Die
+     - at most 4,958,000 um2 (80% of release 1.0), 1.3 tall to 1 wide
+     - 1,954.56 x 2,536.38 um (1.298), 4,957,507 um2, core 4,030 sites by
+       665 rows
+     - compact-r1 sign-off goals, target check
+   * - Starting utilization
+     - about 61% (departure from 48%)
+     - 61.3% at the floorplan, 65.1% routed
+     - compact-r1, utilization
+   * - Core clock
+     - 9.615 ns from synthesis on (departure), slow 1.08 V 125 C, 5% OCV,
+       0.289 ns setup uncertainty
+     - setup slack +1.271 ns (scheduler path), table read +1.395 ns (flow's
+       timing), reset recovery +2.375 ns, shift mode +11.159 ns
+     - compact-r1 sign-off
+   * - Hold
+     - 50 ps uncertainty, at every corner
+     - +0.043 ns (fast corner)
+     - compact-r1 sign-off
+   * - Insertion delay
+     - at most 2.7 ns
+     - 2.162 ns slow, 1.512 typical, 0.870 fast
+     - compact-r1, clock report
+   * - Skew
+     - at most 0.6 ns
+     - 0.321 ns slow, 0.254 typical, 0.119 fast
+     - compact-r1, clock report
+   * - Port registers
+     - within 0.25 ns of their mean
+     - 0.152 ns slow, 0.131 typical, 0.058 fast
+     - compact-r1, clock report
+   * - Static IR drop
+     - 3% per rail
+     - 0.041% (0.49 mV) at 59.9 mW
+     - compact-r1 sign-off
+   * - Throughput
+     - 8 cells per cell time
+     - 8.000
+     - compact-r1 bench
+   * - Cells
+     - about 32,000 placed
+     - 78,759 placed, 60,380 synthesized by the sign-off count
+     - compact-r1 sign-off
+   * - Pins
+     - sides and order of release 1.0
+     - 440 west, 288 east, 44 south, in release 1.0's order
+     - compact-r1, pin order check
+   * - Scan
+     - chains of at most 1,000, 25 MHz shift
+     - 20 chains of at most 961, shift met
+     - compact-r1, scan shift
+   * - Routing
+     - no overflow, DRC and LVS clean
+     - 0 gcell edges over the adjusted capacity, 0 DRC markers, LVS clean
+     - compact-r1
+
+The routed layout and routing usage map of compact-r1 are
+``runs/xbar_compact_routed.png`` and ``runs/xbar_compact_routing_usage.png``.
+
+Fast speed grade
+----------------
+
+The grade keeps the RTL, macros, outline, pin sides and order, macro places,
+grid, clock structure and scan of release 1.0, and is closed at 125 MHz
+(8.0 ns) from synthesis on with 3% setup uncertainty. The label table's data
+registers get their clock 0.44 ns after the table's clock pin, which the tree
+puts at its early end, because the table's own clock to output leaves no
+room for the read at 8.0 ns. Every repair aims 0.1 ns past the constraints,
+and the routed database goes through the timing ECO round before the final
+stage. Its settings are ``fast/config.mk``, and its budgets and offset are
+derived in the specification (section "Fast speed grade"). Its trials and
+closure are in the run records "Fast speed grade trials" and "Fast speed
+grade closure".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 38 18
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Core clock
+     - 8.0 ns from synthesis on, slow 1.08 V 125 C, 5% OCV, 0.24 ns setup
+       uncertainty
+     - setup slack +0.164 ns (label table read), and by the flow's timing
+       scheduler +0.237 ns, reset release +1.830 ns, cell buffer read
+       +0.387 ns, shift mode +12.196 ns
+     - fast-r1 sign-off
+   * - Hold
+     - 50 ps uncertainty, at every corner
+     - +0.042 ns (fast corner)
+     - fast-r1 sign-off
+   * - Outline
+     - release 1.0's, die at most 6,200,000 um2
+     - 2,183.52 x 2,838.78 um, 6,198,533 um2, with the outline, 772 pins in
+       order, 9 macros and grid equal to release 1.0's routed layout
+     - fast-r1 sign-off goals, drop-in check
+   * - Insertion delay
+     - at most 2.7 ns
+     - 2.136 ns slow, 1.473 typical, 0.869 fast
+     - fast-r1, clock report
+   * - Skew
+     - at most 0.6 ns over all sinks, offset counted
+     - 0.448 ns slow, 0.273 typical, 0.174 fast
+     - fast-r1, clock report
+   * - Table offset
+     - smallest that closes the read
+     - 0.439 ns slow, 0.267 typical, 0.168 fast (one delay cell)
+     - fast-r1, clock report
+   * - Port registers
+     - within 0.25 ns of their mean
+     - 0.106 ns slow, 0.087 typical, 0.041 fast
+     - fast-r1, clock report
+   * - Static IR drop
+     - 3% per rail
+     - 0.070% (0.84 mV) at 72.9 mW
+     - fast-r1 sign-off
+   * - Throughput
+     - 8 cells per cell time
+     - 8.000
+     - fast-r1 bench
+   * - First-beat latency
+     - 8 cycles uncontended, 15 with eight lookups
+     - 8 and 15 on the routed netlist
+     - ``make fast-netlist-bench NETLIST_STAGE=final``
+   * - Cells
+     - about 32,000 placed, at most 64,000 synthesized
+     - 60,543 synthesized, 79,892 placed
+     - fast-r1 sign-off
+   * - Scan
+     - chains of at most 1,000, 25 MHz shift
+     - 20 chains of at most 961, shift met
+     - fast-r1, scan shift
+   * - Routing
+     - no overflow, DRC and LVS clean
+     - 5 gcell edges over the adjusted capacity and none over the real one,
+       0 DRC markers, LVS clean
+     - fast-r1
+
+The routed layout and routing usage map of fast-r1 are
+``runs/xbar_fast_routed.png`` and ``runs/xbar_fast_routing_usage.png``.
+
+The functional constraints take 3% of the period as setup uncertainty for
+the grade, and say which period each layout uses. Release 1.0 and the
+derivative keep 0.3 ns, and their final DEFs, rebuilt after that change, are
+equal byte for byte to those of release 1.1.
+
+Closed work
+-----------
+
+- The specification, interface, integration notes, design review table,
+  protocol models and verification pages are in ``doc/``.
+- The second RTL freeze is commit 948e8e7, which fixed the four cases of a
+  second review of the plan (design review findings DR13 to DR16). The
+  first freeze was commit 8ef8e0d. The outline of the first freeze is kept
+  as a setting, and the specification's limits now hold the die to
+  6,200,000 um2 (goal passed in base-r9).
+- The testbench passes on the RTL and on both netlists, line and branch
+  coverage are 100% and 99.3%, and the mutant check passes its bars.
+- Placement keeps no buffers of the placer, the reset synchronizer stands
+  beside ``rst_n``, and the scan enable tree has full leaves. The run record
+  "Layout cells, placement density and reset" accounts for every cell that
+  the layout adds (``make cell-account``), derives the placement density of
+  0.60 from trials at 0.45 and 0.70 and the routing usage map (``make
+  congestion-map``), and gives the reset paths before and after.
+- Base revision at 100 MHz. ``make signoff`` on a clean checkout of commit
+  549452f rebuilt every stage, gave SIGNOFF PASS for ``signoff/xbar.toml``
+  (run base-r9, 29 checks, DRC and LVS included) and renewed
+  ``runs/signoff.csv``. The project's own scan shift, four-state reset,
+  clock report, utilization and hand-off checks pass on the same layout.
+- Release runs of release 1.0. ``make signoff SIGNOFF_FLAGS=--release`` on
+  a clean checkout of commit ca06598 gave SIGNOFF PASS for both
+  configurations under the release bars (base-rel, 30 checks, and eco-rel,
+  31 checks), with the figures of base-r9 and eco-r4 (run record "Release
+  1.0").
+- ECO revision at 104 MHz. The ECO round at 9.615 ns changes no cell,
+  because the routed base meets the shorter period, and the same ``make
+  signoff`` gave SIGNOFF PASS for ``signoff/xbar_eco.toml`` (run eco-r4).
+  The frozen layout, scan shift, hand-off and clock report checks of the ECO
+  revision pass. The round's repair path was seen to work at 8.4 ns (run
+  eco-p2).
+- Compact derivative at 104 MHz in a die of 4,957,507 um2 (goal at most
+  4,958,000). It gave SIGNOFF PASS for ``signoff/xbar_compact.toml`` at the
+  first whole run (compact-r1, 29 checks, DRC and LVS included), with its
+  own scan shift, reset, clock report, utilization, hand-off, target and pin
+  order checks passing on the same layout. Its review findings are DR17 to
+  DR21, and the three outline trials and the closure have their run
+  records.
+- Release runs of release 1.1. ``make signoff SIGNOFF_FLAGS=--release`` on a
+  clean checkout of commit 306eaab rebuilt all three layouts, passed the own
+  checks of each, and gave SIGNOFF PASS for all three configurations under
+  the release bars with the record check passing (base-rel11, eco-rel11 and
+  compact-rel11, run record "Release 1.1").
+- Release 1.2's whole run with the record. All four configurations were
+  signed off from a clean checkout (base-rec12 to fast-rec12), and the
+  record was reproduced line for line.
+- Fast speed grade at 125 MHz in release 1.0's outline. It gave SIGNOFF PASS
+  for ``signoff/xbar_fast.toml`` at its first whole run (fast-r1, 29 checks,
+  DRC and LVS included). Its own scan shift, reset, clock report (with the
+  table offset at every corner), utilization, hand-off, target, pin order
+  and drop-in checks pass on the same layout, as does the testbench's
+  latency test on its routed netlist. All twelve testbench runs pass on the
+  routed netlist as well. Its review findings are DR22 to DR25. The
+  scheduler met 8.0 ns by synthesis and repair, so the RTL is unchanged and
+  no patch was needed.
+- The grade alone passed under the release bars on the layout that
+  fast-rec12 rebuilt (``signoff run signoff/xbar_fast.toml --release``, run
+  fast-rel12, 30 checks, record check passing), in the working folder after
+  the run with the record.
+
+Open items
+----------
+
+Extra DRC rules
+   The sign-off runs leave out the kit's extra DRC rules, as a release of
+   over 10,000 cells does, and the density rules after fill. The extra rules
+   ran on the GDS of release 1.0 and of the fast grade (runs base-extra and
+   fast-extra, 862 rules, no marker, 112 and 123 minutes, run record "Extra
+   DRC rules"). They were not run on the derivative's GDS, and density after
+   fill was not run on any layout.
+
+Release bars in release 1.2
+   ``make signoff SIGNOFF_FLAGS=--release`` was not run as a whole for
+   release 1.2, because a whole run of the four configurations takes about
+   three and a half hours and only the run with ``--record`` fitted. The
+   grade alone passed under the release bars (fast-rel12). Release 1.0 and
+   the derivative last passed under them in release 1.1 (base-rel11,
+   eco-rel11, compact-rel11), and their layouts are unchanged.
+
+Size
+   The design is about two and a half times the specification's size of
+   32,000 cells, even at the smallest slot count. 79,000 cells are placed
+   (78,759 in the derivative, 79,892 in the fast grade), over the ceiling of
+   64,000 in the specification's limits. The sign-off size check holds only
+   the synthesized count to it (60,386, and 60,543 in the grade synthesized
+   at 8.0 ns). The item stands in ``signoff/pending``. The plan did not count
+   the packet states per input and class (800 flip-flops in each output
+   module) or the 800 clock gates of the descriptor files, and of the 22,274
+   cells that the layout adds it counted 3,860. The specification's unit
+   table and the run record "Layout cells, placement density and reset" have
+   the breakdown.
+
+Scan chains
+   The scan chains are 20, not the 16 of the plan, for the same reason.
+
+Routing overflow
+   Global routing of release 1.0 leaves 2 gcell edges over the adjusted
+   capacity (none over the real track count) in the crossbar column, and
+   that of the fast grade 5. The derivative leaves none.
+
+Fast grade margins
+   The fast grade's margins are thin by design, with +0.164 ns of setup on
+   the table read and +0.042 ns of hold at sign-off (fast-r1). Its table
+   offset is one delay cell above the plan's sizing of 0.34 ns, because
+   without it the read missed by 5 ps at the tree's estimate.
+
+Frozen check
+   The sign-off command's ``frozen`` check takes no start DEF equal to the
+   final one, which the ECO round writes when it changes nothing. It was
+   tried again with the command's version 1.6d for release 1.2 (``--only
+   frozen`` with the base DEF as start) and still stops with "frozen.start
+   is the final layout itself". The ECO configuration therefore starts it
+   from the base netlist (ports, netlist, logic, clock tree), and the
+   project's own ``eco/frozen_layout.py`` holds the outline, pins, pin order,
+   macros and grid (run record "Timing ECO at 104 MHz").
+
+Surviving mutant
+   One mutant (104) survives. The verification page shows why it changes no
+   output, and the sign-off command's own proof did not settle it.
+
+Workload draw
+   The workload run draws other packets in the bench's simulator than in the
+   sign-off command's build, because the order in which SystemVerilog
+   evaluates function arguments is left open. Both give 8.000 cells per cell
+   time (verification page).
+
+Protocol models
+   The Murphi models are searched to a depth of 16 steps only, because a
+   full search runs past five minutes. The protocol models page says what
+   they leave out.
+
+Hierarchy
+   The design is one flat level, so the flat timing across a hierarchy that
+   the statement of work asks for does not apply.
+
+Continuous integration
+----------------------
+
+``make ci`` runs four groups side by side, each of them step by step, and the
+layouts at 4 threads each:
+
+- the sign-off command's lock, design, bench, coverage and mutant checks
+  (the ``function`` group)
+- release 1.0's flow through placement, its early sign-off run, the
+  equivalence proof of the placed netlist, the floorplan and scan target
+  check, the scan shift and four-state reset checks, the testbench's latency
+  test on the synthesized netlist, and the bad-input cases of these checks
+- the derivative's flow through placement, its early run and its target
+  check
+- the fast grade's flow through placement, its early run and its target
+  check
+
+It then runs the pin order checks of the derivative and the grade against
+release 1.0, with the derivative's bad-input case, and ends with a line that
+counts the passed and failed steps.
+
+========================================== ============ ==========
+Clean clone                                Steps passed Time
+========================================== ============ ==========
+commit 8ed71a3, empty home folder          20 of 20     11 min
+commit d4958d1, whole ``make signoff``     20 of 20     11.5 min
+beside it
+========================================== ============ ==========
+
+The ``function`` group is the longest. The sign-off command builds the bench
+three times (bench, coverage, mutants) without optimization, one build after
+another, and runs about 4 minutes of mutants and a minute of mutant proofs,
+none of which the project controls. The three layouts to placement and their
+early runs take about 6 minutes each beside it. The CI run of release 1.1
+took 21 minutes beside the release run (run record "Release 1.1").
+
+Make targets
+------------
+
+================================ =============================================
+Target                           What it does
+================================ =============================================
+``make place``                   synthesis, floorplan with scan and power grid,
+                                 placement
+``make gds views``               clock tree, routing, final database, GDS and
+                                 the hand-off views (LEF, Liberty per corner,
+                                 netlist, SPEF, SDC) in
+                                 ``build/flow/base/views/``
+``make eco``                     the 104 MHz ECO round on the routed base
+                                 database, with its GDS and views in
+                                 ``build/flow/eco/``
+``make signoff``                 every stage to GDS for both revisions, the
+                                 derivative and the fast grade, the project's
+                                 own checks and the whole sign-off run of each
+                                 (``signoff/xbar.toml``,
+                                 ``signoff/xbar_eco.toml``,
+                                 ``signoff/xbar_compact.toml``,
+                                 ``signoff/xbar_fast.toml``), with
+                                 ``SIGNOFF_FLAGS=--record`` renewing
+                                 ``runs/signoff.csv``
+``make compact-TARGET``          any flow or check target for the compact
+                                 derivative, in ``build/flow/compact/`` with
+                                 ``compact/config.mk``: ``compact-place``,
+                                 ``compact-gds``, ``compact-views``,
+                                 ``compact-own-checks``,
+                                 ``compact-check-targets``,
+                                 ``compact-pin-order``
+``make fast-TARGET``             any flow or check target for the fast speed
+                                 grade, in ``build/flow/fast/`` with
+                                 ``fast/config.mk``: ``fast-place``,
+                                 ``fast-route-eco``, ``fast-gds``,
+                                 ``fast-views``, ``fast-own-checks``,
+                                 ``fast-check-targets``, ``fast-pin-order``,
+                                 ``fast-netlist-bench``
+``make drop-in``                 the fast grade's routed outline, pins and
+                                 their order, macros and grid against release
+                                 1.0's
+``make netlist-bench``           the testbench's latency test
+                                 (``NETLIST_TESTS`` for others) on the
+                                 synthesized netlist, or the routed one with
+                                 ``NETLIST_STAGE=final``
+``make route-trial``             an outline trial to global route, with its
+                                 usage map (``compact-route-trial`` for the
+                                 derivative)
+``make own-checks``              scan shift, four-state reset, clock report,
+                                 utilization and hand-off checks
+``make eco-own-checks``          frozen layout, scan shift, hand-off and clock
+                                 report of the ECO revision
+``make cell-account``            the final layout's cells by kind, by the step
+                                 that added them and by the net they serve
+``make congestion-map``          the routing usage map of the final layout,
+                                 ``runs/xbar_routing_usage.png``
+``make units``                   each unit synthesized alone, for the
+                                 specification's unit table
+``make bench``                   the testbench runs on the RTL
+``make picture``,                the layout pictures in ``runs/``
+``make picture-routed``
+``make equiv``                   equivalence of the placed netlist with the RTL
+``make checks``                  floorplan and scan target check
+``make model``                   the Murphi protocol models (outside CI)
+================================ =============================================
+
+Repository
+----------
+
+================== ============================================================
+Folder             Contents
+================== ============================================================
+``rtl/``           the RTL, one module per file
+``model/``         the reference model and the Murphi models
+``tb/``            the testbench and its run script
+``constraints/``   the SDC of the functional and shift modes
+``flow/``          flow settings, stage scripts and the target check
+``tools/``         everything that names the tools
+``signoff/``       the sign-off configuration and the specification's limits
+``doc/``           specification, interface, integration notes, design review,
+                   protocol models, verification
+``runs/``          the runs table, run records, the layout pictures and the
+                   usage maps
+``eco/``           the timing ECO round, its make include, design description
+                   and frozen layout check
+``compact/``       the compact derivative's settings, make include and design
+                   description
+``fast/``          the fast speed grade's settings, make include and design
+                   description
+``tests/cases/``   inputs that the project's own checks must reject
+================== ============================================================
+
+Not checked
+-----------
+
+``xbar_eco2`` has no run yet, so none of its figures, views or sign-off
+checks has been made. Its hand-off target ``make eco2`` and its folder
+``build/flow/eco2/`` are new in release 1.3.
