@@ -8,7 +8,8 @@ raises the next stepping to 104 MHz. Release 1.1 adds the compact derivative
 adds the fast speed grade ``xbar_fast``. Release 1.3 is in progress. It adds
 ``xbar_eco2``, the 104 MHz stepping with its status counters cleared on
 read, made by a functional ECO on the routed database of eco-r4. That level
-has no run yet.
+passed its whole sign-off with ``--record`` (eco2-r1), and the whole
+``make signoff`` of release 1.3 has not run yet.
 
 This record keeps the figures of each level with the run that made it, and
 the detail behind the short items of the README. The runs themselves are
@@ -40,8 +41,9 @@ described in the records named below.
      - "Fast speed grade closure", "Release 1.2"
    * - 1.3
      - ``xbar_eco2``
-     - pending
-     - none yet
+     - eco2-r1 with ``--record`` (inputs of 7785b75); the whole make with
+       ``--record`` and ``--release`` not run yet
+     - "Functional ECO of the 104 MHz stepping"
 
 Where the figures come from
 ---------------------------
@@ -415,6 +417,27 @@ Release bars in release 1.2
    the derivative last passed under them in release 1.1 (base-rel11,
    eco-rel11, compact-rel11), and their layouts are unchanged.
 
+Release 1.3 whole run
+   ``make signoff`` of the five levels with ``--record`` and then with
+   ``--release`` has not run for release 1.3. A whole run of four levels
+   took 204 minutes in release 1.2, and the stepping adds about an hour, so
+   the run was left for a session of its own. ``xbar_eco2`` passed alone
+   with ``--record`` (eco2-r1).
+
+Wires moved by the stepping's route
+   The functional ECO routes again the 744 nets that its new cells use. The
+   router also moved the wires of 161 other nets, 12 of them clock leaf
+   nets, which ran on Metal1 or Metal2 over or beside a new cell. With all
+   of them held the route ended with 345 faults, and with the clock nets
+   held with 22 (runs eco2-t2 and eco2-t5). The clock report of the stepping
+   equals that of the ECO revision to 1 ps.
+
+Stop cases of the stepping
+   ``counter_stop`` sets the counters through a module bound into the
+   design, which the sign-off command refuses in its bench, so it runs by
+   ``make eco2-bench-stop`` and the sign-off's mutants do not see it. None
+   of the 50 mutants of the sign-off run fell in the clear logic.
+
 Size
    The design is about two and a half times the specification's size of
    32,000 cells, even at the smallest slot count. 79,000 cells are placed
@@ -450,7 +473,11 @@ Frozen check
    is the final layout itself". The ECO configuration therefore starts it
    from the base netlist (ports, netlist, logic, clock tree), and the
    project's own ``eco/frozen_layout.py`` holds the outline, pins, pin order,
-   macros and grid (run record "Timing ECO at 104 MHz").
+   macros and grid (run record "Timing ECO at 104 MHz"). It was tried again
+   for release 1.3 (run folder frozen-try13) with the same message. The
+   stepping's check starts from the ECO revision's final DEF, which differs
+   from its own, and passes with pins, pin order, outline, clock tree and
+   placement kept.
 
 Surviving mutant
    One mutant (104) survives. The verification page shows why it changes no
@@ -523,12 +550,13 @@ Target                           What it does
                                  database, with its GDS and views in
                                  ``build/flow/eco/``
 ``make signoff``                 every stage to GDS for both revisions, the
-                                 derivative and the fast grade, the project's
-                                 own checks and the whole sign-off run of each
-                                 (``signoff/xbar.toml``,
+                                 derivative, the fast grade and the stepping,
+                                 the project's own checks and the whole
+                                 sign-off run of each (``signoff/xbar.toml``,
                                  ``signoff/xbar_eco.toml``,
                                  ``signoff/xbar_compact.toml``,
-                                 ``signoff/xbar_fast.toml``), with
+                                 ``signoff/xbar_fast.toml``,
+                                 ``signoff/xbar_eco2.toml``), with
                                  ``SIGNOFF_FLAGS=--record`` renewing
                                  ``runs/signoff.csv``
 ``make compact-TARGET``          any flow or check target for the compact
@@ -559,6 +587,21 @@ Target                           What it does
                                  utilization and hand-off checks
 ``make eco-own-checks``          frozen layout, scan shift, hand-off and clock
                                  report of the ECO revision
+``make eco2``                    the 104 MHz stepping with counters cleared on
+                                 read: the RTL, model and testbench patches
+                                 (``eco2-sources``), synthesis of the patched
+                                 RTL, the change and the timing round on the
+                                 ECO revision's database, GDS and views in
+                                 ``build/flow/eco2/``
+``make eco2-bench``              the patched testbench on the patched RTL
+                                 (``eco2-bench-stop`` the stop cases,
+                                 ``eco2-bench-cases`` the new runs on the
+                                 unpatched RTL, which must fail)
+``make eco2-own-checks``         frozen layout, change count, scan shift,
+                                 four-state reset, hand-off and clock report
+                                 of the stepping (``eco2-count``,
+                                 ``eco2-frozen``, ``eco2-equiv`` and
+                                 ``eco2-picture`` alone)
 ``make cell-account``            the final layout's cells by kind, by the step
                                  that added them and by the net they serve
 ``make congestion-map``          the routing usage map of the final layout,
@@ -591,7 +634,8 @@ Folder             Contents
 ``runs/``          the runs table, run records, the layout pictures and the
                    usage maps
 ``eco/``           the timing ECO round, its make include, design description
-                   and frozen layout check
+                   and frozen layout check, and the stepping's patches,
+                   functional ECO, change count and picture
 ``compact/``       the compact derivative's settings, make include and design
                    description
 ``fast/``          the fast speed grade's settings, make include and design
@@ -602,6 +646,7 @@ Folder             Contents
 Not checked
 -----------
 
-``xbar_eco2`` has no run yet, so none of its figures, views or sign-off
-checks has been made. Its hand-off target ``make eco2`` and its folder
-``build/flow/eco2/`` are new in release 1.3.
+The whole ``make signoff`` of release 1.3, which rebuilds all five levels
+from a clean checkout, has not run, with ``--record`` or with
+``--release``. ``xbar_eco2`` ran alone with ``--record`` (eco2-r1), and its
+own checks, equivalence and counter cases ran from the working folder.
