@@ -28,10 +28,8 @@ def kind(master):
     return "logic gate"
 
 
-def read_def(path):
-    # Components by name (master, place) and nets by name (pins, wiring), fill aside
-    components = {}
-    nets = {}
+def def_records(path):
+    # Each statement of the COMPONENTS and NETS sections, with its section, and the units
     section = None
     record = []
     with open(path) as stream:
@@ -40,30 +38,38 @@ def read_def(path):
             if not words:
                 continue
             if section is None:
-                if words[0] in ("COMPONENTS", "NETS"):
+                if words[0] == "UNITS" and len(words) > 3:
+                    yield "UNITS", words[3]
+                elif words[0] in ("COMPONENTS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
                 continue
             record.append(line.strip())
-            if not line.rstrip().endswith(";"):
+            if line.rstrip().endswith(";"):
+                yield section, " ".join(record)
+                record = []
+
+
+def read_def(path):
+    # Components by name (master, place) and nets by name (pins, wiring), fill aside
+    components = {}
+    nets = {}
+    for section, text in def_records(path):
+        if section == "COMPONENTS":
+            match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)", text)
+            if not match:
+                raise InputError(f"{path}: component line not read: {text[:120]}")
+            if match.group(2).startswith("sg13g2_fill_"):
                 continue
-            text = " ".join(record)
-            record = []
-            if section == "COMPONENTS":
-                match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)", text)
-                if not match:
-                    raise InputError(f"{path}: component line not read: {text[:120]}")
-                if match.group(2).startswith("sg13g2_fill_"):
-                    continue
-                components[match.group(1)] = (match.group(2), match.group(4, 5, 6))
-            else:
-                match = re.match(r"- (\S+)(.*?)(\+ (ROUTED|FIXED|COVER|NOSHIELD).*)?;$", text)
-                if not match:
-                    raise InputError(f"{path}: net line not read: {text[:120]}")
-                pins = " ".join(sorted(re.findall(r"\( \S+ \S+ \)", match.group(2))))
-                nets[match.group(1)] = (pins, match.group(3) or "")
+            components[match.group(1)] = (match.group(2), match.group(4, 5, 6))
+        elif section == "NETS":
+            match = re.match(r"- (\S+)(.*?)(\+ (ROUTED|FIXED|COVER|NOSHIELD).*)?;$", text)
+            if not match:
+                raise InputError(f"{path}: net line not read: {text[:120]}")
+            pins = " ".join(sorted(re.findall(r"\( \S+ \S+ \)", match.group(2))))
+            nets[match.group(1)] = (pins, match.group(3) or "")
     if not components or not nets:
         raise InputError(f"{path}: no COMPONENTS or no NETS")
     return components, nets

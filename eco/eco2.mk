@@ -82,6 +82,21 @@ eco2-count:
 	@python3 eco/count_changes.py --start $(ECO2_START).def --step change=$(ECO2_CHANGE_DIR)/$(DESIGN).def \
 		--step round=$(ECO2_DIR)/final/$(DESIGN).def --limit-pct $(ECO2_MAX_CHANGED_PCT) --out $(ECO2_COUNT)
 
+# The case moves 3,200 start cells by one site, over 4% of the start's instances.
+ECO2_COUNT_CASE = $(BUILD)/own/eco2_count
+.PHONY: eco2-count-cases
+eco2-count-cases:
+	@mkdir -p $(ECO2_COUNT_CASE)
+	@python3 -c 'import re, sys; moved = 0; out = open(sys.argv[2], "w"); \
+		[out.write(re.sub(r"(\+ PLACED \( )(\d+)", lambda match: match.group(1) + str(int(match.group(2)) + 480), line) \
+			if " sg13g2_" in line and " sg13g2_fill" not in line and "+ PLACED" in line \
+			and (moved := moved + 1) <= 3200 else line) \
+			for line in open(sys.argv[1])]' $(ECO2_DIR)/final/$(DESIGN).def $(ECO2_COUNT_CASE)/moved.def
+	$(call expect_fail,eco2-count-cases,python3 eco/count_changes.py --start $(ECO2_START).def \
+		--step change=$(ECO2_CHANGE_DIR)/$(DESIGN).def --step round=$(ECO2_COUNT_CASE)/moved.def \
+		--limit-pct $(ECO2_MAX_CHANGED_PCT) --out $(ECO2_COUNT_CASE)/changes.rpt, \
+		$(ECO2_COUNT_CASE)/moved.out,^FAIL count changes: [0-9.]+% of the start instances changed, over 4%)
+
 # Frozen layout: outline, pins and their order, macros and grid against the ECO revision
 eco2-frozen:
 	@python3 eco/frozen_layout.py --base $(ECO2_START).def --eco $(ECO2_DIR)/final/$(DESIGN).def --macros $(MACROS)
@@ -95,7 +110,7 @@ eco2-equiv:
 
 # Scan shift through the routed netlist, reset of the patched RTL, hand-off views and the
 # clock report of the routed layout
-eco2-own-checks: eco2-frozen eco2-count
+eco2-own-checks: eco2-frozen eco2-count eco2-count-cases
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO2_DIR)/final/$(DESIGN).v SCAN_DIR=$(BUILD)/own/scan_shift_eco2
 	@$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO2_RTL)" RESET_DIR=$(BUILD)/own/reset_x_eco2
 	@$(MAKE) --no-print-directory handoff HANDOFF_VIEWS=$(ECO2_DIR)/views HANDOFF_DEF=$(ECO2_DIR)/final/$(DESIGN).def \

@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "scripts"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 from congestion_map import write_png  # noqa: E402
+from count_changes import def_records  # noqa: E402
 
 BACKGROUND = (255, 255, 255)
 CELL = (214, 214, 214)
@@ -34,49 +36,27 @@ def read_changes(path):
 
 
 def read_layout(path, nets_of_interest):
-    # Cell boxes and the wire segments of the named nets
+    # Cell places and the wire segments of the named nets
     units = None
-    sizes = {}
     cells = []
     segments = {}
-    section = None
-    record = []
     point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS" and len(words) > 3:
-                units = int(words[3])
-            if section is None:
-                if words[0] in ("COMPONENTS", "NETS"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-                continue
-            record.append(line.strip())
-            if not line.rstrip().endswith(";"):
-                continue
-            text = " ".join(record)
-            record = []
-            if section == "COMPONENTS":
-                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
-                if match and not match.group(2).startswith("sg13g2_fill_"):
-                    cells.append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4))))
-            else:
-                name = text.split()[1]
-                if name not in nets_of_interest:
-                    continue
-                for part in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
-                    points = point.findall(part)
-                    previous = None
-                    for x, y in points:
-                        current = (int(x) if x != "*" else previous[0], int(y) if y != "*" else previous[1])
-                        if previous is not None:
-                            segments.setdefault(name, []).append(previous + current)
-                        previous = current
+    for section, text in def_records(path):
+        if section == "UNITS":
+            units = int(text)
+        elif section == "COMPONENTS":
+            match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+            if match and not match.group(2).startswith("sg13g2_fill_"):
+                cells.append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4))))
+        elif section == "NETS" and text.split()[1] in nets_of_interest:
+            name = text.split()[1]
+            for part in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+                previous = None
+                for x, y in point.findall(part):
+                    current = (int(x) if x != "*" else previous[0], int(y) if y != "*" else previous[1])
+                    if previous is not None:
+                        segments.setdefault(name, []).append(previous + current)
+                    previous = current
     if units is None or not cells:
         sys.exit(f"FAIL picture: {path} has no units or no components")
     return units, cells, segments
