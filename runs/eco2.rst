@@ -27,7 +27,10 @@ nets. The fixes: each tapped output takes one load from the net with the
 most room, a buffered copy where the output is full; the end of phase 11
 comes from the state register's next value in place of the phase
 registers; the start cells stay locked through the repair too; and a
-check after each step stops the run if a start cell moved.
+check after each step stops the run if a start cell moved. That check
+stopped the next run at the repair, before the start cells were locked
+there too (``eco2: repair changed start cells: {_066527_ sg13g2_inv_1
+666720 1273860 R0 -> sg13g2_inv_1 666240 1273860 R0}``).
 
 eco2-t2 held every other net's wire as special wiring for the route. The
 route did not close: 345 faults remained (236 shorts, 104 spacing, 5 cut
@@ -86,7 +89,10 @@ both        added                     any          382    0.48%
 both        removed, resized, moved   any          0      0%
 =========== ========================= ============ ====== =======
 
-The limit is 4% of 79,009, that is 3,160 instances. Of the 905 nets whose
+The limit is 4% of 79,009, that is 3,160 instances. The count's failing
+case (``make eco2-count-cases``) moves 3,200 start cells of the routed DEF
+by one site and must fail, and does: ``FAIL count changes: 4.53% of the
+start instances changed, over 4%``. Of the 905 nets whose
 wiring differs from the start, 744 gained or lost a pin and 161 were moved
 by the router beside a new cell. The sign-off command counts 904 rerouted
 nets (``nets_rerouted``).
