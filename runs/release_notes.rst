@@ -501,7 +501,7 @@ Hierarchy
 Continuous integration
 ----------------------
 
-``make ci`` runs four groups side by side, each of them step by step, and the
+``make ci`` runs five groups side by side, each of them step by step, and the
 layouts at 4 threads each:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks
@@ -514,6 +514,9 @@ layouts at 4 threads each:
   check
 - the fast grade's flow through placement, its early run and its target
   check
+- the sign-off command's lock, design, bench and mutant checks on the
+  patched copy of ``xbar_eco2``, its stop cases and the failing cases of
+  its new runs on the unpatched RTL
 
 It then runs the pin order checks of the derivative and the grade against
 release 1.0, with the derivative's bad-input case, and ends with a line that
@@ -523,6 +526,7 @@ counts the passed and failed steps.
 Clean clone                                Steps passed Time
 ========================================== ============ ==========
 commit 8ed71a3, empty home folder          20 of 20     11 min
+commit 6739f1e, empty home folder          23 of 23     11 min
 commit d4958d1, whole ``make signoff``     20 of 20     11.5 min
 beside it
 ========================================== ============ ==========

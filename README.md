@@ -164,16 +164,19 @@ The release notes give the cause and the runs behind each item.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's function checks, the layouts of `xbar`, `xbar_compact` and
-`xbar_fast` through placement with their early sign-off runs and target
-checks, and the pin order checks. Its 20 steps take
-about 11 minutes, and the last line counts those passed and failed.
+command's function checks on release 1.0 and on the patched copy of
+`xbar_eco2` (with its stop cases and the failing cases of its new runs),
+the layouts of `xbar`, `xbar_compact` and `xbar_fast` through placement
+with their early sign-off runs and target checks, and the pin order checks.
+Its 23 steps took 11 minutes on a clean clone of 6739f1e with an empty home
+folder, and the last line counts those passed and failed.
 
-`make signoff` builds every stage to GDS for all four layouts, runs the
+`make signoff` builds every stage to GDS for all five layouts, runs the
 project's own checks and then the whole sign-off run of each configuration
 (`signoff/xbar.toml`, `signoff/xbar_eco.toml`, `signoff/xbar_compact.toml`,
-`signoff/xbar_fast.toml`). It takes about three and a half hours on 8
-threads. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`signoff/xbar_fast.toml`, `signoff/xbar_eco2.toml`). It took three and a
+half hours for four levels in release 1.2, and the stepping adds about an
+hour. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
 
 `make help` lists the main targets, and the release notes list every target
