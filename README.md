@@ -34,7 +34,8 @@ equals the committed `runs/signoff.csv` line for line, so the figures of
 base-r9, eco-r4, compact-r1 and fast-r1 reproduce to the last digit.
 
 Release 1.3 is in progress. It adds `xbar_eco2`, whose whole sign-off run
-with `--record` (eco2-r1, on commit 7785b75) gave SIGNOFF PASS; its column
+with `--record` (eco2-r1, on a working tree whose inputs equal commit
+7785b75) gave SIGNOFF PASS, and its column
 below comes from that run. The whole `make signoff` of release 1.3, which
 rebuilds and signs off all five levels from a clean checkout, has not run
 yet. The per-release figures and their history are in the run record
