@@ -17,12 +17,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "eco2: clock period [get_property [get_clocks clk] period] ns"
 
-# Note every start cell and the nets they use
+# Note every start cell
 set start [cell_places $block]
-set start_nets {}
-foreach net [$block getNets] {
-    dict set start_nets [$net getName] 1
-}
 log_cells start
 
 # Find the registers by name

@@ -172,7 +172,10 @@ three corners and the hand-off check.
 Release 1.0 unchanged
 ---------------------
 
-The change only reads the ECO revision's database. The timing round's
+The change ran again after an unused list was taken out of its script and
+wrote the same final DEF byte for byte (sha256 804353f6...), so the change
+repeats exactly at 8 threads. The change only reads the ECO revision's
+database. The timing round's
 place listing moved into ``eco/cell_places.tcl``, so the rounds of the ECO
 revision and of the fast grade ran again. The ECO revision's final DEF is
 equal byte for byte to that of release 1.2 (sha256 85dd05f6...). The
