@@ -186,8 +186,13 @@ grade did not run, since none of their inputs changed. The whole release
 run rebuilds all five levels from an empty build folder (record "Release
 1.3").
 
-Not run
--------
+Extra DRC rules and what was not run
+------------------------------------
 
-The kit's extra DRC rules on the GDS of ``xbar_eco2`` are in the record
-"Extra DRC rules".
+The kit's extra DRC rules ran once on the GDS of ``xbar_eco2`` (digest
+``ee975d7a...``), with its own output folder and in the background from
+early in the session: 862 rules, no marker, 112 minutes (run eco2-extra,
+record "Extra DRC rules"). Density after fill was not run. The whole
+``make signoff`` of release 1.3, which rebuilds the stepping with the
+other four levels from a clean checkout, has not run (record "Release
+notes").

@@ -1,5 +1,5 @@
-Extra DRC rules, runs base-extra and fast-extra
-===============================================
+Extra DRC rules, runs base-extra, fast-extra and eco2-extra
+===========================================================
 
 The sign-off runs leave out the kit's extra DRC rules, as a release of over
 10,000 cells does. They were run once on release 1.0's GDS, the layout of
@@ -25,23 +25,30 @@ then went through the same check once that grade was signed off (run
 fast-extra, ``-D flow=build/flow/fast``, 00:02 to 02:05 beside the release
 run), with the same result: 862 rules, no marker.
 
+The GDS of ``xbar_eco2`` (the layout of eco2-r1, digest ``ee975d7a...``)
+went through the same check early in the session that signed it off (run
+eco2-extra, ``-D flow=build/flow/eco2``, 05:58 to 07:51 beside the other
+runs), again with 862 rules and no marker::
+
+    PASS  drc          3 of 3 items passed, 6743 s
+
 The deck ran in parts, the extra rules in six of one core each:
 
-============ ============= ============= =======
-Part         base-extra    fast-extra    Markers
-============ ============= ============= =======
-extra 0      6,113 s       6,878 s       0
-extra 1      1,336 s       1,466 s       0
-extra 2      2,633 s       2,815 s       0
-extra 3      2,503 s       2,657 s       0
-extra 4      4,315 s       4,590 s       0
-extra 5      1,651 s       1,601 s       0
-wells        885 s         802 s         0
-front end    1,214 s       1,220 s       0
-back end     1,131 s       1,462 s       0
-============ ============= ============= =======
+============ ============= ============= ============= =======
+Part         base-extra    fast-extra    eco2-extra    Markers
+============ ============= ============= ============= =======
+extra 0      6,113 s       6,878 s       6,042 s       0
+extra 1      1,336 s       1,466 s       1,541 s       0
+extra 2      2,633 s       2,815 s       2,672 s       0
+extra 3      2,503 s       2,657 s       2,519 s       0
+extra 4      4,315 s       4,590 s       4,361 s       0
+extra 5      1,651 s       1,601 s       1,601 s       0
+wells        885 s         802 s         652 s         0
+front end    1,214 s       1,220 s       1,051 s       0
+back end     1,131 s       1,462 s       1,130 s       0
+============ ============= ============= ============= =======
 
-The whole check took 112 and 123 minutes on 4 cores. Parts 1 to 3 hold the
+The whole check took 112, 123 and 112 minutes on 4 cores. Parts 1 to 3 hold the
 latch-up rules (``LU.a``, ``LU.d``, ``LU.d1``), and part 0 most of the
 others. The kit's SRAMs are black boxes to the deck.
 
