@@ -15,7 +15,9 @@ and every output is driven from a register, except ``scan_out``.
 ================ ===== ===== =====================================================
 Port             Dir   Width Meaning
 ================ ===== ===== =====================================================
-``clk``          in    1     core clock, 10 ns (9.615 ns in the ECO revision)
+``clk``          in    1     core clock, 10 ns (9.615 ns in the ECO revision,
+                             the derivative and ``xbar_eco2``, 8.0 ns in the
+                             fast speed grade)
 ``rst_n``        in    1     reset, asserted low asynchronously, released through
                              a two-stage synchronizer
 ``test_mode``    in    1     1 during scan test: bypasses the reset synchronizer
