@@ -528,6 +528,7 @@ Clean clone                                Steps passed Time
 ========================================== ============ ==========
 commit 8ed71a3, empty home folder          20 of 20     11 min
 commit 6739f1e, empty home folder          23 of 23     11 min
+commit 7ce2f4e, empty home folder          23 of 23     11 min
 commit d4958d1, whole ``make signoff``     20 of 20     11.5 min
 beside it
 ========================================== ============ ==========

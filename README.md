@@ -169,7 +169,7 @@ command's function checks on release 1.0 and on the patched copy of
 `xbar_eco2` (with its stop cases and the failing cases of its new runs),
 the layouts of `xbar`, `xbar_compact` and `xbar_fast` through placement
 with their early sign-off runs and target checks, and the pin order checks.
-Its 23 steps took 11 minutes on a clean clone of 6739f1e with an empty home
+Its 23 steps took 11 minutes on a clean clone of 7ce2f4e with an empty home
 folder, and the last line counts those passed and failed.
 
 `make signoff` builds every stage to GDS for all five layouts, runs the
