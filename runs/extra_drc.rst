@@ -1,5 +1,5 @@
-Extra DRC rules, runs base-extra, fast-extra and eco2-extra
-===========================================================
+Extra DRC rules, runs base-extra, fast-extra, eco2-extra and compact-extra
+==========================================================================
 
 The sign-off runs leave out the kit's extra DRC rules, as a release of over
 10,000 cells does. They were run once on release 1.0's GDS, the layout of
@@ -32,27 +32,31 @@ runs), again with 862 rules and no marker::
 
     PASS  drc          3 of 3 items passed, 6743 s
 
+The compact derivative's GDS (the layout of compact-r1 and compact-rec12,
+digest ``d31ce203...``) followed in the same session (run compact-extra,
+``-D flow=build/flow/compact``, 07:49 to 09:18), with the same result: 862
+rules, no marker, 5,311 s.
+
 The deck ran in parts, the extra rules in six of one core each:
 
-============ ============= ============= ============= =======
-Part         base-extra    fast-extra    eco2-extra    Markers
-============ ============= ============= ============= =======
-extra 0      6,113 s       6,878 s       6,042 s       0
-extra 1      1,336 s       1,466 s       1,541 s       0
-extra 2      2,633 s       2,815 s       2,672 s       0
-extra 3      2,503 s       2,657 s       2,519 s       0
-extra 4      4,315 s       4,590 s       4,361 s       0
-extra 5      1,651 s       1,601 s       1,601 s       0
-wells        885 s         802 s         652 s         0
-front end    1,214 s       1,220 s       1,051 s       0
-back end     1,131 s       1,462 s       1,130 s       0
-============ ============= ============= ============= =======
+============ ============ ============ ============ ============= =======
+Part         base-extra   fast-extra   eco2-extra   compact-extra Markers
+============ ============ ============ ============ ============= =======
+extra 0      6,113 s      6,878 s      6,042 s      4,700 s       0
+extra 1      1,336 s      1,466 s      1,541 s      1,197 s       0
+extra 2      2,633 s      2,815 s      2,672 s      2,315 s       0
+extra 3      2,503 s      2,657 s      2,519 s      2,179 s       0
+extra 4      4,315 s      4,590 s      4,361 s      2,632 s       0
+extra 5      1,651 s      1,601 s      1,601 s      1,449 s       0
+wells        885 s        802 s        652 s        645 s         0
+front end    1,214 s      1,220 s      1,051 s      1,038 s       0
+back end     1,131 s      1,462 s      1,130 s      1,065 s       0
+============ ============ ============ ============ ============= =======
 
-The whole check took 112, 123 and 112 minutes on 4 cores. Parts 1 to 3 hold the
+The whole check took 112, 123, 112 and 89 minutes on 4 cores. Parts 1 to 3 hold the
 latch-up rules (``LU.a``, ``LU.d``, ``LU.d1``), and part 0 most of the
 others. The kit's SRAMs are black boxes to the deck.
 
-Not run: the extra rules on the compact derivative's GDS, and the density
-rules after fill on any layout. The derivative's run in
-release 1.1 was stopped after 126 minutes, before this run showed that the
-longest part takes about 100 minutes.
+Not run: the density rules after fill, on any layout. The derivative's
+first run, in release 1.1, was stopped after 126 minutes without a
+verdict; compact-extra is its complete run.

@@ -404,11 +404,10 @@ Open items
 Extra DRC rules
    The sign-off runs leave out the kit's extra DRC rules, as a release of
    over 10,000 cells does, and the density rules after fill. The extra rules
-   ran on the GDS of release 1.0, of the fast grade and of ``xbar_eco2``
-   (runs base-extra, fast-extra and eco2-extra, 862 rules, no marker, 112,
-   123 and 112 minutes, run record "Extra DRC rules"). They have not
-   finished on the derivative's GDS, and density after fill was not run on
-   any layout.
+   ran on the GDS of release 1.0, of the fast grade, of ``xbar_eco2`` and of
+   the derivative (runs base-extra, fast-extra, eco2-extra and
+   compact-extra, 862 rules, no marker, 112, 123, 112 and 89 minutes, run
+   record "Extra DRC rules"). Density after fill was not run on any layout.
 
 Release bars in release 1.2
    ``make signoff SIGNOFF_FLAGS=--release`` was not run as a whole for

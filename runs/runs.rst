@@ -68,6 +68,7 @@ eco2-p1       tree     GDS, 2 errors    +1.356   0.000    +0.066 0        0    1
 eco2-p2       3174754  GDS, 23 checks   +1.294   0.000    +0.050 0        0    1.83       79,382
 eco2-r1       7785b75  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.83       79,382
 eco2-extra    7785b75  extra DRC rules  --       --       --     --       0    1.83       79,382
+compact-extra ad5d3a9  extra DRC rules  --       --       --     --       0    1.82       78,759
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -103,9 +104,9 @@ Records:
 - Fast speed grade closure, runs fast-p1, fast-p2 and fast-r1: the first
   routed layout and its miss, the setup margin and the ECO round, and the
   whole sign-off at 125 MHz.
-- Extra DRC rules, runs base-extra, fast-extra and eco2-extra: the kit's
-  extra rules on the GDS of release 1.0, of the fast grade and of the
-  stepping, with no marker.
+- Extra DRC rules, runs base-extra, fast-extra, eco2-extra and
+  compact-extra: the kit's extra rules on the GDS of every layout, with no
+  marker.
 - Release 1.2, runs base-rec12, eco-rec12, compact-rec12 and fast-rec12:
   the whole ``make signoff`` of all four configurations with the record,
   from a clean checkout.

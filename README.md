@@ -128,10 +128,9 @@ Open:
   alone with `--record` (eco2-r1). The release bars were not run as a whole
   for release 1.2 either: only `xbar_fast` ran under them (fast-rel12),
   and the other layouts are unchanged since release 1.1.
-- The kit's extra DRC rules ran on the GDS of `xbar`, `xbar_fast` and
-  `xbar_eco2` (base-extra, fast-extra, eco2-extra: 862 rules, no marker).
-  They had not finished on `xbar_compact` at this commit, and density after
-  fill ran on no layout.
+- Density after fill ran on no layout. The kit's extra DRC rules ran on
+  the GDS of every layout (base-extra, fast-extra, eco2-extra,
+  compact-extra: 862 rules, no marker).
 - In `xbar_eco2` the router moved the wires of 161 nets that the change
   does not touch, 12 of them clock leaf nets, where their Metal1 or Metal2
   wire crossed a new cell. With every such wire held the route did not
