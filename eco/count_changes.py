@@ -52,8 +52,9 @@ def def_records(path):
                 record = []
 
 
-def read_def(path):
+def read_def(path, with_fill=False, connections=None):
     # Components by name (master, place) and nets by name (pins, wiring), fill aside
+    # unless asked for, and each instance's pins with their nets if a dictionary is given
     components = {}
     nets = {}
     for section, text in def_records(path):
@@ -61,7 +62,7 @@ def read_def(path):
             match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)", text)
             if not match:
                 raise InputError(f"{path}: component line not read: {text[:120]}")
-            if match.group(2).startswith("sg13g2_fill_"):
+            if match.group(2).startswith("sg13g2_fill_") and not with_fill:
                 continue
             components[match.group(1)] = (match.group(2), match.group(4, 5, 6))
         elif section == "NETS":
@@ -70,6 +71,9 @@ def read_def(path):
                 raise InputError(f"{path}: net line not read: {text[:120]}")
             pins = " ".join(sorted(re.findall(r"\( \S+ \S+ \)", match.group(2))))
             nets[match.group(1)] = (pins, match.group(3) or "")
+            if connections is not None:
+                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+                    connections.setdefault(inst, set()).add((pin, match.group(1)))
     if not components or not nets:
         raise InputError(f"{path}: no COMPONENTS or no NETS")
     return components, nets
@@ -82,18 +86,22 @@ def main():
                         help="DEF after each step, in order")
     parser.add_argument("--limit-pct", type=float, required=True, help="largest share of changed start instances")
     parser.add_argument("--out", required=True, help="report")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare cells, counted apart")
+    parser.add_argument("--with-fill", action="store_true", help="count fill cells too")
     args = parser.parse_args()
 
     try:
         print(f"count changes: start {args.start}", flush=True)
-        start, start_nets = read_def(args.start)
+        start_pins = {}
+        start, start_nets = read_def(args.start, args.with_fill, start_pins)
+        final_pins = {}
         steps = []
         for entry in args.step:
             name, _, path = entry.partition("=")
             if not path:
                 raise InputError(f"step {entry} is not NAME=DEF")
             print(f"count changes: step {name}, {path}", flush=True)
-            steps.append((name,) + read_def(path))
+            steps.append((name,) + read_def(path, args.with_fill, final_pins if entry == args.step[-1] else None))
     except (InputError, OSError) as error:
         print(f"FAIL count changes: {error}")
         return 1
@@ -130,19 +138,34 @@ def main():
     for action in ("added", "removed", "resized", "moved"):
         lines.append(f"{action} {sum(1 for change in changes.values() if change[0] == action)}")
     lines.append("")
-    lines.append(f"{'step':<10} {'change':<8} {'kind':<14} {'count':>6}")
+    lines.append(f"{'step':<10} {'change':<8} {'kind':<20} {'count':>6}")
     counts = {}
-    for action, step, master in changes.values():
-        key = (step, action, kind(master))
+    for inst, (action, step, master) in changes.items():
+        spare = args.spare_prefix and inst.startswith(args.spare_prefix)
+        key = (step, action, f"spare {kind(master)}" if spare else kind(master))
         counts[key] = counts.get(key, 0) + 1
     order = [name for name, _, _ in steps]
     for (step, action, kind_name), count in sorted(counts.items(), key=lambda item: (order.index(item[0][0]), item[0][1:])):
-        lines.append(f"{step:<10} {action:<8} {kind_name:<14} {count:>6}")
+        lines.append(f"{step:<10} {action:<8} {kind_name:<20} {count:>6}")
     lines.append("")
     lines.append(f"nets with new or changed pins {len(rewired)}")
     lines.append(f"nets with the same pins and new wiring {len(rerouted)}")
     lines.append(f"nets removed {len(gone)}")
     lines.append(f"nets rerouted {len(rewired) + len(rerouted)}")
+    if args.spare_prefix:
+        used = sorted(inst for inst in final_pins if inst.startswith(args.spare_prefix) and inst in start_pins
+                      and final_pins[inst] != start_pins[inst])
+        lines.append(f"spare cells used {len(used)}")
+        used_kinds = {}
+        for inst in used:
+            used_kinds[steps[-1][1][inst][0]] = used_kinds.get(steps[-1][1][inst][0], 0) + 1
+        for master, count in sorted(used_kinds.items()):
+            lines.append(f"spare used {master} {count}")
+        rewired_cells = sorted(inst for inst in final_pins if inst in start_pins and final_pins[inst] != start_pins[inst]
+                               and not inst.startswith(args.spare_prefix))
+        lines.append(f"other cells with a changed pin {len(rewired_cells)}")
+        for inst in used + rewired_cells:
+            lines.append(f"repinned {inst} {steps[-1][1][inst][0]}")
     for net in rewired:
         lines.append(f"rewired {net}")
     for net in rerouted:
@@ -152,7 +175,7 @@ def main():
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     for line in lines:
-        if line.startswith(("rewired ", "rerouted ")) or (line.startswith(("added ", "moved ", "resized ", "removed "))
+        if line.startswith(("rewired ", "rerouted ", "repinned ")) or (line.startswith(("added ", "moved ", "resized ", "removed "))
                                                         and len(line.split()) > 2):
             continue
         print(f"count changes: {line}" if line else "count changes:")

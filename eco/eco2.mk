@@ -40,13 +40,21 @@ eco2-synth: eco2-sources
 # of the new nets.
 ECO2_START = $(ECO_DIR)/final/$(DESIGN)
 ECO2_CHANGE_DIR = $(ECO2_DIR)/change
-ECO2_SCRIPTS = $(wildcard eco/functional_eco.tcl eco/cell_places.tcl eco/report_clear_nets.tcl \
+ECO2_SCRIPTS = $(wildcard eco/functional_eco.tcl eco/cell_places.tcl eco/report_clear_nets.tcl eco/spare_cells.tcl eco/hold_nets.tcl \
 	flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/report_corners.tcl \
 	flow/scripts/extract_corners.tcl flow/scripts/cell_log.tcl flow/scripts/check_supplies.tcl)
 # Wires of other nets within this distance of a new cell may move for its pins (um).
 ECO2_FREE_MARGIN = 1.0
 export ECO2_FREE_MARGIN
-ECO2_SETTINGS = $(ROUTE_SETTINGS) CLOCK_PERIOD ECO2_FREE_MARGIN
+# Spare clusters: grid pitch, margin around a macro, inset of a channel end and the
+# distance under which two points merge (um)
+SPARE_PITCH = 200
+SPARE_MACRO_MARGIN = 10
+SPARE_CHANNEL_INSET = 20
+SPARE_MERGE = 50
+export SPARE_PITCH SPARE_MACRO_MARGIN SPARE_CHANNEL_INSET SPARE_MERGE
+ECO2_SETTINGS = $(ROUTE_SETTINGS) CLOCK_PERIOD ECO2_FREE_MARGIN SPARE_PITCH SPARE_MACRO_MARGIN SPARE_CHANNEL_INSET \
+	SPARE_MERGE
 
 .PHONY: eco2 eco2-change eco2-round
 
@@ -80,7 +88,8 @@ ECO2_COUNT = $(ECO2_DIR)/final/changes.rpt
 
 eco2-count:
 	@python3 eco/count_changes.py --start $(ECO2_START).def --step change=$(ECO2_CHANGE_DIR)/$(DESIGN).def \
-		--step round=$(ECO2_DIR)/final/$(DESIGN).def --limit-pct $(ECO2_MAX_CHANGED_PCT) --out $(ECO2_COUNT)
+		--step round=$(ECO2_DIR)/final/$(DESIGN).def --limit-pct $(ECO2_MAX_CHANGED_PCT) --spare-prefix spare_ \
+		--out $(ECO2_COUNT)
 
 # The case moves 3,200 start cells by one site, over 4% of the start's instances.
 ECO2_COUNT_CASE = $(BUILD)/own/eco2_count
@@ -110,7 +119,7 @@ eco2-equiv:
 
 # Scan shift through the routed netlist, reset of the patched RTL, hand-off views and the
 # clock report of the routed layout
-eco2-own-checks: eco2-frozen eco2-count eco2-count-cases
+eco2-own-checks: eco2-frozen eco2-count eco2-count-cases eco2-spares
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO2_DIR)/final/$(DESIGN).v SCAN_DIR=$(BUILD)/own/scan_shift_eco2
 	@$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO2_RTL)" RESET_DIR=$(BUILD)/own/reset_x_eco2
 	@$(MAKE) --no-print-directory handoff HANDOFF_VIEWS=$(ECO2_DIR)/views HANDOFF_DEF=$(ECO2_DIR)/final/$(DESIGN).def \
@@ -123,6 +132,21 @@ ECO2_PICTURE = runs/xbar_eco2_change.png
 .PHONY: eco2-picture
 eco2-picture:
 	@python3 eco/eco2_picture.py --def $(ECO2_DIR)/final/$(DESIGN).def --changes $(ECO2_COUNT) \
-		--lef $(GDS_LEF) --png $(ECO2_PICTURE)
+		--lef $(GDS_LEF) --spare-prefix spare_ --png $(ECO2_PICTURE)
 	@size=$$(du -k $(ECO2_PICTURE) | cut -f1); echo "picture: $(ECO2_PICTURE), $$size kB"; \
+		test $$size -lt 300 || { echo "picture: over 300 kB"; exit 1; }
+
+# Spare clusters: distance from every standard cell to its nearest cluster, clusters by
+# region and cells by kind, and a picture of the whole die with the clusters marked
+ECO2_SPARES = $(ECO2_DIR)/final/spares.rpt
+ECO2_SPARE_PICTURE = runs/xbar_eco2_spares.png
+.PHONY: eco2-spares eco2-spares-picture
+eco2-spares:
+	@python3 eco/spare_report.py --def $(ECO2_DIR)/final/$(DESIGN).def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach macro,$(MACROS),--macro-lef $(SRAM_DIR)/lef/$(macro).lef) --out $(ECO2_SPARES)
+
+eco2-spares-picture:
+	@python3 eco/eco2_picture.py --def $(ECO2_DIR)/final/$(DESIGN).def --changes $(ECO2_COUNT) \
+		--lef $(GDS_LEF) --spare-prefix spare_ --whole --png $(ECO2_SPARE_PICTURE)
+	@size=$$(du -k $(ECO2_SPARE_PICTURE) | cut -f1); echo "picture: $(ECO2_SPARE_PICTURE), $$size kB"; \
 		test $$size -lt 300 || { echo "picture: over 300 kB"; exit 1; }

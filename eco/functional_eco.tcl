@@ -274,6 +274,33 @@ unlock $locked
 check_start_cells legalization
 check_placement -verbose
 
+# Place the spare clusters
+# Every cell of the start and of the change is locked, and a cell that the legalizer
+# moves stops the run.
+source eco/spare_cells.tcl
+set before [cell_places $block]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set spares [place_spares $block $::env(SPARE_PITCH) $::env(SPARE_MACRO_MARGIN) $::env(SPARE_CHANNEL_INSET) \
+    $::env(SPARE_MERGE)]
+detailed_placement
+unlock $locked
+set moved [lmap {name place} [cell_places $block] {
+    expr {[dict exists $before $name] && [dict get $before $name] ne $place ? $name : [continue]}
+}]
+puts "eco2: spare cells: [llength $spares] placed, [llength $moved] cells of the start or the change moved"
+if {[llength $moved]} {
+    error "eco2: the spare cells moved [lrange $moved 0 9]"
+}
+check_start_cells spare_cells
+log_cells spare_cells
+check_placement -verbose
+
 # Route the touched nets again
 # A net is touched when a new cell uses it. Its old wiring is removed, and the router
 # routes it again within the unchanged wires of the others.
@@ -299,119 +326,10 @@ puts "eco2: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # Hold every other wire
-# The router moves wires of nearby nets to make way, even under dont_touch. Each held net
-# becomes special for the route, with a copy of its shapes as special wire, which the
-# router leaves as it is, and gets its own wire back once the touched nets are routed.
-# A net with wire on the two lowest metals over a new cell, or within the margin
-# around it, is not held, because the new cell's pins need that room. With every net
-# held, the route ended with 345 shorts and spacing faults, and with every clock net held
-# it ended with 22.
-proc new_cell_boxes {margin} {
-    global block start
-    set grid 20000
-    set boxes {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start [$inst getName]] || [[$inst getMaster] isFiller]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        for {set x [expr {[lindex $corners 0] / $grid}]} {$x <= [lindex $corners 2] / $grid} {incr x} {
-            for {set y [expr {[lindex $corners 1] / $grid}]} {$y <= [lindex $corners 3] / $grid} {incr y} {
-                dict lappend boxes $x,$y $corners
-            }
-        }
-    }
-    return $boxes
-}
-proc over_new_cell {boxes shape} {
-    set grid 20000
-    if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-            set via [$shape getVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-    } else {
-        set level [[$shape getTechLayer] getRoutingLevel]
-    }
-    if {$level > 2} {
-        return 0
-    }
-    foreach key [list [expr {[$shape xMin] / $grid}],[expr {[$shape yMin] / $grid}] \
-            [expr {[$shape xMax] / $grid}],[expr {[$shape yMax] / $grid}]] {
-        if {![dict exists $boxes $key]} {
-            continue
-        }
-        foreach box [dict get $boxes $key] {
-            lassign $box x0 y0 x1 y1
-            if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-proc hold_nets {touched margin} {
-    global block
-    set boxes [new_cell_boxes $margin]
-    set held {}
-    set freed {}
-    set shape [odb::new_dbShape]
-    set shapes [odb::new_dbWireShapeItr]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
-            continue
-        }
-        set copies {}
-        set free 0
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[over_new_cell $boxes $shape]} {
-                set free 1
-                break
-            }
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lappend copies [list $via {*}[$shape getViaXY]]
-            } else {
-                lappend copies [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-        if {$free} {
-            lappend freed [$net getName]
-            continue
-        }
-        set copy [odb::dbSWire_create $net ROUTED]
-        foreach item $copies {
-            odb::dbSBox_create $copy {*}$item NONE
-        }
-        odb::dbWire_detach $wire
-        $net setSpecial
-        lappend held [list $net $wire]
-    }
-    odb::delete_dbShape $shape
-    odb::delete_dbWireShapeItr $shapes
-    puts "eco2: [llength $held] nets held, [llength $freed] nets beside new cells free to move"
-    set stream [open $::stage_dir/freed_nets.txt w]
-    puts $stream [join [lsort $freed] \n]
-    close $stream
-    return $held
-}
-proc release_nets {held} {
-    foreach item $held {
-        lassign $item net wire
-        $net destroySWires
-        $net clearSpecial
-        odb::dbWire_attach $wire $net
-    }
-}
-set held [hold_nets $touched [expr {round($::env(ECO2_FREE_MARGIN) * $dbu)}]]
+# With every net held, the route ended with 345 shorts and spacing faults, and with every
+# clock net held it ended with 22, so the wires over and beside a new cell may move.
+source eco/hold_nets.tcl
+set held [hold_nets eco2 $touched [expr {round($::env(ECO2_FREE_MARGIN) * $dbu)}]]
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] end] \
     -output_drc $stage_dir/route_drc.rpt -verbose 1
 log_cells detailed_route
