@@ -412,3 +412,65 @@ timing round are counted together against the ECO revision's database.
        first grant after reset. The clear-edge cases are for
        ``ingress_errors`` and ``output_drops`` alone.
      - ``+test=counter_reset``
+
+The specification's sections on the spare cells and the metal-only change
+of the stepping were reviewed against the statement of work before the
+change was made. The change first planned was to the congestion handling.
+Findings DR31 and DR32 replaced it with the unused-grant breach, and DR33
+changed the spare grid and the stated cost of a change through a spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR31
+     - The congestion flag is loaded with the CI bit of every arriving
+       cell before that cell is admitted, so a data cell is always judged
+       by its own CI bit. A control reply with the CI bit set, followed by
+       a CLP packet with CI clear at an occupancy between ``thr_clp_cong``
+       and ``thr_clp``, is admitted on ``xbar_eco2`` as well, so the
+       planned change ("replies leave output 0's flag as it was") is not
+       seen at the ports, and its cases would either pass on the old RTL
+       or fail on the new one.
+     - serious
+     - The congestion change is dropped. The metal-only change is one
+       whose outcome is seen at the ports and registers: an unused grant
+       counts as a contract breach in ``ingress_errors``. Each new case
+       must fail on the RTL of ``xbar_eco2``, and a case that cannot is
+       named as a regression.
+     - ``make eco3-bench-cases``: the five new cases fail on the RTL of
+       ``xbar_eco2`` on counter values alone, and the regressions
+       ``+test=unused_beats`` and ``+test=used_grant`` pass there
+   * - DR32
+     - Output 3 with ``thr_nrt_cell`` at 24, no CI bit set and
+       ``eg3_ready`` low for 40 cell times. A 40-cell non-real-time packet
+       admitted at occupancy 0 keeps all 32 slots once the reserve applies
+       only under congestion, and a real-time packet then finds no free
+       slot and is discarded, which sheds real-time traffic before
+       non-real-time, against the required order.
+     - serious
+     - The reserve stays as it is on every level, and no change may
+       reverse the shedding order (CLP first, then non-real-time).
+     - the locked testbench's reserve cases (``+test=admission`` and the
+       reserve case of ``+test=review``), which run unchanged under the
+       patched testbench of ``xbar_eco3`` and pass
+   * - DR33
+     - With a 200 um grid anchored at the core's south-west corner and
+       grid points on macros dropped, the channels between the SRAM pairs
+       of outputs 2 to 5 hold no grid row. A cell at the east end of the
+       channel of outputs 2 and 3 is then 837 um from the nearest cluster,
+       and a change through one spare there costs about 1.0 ns, not the
+       0.1 ns planned, which counted one wire leg only.
+     - moderate
+     - Grid points on a macro or its margin move to the nearest free place
+       beyond it, and each channel between SRAM pairs gets a cluster at
+       each end. The cost of a change through a spare 200 um away is
+       stated as 0.4 to 0.6 ns.
+     - the spare report of ``xbar_eco2`` (``make eco2-spares``: largest
+       distance from a standard cell to its nearest cluster) and the
+       changed-net report of ``xbar_eco3`` (slack of the changed paths)

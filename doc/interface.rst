@@ -119,8 +119,10 @@ turns in the cell times left to the non-real-time class.
 ``igN_gnt_rt`` gives the class of the accepted request. While a control
 reply waits to cross (see below), output 0 takes no part in the match.
 
-A grant that is not used (no ``igN_valid`` in the cycle of beat 0) is
-allowed: no cell crosses for it.
+A grant that is not used (no ``igN_valid`` in the cycle of beat 0) sends
+no cell: the granted output receives nothing in that cell time. It is
+allowed on every level but ``xbar_eco3``, where it is a contract breach of
+the port (see "Ingress contract breaches").
 
 Label table
 -----------
@@ -356,12 +358,12 @@ Level                           Counter after a register read
 ``xbar`` (release 1.0),         unchanged: the counter keeps counting from
 ``xbar_eco``, ``xbar_compact``, its value until reset
 ``xbar_fast``
-``xbar_eco2``                   cleared: the read returns the value and the
+``xbar_eco2``, ``xbar_eco3``    cleared: the read returns the value and the
                                 counter starts again from 0
 =============================== ===========================================
 
-In ``xbar_eco2`` the value is taken into the reply, and the counter
-cleared, at the clear edge: the rising edge that ends phase 11 of the cell
+In ``xbar_eco2`` and ``xbar_eco3`` the value is taken into the reply, and
+the counter cleared, at the clear edge: the rising edge that ends phase 11 of the cell
 time after the control cell arrived, the same edge at which a table read
 or a packet status is taken. An event counted at the clear edge is not in
 the reply. The counter loads that edge's own count from 0, so the event is
@@ -420,9 +422,35 @@ without a grant for the port, or     port increments once for that cell time
 without ``igN_valid`` on beat 0
 ``igN_valid`` low on some of beats   the missing beats cross as zero words; the
 1 to 15 of a granted cell            counter increments once for the cell
+grant left unused (``xbar_eco3``     no cell crosses; the counter increments
+only)                                once for that cell time
 second open packet for an output     the cell is discarded at the output and
 and class                            counted in ``output_drops``
 ==================================== ===========================================
+
+A breach is counted at the rising edge after the first beat that breaks the
+contract, and at most once in a cell time. The cases of a grant are counted
+as follows:
+
+============================================ ========================= =========================
+Cell time of port N                          ``xbar_eco3``             every other level
+============================================ ========================= =========================
+grant used (``igN_valid`` on beat 0)         nothing                   nothing
+no grant, no ``igN_valid``                   nothing                   nothing
+grant left unused, no ``igN_valid``          1, at the edge that ends  nothing
+                                             phase 1
+grant left unused, ``igN_valid`` on some     1, at the edge that ends  1, at the edge after the
+of beats 1 to 15                             phase 1                   first beat sent
+grant left unused on port 0, where a         1, at the edge that ends  nothing
+control cell could have been sent            phase 1
+============================================ ========================= =========================
+
+An unused grant is counted at the edge that ends phase 1, so it is never
+at the clear edge of a counter read, and a grant left unused in the
+execute cell time of a read of the port's own counter is in that read. A
+grant left unused and followed by beats counts once on every level, but in
+``xbar_eco3`` it is counted at beat 0, so a beat sent after the clear edge
+no longer moves it into the next read.
 
 Reset
 -----
