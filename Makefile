@@ -14,6 +14,7 @@ include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include compact/compact.mk
 include fast/fast.mk
 
@@ -34,16 +35,18 @@ help:
 	@echo "make fast-TARGET  any flow or check target for the fast speed grade (fast-gds, fast-views, fast-own-checks)"
 	@echo "make eco2      the 104 MHz stepping with counters cleared on read: functional ECO on the ECO revision, GDS and views"
 	@echo "make eco2-bench  the patched testbench on the patched RTL of that stepping"
-	@echo "make signoff   the whole sign-off of both revisions of release 1.0, the compact derivative, the fast speed grade and the stepping"
+	@echo "make eco3      the stepping's metal-only change (unused grants counted as breaches) through its spare cells, GDS and views"
+	@echo "make eco3-bench  the twice-patched testbench on the twice-patched RTL of that change"
+	@echo "make signoff   the whole sign-off of both revisions of release 1.0, the compact derivative, the fast speed grade, the stepping and its metal-only change"
 
 # Testbench runs on the RTL
 bench:
 	BUILD_DIR=$(BUILD)/tb tb/run_bench.sh
 
-# Whole sign-off of both revisions, the derivative, the grade and the stepping: every stage
-# to GDS and views, the ECO rounds, the command, and our own checks. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
-signoff: gds views eco compact-gds compact-views fast-gds fast-views eco2
+# Whole sign-off of both revisions, the derivative, the grade, the stepping and its
+# metal-only change: every stage to GDS and views, the ECO rounds, the command, and our own
+# checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: gds views eco compact-gds compact-views fast-gds fast-views eco2 eco3
 	$(MAKE) --no-print-directory own-checks handoff-cases SCAN_STAGE=final
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory compact-own-checks compact-pin-order compact-pin-order-cases SCAN_STAGE=final PIN_STAGE=final
@@ -55,6 +58,8 @@ signoff: gds views eco compact-gds compact-views fast-gds fast-views eco2
 	$(MAKE) --no-print-directory eco2-own-checks eco2-equiv eco2-bench-stop eco2-bench-cases SCAN_STAGE=final
 	signoff run signoff/xbar_fast.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/xbar_eco2.toml -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco3-own-checks eco3-equiv eco3-bench-cases SCAN_STAGE=final
+	signoff run signoff/xbar_eco3.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Function checks of the sign-off command
 function:
@@ -73,9 +78,10 @@ early: place
 # The groups run side by side, each step of a group after the one before it, and the
 # layouts at CI_THREADS threads each. The pin order checks need release 1.0's floorplan,
 # so they run once the groups are done.
-CI_GROUPS = function base compact fast eco2
+CI_GROUPS = function base compact fast eco2 eco3
 CI_STEPS_function = function
 CI_STEPS_eco2 = eco2-function eco2-bench-stop eco2-bench-cases
+CI_STEPS_eco3 = eco3-function eco3-bench-cases
 CI_STEPS_base = place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases \
 	netlist-bench netlist-bench-cases
 CI_STEPS_compact = compact-place compact-early compact-check-targets

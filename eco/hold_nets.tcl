@@ -5,13 +5,15 @@
 # becomes special for the route, with a copy of its shapes as special wire, which the
 # router leaves as it is, and gets its own wire back once the touched nets are routed.
 # A net with wire on the two lowest metals over a new cell, or within the margin
-# around it, is not held, because the new cell's pins need that room.
-proc new_cell_boxes {margin} {
+# around it, is not held, because the new cell's pins need that room. A change that adds
+# no cell names the cells whose pins it moves instead.
+proc new_cell_boxes {margin {cells {}}} {
     global block start
     set grid 20000
     set boxes {}
     foreach inst [$block getInsts] {
-        if {[dict exists $start [$inst getName]] || [[$inst getMaster] isFiller]} {
+        if {[llength $cells] ? ![dict exists $cells [$inst getName]] :
+                [dict exists $start [$inst getName]] || [[$inst getMaster] isFiller]} {
             continue
         }
         set box [$inst getBBox]
@@ -55,9 +57,9 @@ proc over_new_cell {boxes shape} {
     }
     return 0
 }
-proc hold_nets {prefix touched margin} {
+proc hold_nets {prefix touched margin {cells {}}} {
     global block
-    set boxes [new_cell_boxes $margin]
+    set boxes [new_cell_boxes $margin $cells]
     set held {}
     set freed {}
     set shape [odb::new_dbShape]
@@ -99,7 +101,7 @@ proc hold_nets {prefix touched margin} {
     }
     odb::delete_dbShape $shape
     odb::delete_dbWireShapeItr $shapes
-    puts "$prefix: [llength $held] nets held, [llength $freed] nets beside new cells free to move"
+    puts "$prefix: [llength $held] nets held, [llength $freed] nets beside [expr {[llength $cells] ? "changed" : "new"}] cells free to move"
     set stream [open $::stage_dir/freed_nets.txt w]
     puts $stream [join [lsort $freed] \n]
     close $stream
