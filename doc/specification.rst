@@ -1225,6 +1225,187 @@ runs the frozen layout check against the ECO revision, the scan shift
 through every chain, the four-state reset run on the patched RTL, the
 clock report, the hand-off check and the count of changed instances.
 
+Spare cells and a metal-only change
+-----------------------------------
+
+The stepping's masks are made in two steps: its base layers (wells,
+diffusion, poly, implants and contacts) first, then its metal and via
+layers. Once the base layers are made, a change of function can only
+rewire cells that are already there. The stepping's layout therefore gets
+a set of spare cells before its base masks, and one change of function is
+made in metal and vias alone through them, as the level ``xbar_eco3``.
+Release 1.0's two revisions, the compact derivative and the fast grade
+are not changed.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare set is chosen without knowing a particular change. Each cluster
+holds 11 gates, in drive 2 where the kit has it: two ``sg13g2_inv_2``, one
+``sg13g2_buf_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one
+``sg13g2_a21oi_2``, one ``sg13g2_o21ai_1``, one ``sg13g2_mux2_2`` and one
+``sg13g2_xor2_1`` (the kit has no drive 2 of the last two). Their 22 inputs
+are tied low by three ``sg13g2_tielo`` cells of at most 8 loads each, as
+elsewhere in the design, so a cluster is 14 cells. Every output is left
+open.
+
+The clusters stand at the centres of 200 um tiles over the core, 11
+columns by 14 rows of the 2,163.36 x 2,816.10 um core, so that any place is
+within 200 um of Manhattan distance of its tile's centre (216 um at the top
+edge, where the last row of tiles ends 16 um short). A point on a macro or
+within 10 um of one moves to the nearest of the four places straight beyond
+that margin which lie in the core and off every macro. Each channel
+between two cell buffer SRAMs of the column gets a point 20 um inside its
+west and its east end, because the channels (about 130 um) lie between
+grid rows. A point with no standard cell within 200 um is dropped, and so
+is a point within 50 um of one already kept:
+
+=============================================== ========
+Points                                          Count
+=============================================== ========
+grid points over the core                       154
+channel ends                                    8
+dropped with no free place beyond a macro       0
+dropped with no standard cell within 200 um     12
+dropped within 50 um of a kept point            9
+clusters                                        141
+=============================================== ========
+
+That makes 141 x 14 = 1,974 spare cells. With the counters' change (382
+cells) the stepping changes 2,356 of eco-r4's 79,009 instances, 2.98%
+against the limit of 4%, which leaves 804 instances for a later timing
+round. The plan's estimate was about 125 clusters and 1,600 cells; the
+channel ends and the tie cells (3, not 2, a cluster) make the difference.
+
+``make eco2-spares`` measures the set on the final DEF: the largest
+distance from a standard cell to its nearest cluster is 207.5 um (a cell at
+the north-west corner), the 99th percentile 184.2 um and the median 95.2
+um. A change through one spare at 200 um adds two wire legs of about 200
+um and the spare's own delay, about 0.4 to 0.6 ns at the slow corner, which
+the changed path must have as slack. The report also gives the clusters
+by region (the picture ``runs/xbar_eco2_spares.png`` marks them).
+
+The set has no flip-flop. A spare flip-flop is usable only as a sink of
+the clock tree, and the stepping keeps the ECO revision's tree, its cells,
+places and sinks, so a change that needs a new register cannot be made in
+metal in this stepping.
+
+The stepping's ECO script (``eco/functional_eco.tcl`` with
+``eco/spare_cells.tcl``) places the clusters after the counters' change
+and before the route, with every start cell and every cell of the change
+locked, and stops if one of them moves. The cells are named
+``spare_NNN_KIND_I``, the tie cells ``spare_NNN_tie_K`` and their nets
+``spare_NNN_low_K``. They are kept from the stepping's repairs, which
+would otherwise size or remove them. Their constant outputs raise no
+finding of the sign-off command, so the sign-off configuration lists them
+in a comment with the reason rather than in an allowance, which the
+command refuses for names that match no finding.
+
+Metal-only change: unused grants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Why. An unused grant takes a cell time of its output from every other
+input, yet no counter showed it. In ``xbar_eco3`` a grant left unused (no
+``igN_valid`` in the cycle of beat 0) is a contract breach of its port and
+counts once in that port's ``ingress_errors``, like the other breaches;
+a grant left unused and followed by beats 1 to 15 still counts once. Used
+grants and cell times without grant or ``igN_valid`` count nothing. The
+grant keeps its function otherwise: no cell crosses for it. The breach
+falls on beat 0, at the edge that ends phase 1, so it is never at the
+clear edge of a counter read, and the read-to-clear rules of
+``xbar_eco2`` hold unchanged (Interface page, "Ingress contract
+breaches").
+
+What it changes. Each ingress port forms the breach of a cell time as the
+comparison of the cell it expects with the registered valid flag. The
+RTL patch (``eco/unused_grant_rtl.patch``) expects beat 0 with a grant,
+and the other beats of a started cell, as before. In the routed netlist
+the comparison is one gate a port with the valid flag on one input.
+The change feeds that input with ``valid | (beat0 & granted)`` instead of
+``valid``: where a grant of beat 0 goes unused the comparison then sees
+beat 0 and the flag is set. No flip-flop is added.
+
+Method (``eco/breach_query.py``, ``eco/metal_eco.tcl``, ``make eco3``):
+
+1. Find each port's comparison gate by function. The logic cone of the
+   port's breach flag and its 16 error counter bits is simulated with
+   8,192 random vectors on its leaves (registers and ports); the gate
+   sought is the one whose output is the comparison of the expected cell
+   with the valid flag, or its complement, and one of whose inputs carries
+   the valid flag or its complement. Exactly one gate a port must match.
+2. Check the change on the same vectors: with that input taking the new
+   function, the breach flag's next value must be the new breach, and
+   every sink of the cone must change only where a grant of beat 0 went
+   unused.
+3. Take the new function from the nearest cluster that has the cells, by
+   one of two recipes: an ``a21oi`` and an inverter, or two ``nand2``
+   gates from the valid flag's complement. A cluster serves two ports.
+   Tap the beat 0, grant and valid nets at a driver with room for one
+   more load under the fanout limit of 8.
+4. Apply the plan to the final database of ``xbar_eco2``: move the pins,
+   check that no cell was added, removed, moved or resized (fill
+   included), destroy the wires of the touched nets and route them again
+   with every other wire held, then check and extract.
+
+No cell is added, removed, moved or resized, no buffer and no antenna
+diode is added, and logic that the change leaves without a load stays in
+place.
+
+In the stepping's routed netlist each port's comparison gate is an
+``sg13g2_xnor2_1`` with the valid flag on pin A. The plan (run eco3-r1)
+takes these clusters, by Manhattan distance from the gate to the
+cluster's centre:
+
+======= =========== ======== ========================================
+Port    Cluster     Distance Recipe
+======= =========== ======== ========================================
+0       spare_028   93 um    a21oi and inverter
+1       spare_028   51 um    two nand2
+2       spare_027   148 um   a21oi and inverter
+3       spare_041   85 um    a21oi and inverter
+4       spare_041   113 um   two nand2
+5       spare_027   156 um   two nand2
+6       spare_014   233 um   a21oi and inverter
+7       spare_040   222 um   a21oi and inverter
+======= =========== ======== ========================================
+
+That is 72 edits: 16 spare cells used (5 ``sg13g2_a21oi_2``, 5
+``sg13g2_inv_2``, 6 ``sg13g2_nand2_2``), 8 gates with one pin moved and 50
+nets with new or changed pins, all routed again. The 83 nets with Metal1 or
+Metal2 wire within 1 um of the 24 cells whose pins move are free to move in
+the route, since the spares were placed before the stepping's route and
+its wires run over their pins; with every other net held the route kept
+two Metal2 spacing faults through 23 iterations and was stopped (eco3-t1). The router
+moved 4 of the 83: two clock leaf nets (``clknet_leaf_20_clock_west_net_1``
+and ``clknet_leaf_571_clock_trunk_net_1``), one net of the scan enable
+tree and one drop counter bit of output 1. Route and antenna checks are
+clean.
+
+On the parasitics extracted from the changed database the design's worst
+setup slack at the slow corner is +1.163 ns (from +1.289 ns), and it now
+runs through a changed net: the beat 0 decode that feeds ports 0 and 1.
+Hold is +0.286 ns at the slow corner and +0.066 ns at the fast one, as
+before. Over the 34 changed nets the worst figures are a setup slack of
++1.163 ns, hold slacks of +0.824 ns (slow) and +0.266 ns (fast), a slew
+of 1.168 ns at the slow corner (against the Liberty limit of 2.507 ns)
+and 0.185 pF. The tapped nets carry the long legs to the spares: the beat
+0 decode net that serves ports 2 to 7 has 0.184 pF. The change stage
+writes them net by net (``changed_nets.rpt``).
+
+Frozen rules. ``signoff/xbar_eco3.toml`` starts its frozen table from the
+final DEF of ``xbar_eco2`` and keeps ports, pins, pin order, outline, clock
+tree, placement and base layers, with no exception. ``make eco3-count``
+counts the change against the same DEF with fill included, and ``make
+eco3-frozen`` compares outline, pins, macros and grid. The routed netlist
+is proved equal to the twice-patched RTL (``make eco3-equiv``).
+
+Masks to remake. ``make eco3-masks`` compares the two GDS files layer by
+layer. Between ``xbar_eco2`` and ``xbar_eco3`` the layers that differ are
+Metal1 to Metal5 and Via1 to Via4, all metal or via, and no placed cell
+that holds base layers differs. These nine masks are remade; TopMetal1,
+TopMetal2, their vias and every base layer are kept. Metal1 is among them
+because the spare cells' pins are on Metal1.
+
 Verification
 ------------
 

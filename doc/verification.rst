@@ -202,6 +202,67 @@ cells looked up ahead. If either moves, the expected values of
 in an associative array, because the sign-off command's simulator loses
 ``push_back`` on a queue held in a fixed array of 17.
 
+Unused grants counted as breaches
+---------------------------------
+
+The level ``xbar_eco3`` counts a grant left unused as a breach of its
+ingress port. Its reference model and testbench are patched again on a
+copy, on top of the counters' patches (``eco/unused_grant_model.patch``
+and ``eco/unused_grant_tb.patch``, applied with the RTL patch by ``make
+eco3-sources``), and the locked testbench stays as it is. The bench now
+counts a breach for every grant under which no beat 0 came, whether a cell
+was planned under it or not, since it used to count nothing there; where a
+port holds a cell back under its grant, the bench shows that cell's words
+on the pins with ``igN_valid`` low.
+
+The sign-off command takes at most 12 runs, so the new runs go on inside
+``breach``, each from a reset, and each can also be run alone (``make
+eco3-bench ECO3_RUNS=+test=unused_read``); ``+test=unused`` runs all seven:
+
+====================== =======================================================
+Run                    What it checks
+====================== =======================================================
+``unused_grant``       each port leaves one grant unused, then 1 to 8 in a
+                       row; no cell crosses and each port's
+                       ``ingress_errors`` reads the grants it left
+``unused_control``     port 0 holds a table write back under a grant with the
+                       reply buffer free: the breach is counted, no reply,
+                       no refused cell, the table entry is unchanged; then a
+                       non-real-time grant of output 0 left unused
+``unused_reset``       a reset in mid-traffic; under the first grant after it
+                       port 0 reads port 3's counter and ports 1 to 7 leave
+                       their grants unused, each counted once
+``unused_read``        each port leaves a grant unused in the execute cell
+                       time of a read of its own counter, which the read
+                       takes; port 4 also sends beat 10 (at the clear edge)
+                       or beat 11 (after it) of such a grant
+``unused_poll``        160 cell times of random traffic in which ports leave
+                       some grants unused, some with later beats, counters
+                       polled at random; the reads of each counter add up to
+                       the breaches that the bench counted
+``unused_beats``       regression: beat 0 left unused and some of beats 1 to
+                       15 sent, counted once a cell time as on ``xbar_eco2``
+``used_grant``         regression: used grants and idle cell times count
+                       nothing, beats without a grant count once
+====================== =======================================================
+
+``make eco3-bench-cases`` runs the seven on the RTL of ``xbar_eco2``: each
+of the first five must fail on counter values alone, and the two
+regressions must pass. The twice-patched bench passes its 12 runs on the
+twice-patched RTL with a sustained workload of 8.000 cells per cell time,
+and the locked bench still passes on the other levels. The sign-off
+command's function checks passed on the twice-patched copy (lock, design,
+15 of 15 bench items, 30 of 30 mutants over all modules and 19 of 20 in
+control logic, the survivor being mutant 104 above), in 9 min 20 s. None
+of those 50 mutants fell in the new breach logic, so the mutants say
+nothing about it; the five failing cases are its test.
+
+An expectation changed with the patch: the bench's ``count_cell`` counts
+every grant without beat 0, where it counted only cells that had started.
+One outcome is not stated by the Interface page and is fixed as the RTL
+has it: a control cell refused for a full reply buffer was sent under its
+grant, so its grant counts as used.
+
 What is not covered here
 ------------------------
 
