@@ -42,7 +42,7 @@ ECO3_START = $(ECO2_DIR)/final/$(DESIGN)
 ECO3_QUERY_DIR = $(ECO3_DIR)/query
 ECO3_PLAN = $(ECO3_QUERY_DIR)/breach_plan.txt
 ECO3_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO3_SCRIPTS = $(wildcard eco/metal_eco.tcl eco/hold_nets.tcl eco/report_clear_nets.tcl \
+ECO3_SCRIPTS = $(wildcard eco/metal_eco.tcl eco/read_change.tcl eco/check_change.tcl eco/hold_nets.tcl eco/report_clear_nets.tcl \
 	flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/report_corners.tcl \
 	flow/scripts/extract_corners.tcl flow/scripts/check_supplies.tcl)
 # Nets with Metal1 or Metal2 wire within this margin (um) of a cell whose pins move are

@@ -1,20 +1,9 @@
 # Functional ECO: status counters cleared on read
 
-set stage_dir $::env(STAGE_DIR)
-file mkdir $stage_dir
-source flow/scripts/read_corners.tcl
-read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
-source flow/scripts/report_corners.tcl
-source flow/scripts/extract_corners.tcl
+source eco/read_change.tcl
 source flow/scripts/cell_log.tcl
 source eco/cell_places.tcl
 source eco/report_clear_nets.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 puts "eco2: clock period [get_property [get_clocks clk] period] ns"
 
 # Note every start cell
@@ -338,25 +327,9 @@ check_start_cells routing
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# Check the database
-check_placement -verbose
-set grid_check_options {}
-source flow/scripts/check_supplies.tcl
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "eco2: antenna violations $antennas"
-detailed_route -check_only -output_drc $stage_dir/route_check.rpt -verbose 0
-set stream [open $stage_dir/route_check.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-puts "eco2: router violations $markers"
-
-# Write the database and the touched nets
-write_db $stage_dir/$::env(DESIGN).odb
-write_def $stage_dir/$::env(DESIGN).def
-write_verilog $stage_dir/$::env(DESIGN).v
-set stream [open $stage_dir/touched_nets.txt w]
-puts $stream [join [lsort [dict keys $touched]] \n]
-close $stream
+# Check the database, and write it with the touched nets
+set eco_prefix eco2
+source eco/check_change.tcl
 set stream [open $stage_dir/clear_nets.txt w]
 dict for {counter net} $clear {
     puts $stream "$counter [$net getName]"

@@ -1,19 +1,8 @@
 # Metal-only change: unused grants counted as breaches
 
-set stage_dir $::env(STAGE_DIR)
-file mkdir $stage_dir
-source flow/scripts/read_corners.tcl
-read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
-source flow/scripts/report_corners.tcl
-source flow/scripts/extract_corners.tcl
+source eco/read_change.tcl
 source eco/report_clear_nets.tcl
 source eco/hold_nets.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 puts "eco3: clock period [get_property [get_clocks clk] period] ns"
 
 # Note every cell, fill included
@@ -112,25 +101,9 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $:
 release_nets $held
 check_cells routing
 
-# Check the database
-check_placement -verbose
-set grid_check_options {}
-source flow/scripts/check_supplies.tcl
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "eco3: antenna violations $antennas"
-detailed_route -check_only -output_drc $stage_dir/route_check.rpt -verbose 0
-set stream [open $stage_dir/route_check.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-puts "eco3: router violations $markers"
-
-# Write the database and the touched nets
-write_db $stage_dir/$::env(DESIGN).odb
-write_def $stage_dir/$::env(DESIGN).def
-write_verilog $stage_dir/$::env(DESIGN).v
-set stream [open $stage_dir/touched_nets.txt w]
-puts $stream [join [lsort [dict keys $touched]] \n]
-close $stream
+# Check the database, and write it with the touched nets
+set eco_prefix eco3
+source eco/check_change.tcl
 
 # Time the extracted wires
 extract_corners $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $stage_dir
