@@ -1,4 +1,4 @@
-Functional ECO of the 104 MHz stepping, runs eco2-t1 to eco2-r1
+Functional ECO of the 104 MHz stepping, runs eco2-t1 to eco2-r2
 ===============================================================
 
 The level ``xbar_eco2`` is the ECO revision with its 17 status counters
@@ -196,3 +196,138 @@ record "Extra DRC rules"). Density after fill was not run. The whole
 ``make signoff`` of release 1.3, which rebuilds the stepping with the
 other four levels from a clean checkout, has not run (record "Release
 notes").
+
+Spare cells, runs eco2-s1 to eco2-r2
+------------------------------------
+
+Before its base masks the stepping gets a set of spare cells, so that a
+later change of function can be made in metal alone (record "Metal-only
+change of the 104 MHz stepping"). The change script places them after the
+counters' change and before the route (``eco/spare_cells.tcl``), with
+every start cell and every cell of the change locked, and stops if one of
+them moves. The specification's section "Spare cells and a metal-only
+change" gives the set, the grid and the counts. The runs were made on
+the working tree at 8 threads.
+
+eco2-s1 named each tie cell's net like the cell (``spare_000_tie_0``). The
+sign-off command's netlist reader refuses a net and a cell of one name, as
+in eco2-p1, so the tie nets are now ``spare_NNN_low_K``. eco2-s2 routed
+with 209 faults: the search for held wires over a new cell looked only in
+the bin of a wire's first corner, so long Metal1 and Metal2 wires that
+crossed a spare in their middle stayed held. The search now covers every
+bin that a wire spans. eco2-s3 placed the set and routed clean::
+
+   spare: 154 grid points and 8 channel ends, 0 dropped with no free place, 12 with no cell within 200 um, 9 dropped within 50 um of another
+   spare: 141 clusters of 11 cells
+   eco2: spare cells: 1974 placed, 0 cells of the start or the change moved
+   eco2: antenna violations 0
+   eco2: router violations 0
+   eco2: setup_slow_wns_ns 1.289
+   eco2: hold_fast_wns_ns 0.066
+
+(first line shortened). ``make eco2-spares`` on the final DEF::
+
+   spare report: clusters 141
+   spare report: spare cells 1974
+   spare report: standard cells served 79382
+   spare report: largest distance to a cluster 207.5 um, cell output97320 at (11.0, 2821.8), cluster spare_021
+   spare report: distance at the 99th percentile 184.2 um
+   spare report: distance at the median 95.2 um
+   spare report: largest spread of a cluster 41.2 um, spare_004
+
+================================ ========
+Region                           Clusters
+================================ ========
+centre                           12
+channel of outputs 0 and 1       9
+channel of outputs 2 and 3       8
+channel of outputs 4 and 5       8
+channel of outputs 6 and 7       8
+north                            15
+north-east                       4
+east                             2
+south-east                       5
+south                            15
+south-west                       20
+west                             16
+north-west                       19
+================================ ========
+
+By kind: 282 each of ``sg13g2_inv_2``, ``sg13g2_nand2_2`` and
+``sg13g2_nor2_2``; 141 each of ``sg13g2_buf_2``, ``sg13g2_a21oi_2``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_2`` and ``sg13g2_xor2_1``; 423
+``sg13g2_tielo``. The channel clusters are more than two a channel because
+grid points on an SRAM moved into the nearest channel. The farthest cell
+is an output buffer at the core's north-west corner, beyond the last row
+of tiles. ``runs/xbar_eco2_spares.png`` (``make eco2-spares-picture``)
+shows the whole core: standard cells light grey, macros dark grey, the
+counters' change red and the spare clusters green.
+
+The router had more to move than in eco2-r1: 3,032 nets had Metal1 or
+Metal2 wire within 1 um of a new cell and were left free, and it moved 607
+of them (161 in eco2-r1). The count against eco-r4's final DEF
+(``make eco2-count``)::
+
+   count changes: changed instances 2356
+   count changes: changed_pct 2.98
+   count changes: added 2356
+   count changes: removed 0
+   count changes: resized 0
+   count changes: moved 0
+   count changes: nets with new or changed pins 1167
+   count changes: nets with the same pins and new wiring 607
+   count changes: nets rerouted 1774
+
+that is the 382 cells of the counters' change and 1,974 spare cells,
+2.98% of 79,009 against the limit of 4%. The timing round changed no cell.
+
+Sign-off with the spare cells. The spare cells' inputs are tied low, so
+their outputs are constant and open. The sign-off command's structure
+check passes with them and raises no finding, and a configuration that
+allowed ``constant_output`` on ``spare_*`` failed its check with "names
+that match no finding", so the configuration lists the spare cells in a
+comment with the reason instead. eco2-r2 is the whole run of
+``signoff/xbar_eco2.toml`` with ``--record`` (``signoff run
+signoff/xbar_eco2.toml -j 6 --record``), on a working tree whose stepping
+inputs equal commit d94d4a7::
+
+   PASS  structure    6 of 6 items passed, 234 s
+   PASS  bench        15 of 15 items passed, 623 s
+   PASS  slack        39 of 39 items passed, 996 s
+   PASS  frozen       6 of 6 items passed, 1139 s
+   PASS  equiv        6 of 6 items passed, 1572 s
+   PASS  lvs          11 of 11 items passed, 3054 s
+   PASS  mutants      2 of 2 items passed, 3831 s
+   PASS  drc          3 of 3 items passed, 3900 s
+   SIGNOFF PASS xbar_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It took 65 minutes, beside the release run of release 1.3 and the change
+of ``xbar_eco3``. The frozen check counts 2,356 cells added, 0 removed,
+resized or moved, and 1,774 nets rerouted, against eco-r4's final DEF with
+ports, pins, pin order, outline, clock tree and placement kept.
+
+================================== ============= =============
+Figure                             eco2-r1       eco2-r2
+================================== ============= =============
+worst setup, sign-off, slow        +1.294 ns     +1.293 ns
+worst hold, sign-off, fast         +0.050 ns     +0.050 ns
+changed instances against eco-r4   382 (0.48%)   2,356 (2.98%)
+nets rerouted (sign-off)           904           1,774
+placed cells                       79,382        81,356
+cell area                          1.827 mm2     1.848 mm2
+power, workload                    60.3 mW       60.3 mW
+static IR drop                     0.061%        0.061%
+wire length                        6.22 m        6.24 m
+DRC markers                        0             0
+sign-off checks passed             30            30
+sign-off run time                  47 min        65 min
+================================== ============= =============
+
+The figures of eco2-r1 stay as those of the stepping without spare cells
+(release 1.3). The project's own checks on eco2-r2's layout passed: frozen
+layout against the ECO revision, the change count with its failing case,
+the spare report, scan shift through the 20 chains, the four-state reset
+run, the clock report (slow insertion 2.161 ns, skew 0.265 ns) and the
+hand-off check; equivalence of the routed netlist with the patched RTL:
+``Verdict: EQUIVALENT (exit 0)``. The kit's extra DRC rules ran on the GDS
+without spare cells (eco2-extra), not on this one.

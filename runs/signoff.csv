@@ -42,19 +42,19 @@ xbar_eco,synth_cells,60386
 xbar_eco,timed_endpoints,84921
 xbar_eco,wire_length_um,6.20353e+06
 xbar_eco2,bench_cells_per_cell_time,8
-xbar_eco2,cell_area_um2,1.82726e+06
+xbar_eco2,cell_area_um2,1.84798e+06
 xbar_eco2,core_area_um2,6.09224e+06
 xbar_eco2,die_area_um2,6.19853e+06
 xbar_eco2,excepted_endpoints,4856
 xbar_eco2,exceptions,8
-xbar_eco2,hold_slack_ns,0.050139
+xbar_eco2,hold_slack_ns,0.050069
 xbar_eco2,max_delays_ns,25
 xbar_eco2,period_ns,9.615
-xbar_eco2,power_mw,60.3166
-xbar_eco2,setup_slack_ns,1.29361
+xbar_eco2,power_mw,60.3219
+xbar_eco2,setup_slack_ns,1.29255
 xbar_eco2,synth_cells,60609
 xbar_eco2,timed_endpoints,84921
-xbar_eco2,wire_length_um,6.22056e+06
+xbar_eco2,wire_length_um,6.23612e+06
 xbar_fast,bench_cells_per_cell_time,8
 xbar_fast,cell_area_um2,1.83246e+06
 xbar_fast,core_area_um2,6.09224e+06
