@@ -3,11 +3,13 @@ Integration
 
 ``xbar`` is a hard block of about 79,000 placed cells and nine SRAM
 macros in IHP SG13G2. It sits between the eight ingress traffic managers on
-its west side and the eight egress framers on its east side. Four levels
+its west side and the eight egress framers on its east side. Five levels
 share release 1.0's outline, pins and power grid: the base revision at
 100 MHz (10 ns), the ECO revision at 104 MHz (9.615 ns), the fast speed
-grade at 125 MHz (8.0 ns) and the 104 MHz stepping ``xbar_eco2``, whose
-status counters are cleared when read. You can change from one to another
+grade at 125 MHz (8.0 ns), the 104 MHz stepping ``xbar_eco2``, whose
+status counters are cleared when read and which holds 141 clusters of
+spare cells, and its metal-only change ``xbar_eco3``, which also counts an
+unused grant as a breach. You can change from one to another
 by swapping the views, without touching the chip floorplan. The compact
 derivative at 104 MHz has a smaller outline of its own.
 
@@ -168,7 +170,13 @@ but its timing views are its own. The stepping ``xbar_eco2`` is built by
 into ``build/flow/eco2/final/`` and ``build/flow/eco2/views/``. It keeps
 the ECO revision's outline, pins, macros, grid and clock tree, and its
 counters are read as the Interface page says under "Counter reads". The
-``build/`` folder is not part of the repository.
+level ``xbar_eco3`` is built by ``make eco3``, a change in metal and vias
+alone on the stepping's routed database, into ``build/flow/eco3/final/``
+and ``build/flow/eco3/views/``. It keeps every cell of ``xbar_eco2``,
+fill included, and every base layer. The masks to remake for it are
+those of Metal1 to Metal5 and Via1 to Via4 (``make eco3-masks`` lists the
+GDS layers that differ); TopMetal1, TopMetal2 and their vias stay as
+they are. The ``build/`` folder is not part of the repository.
 
 ================================ ==============================================
 File                             Content
@@ -193,6 +201,7 @@ any script of the flow: the period is given as a value (10 ns or
 9.615 ns), the clock is propagated, and the port budgets count from the
 clock pin of the register nearest the mean clock arrival, which is named
 in the file. ``make own-checks``, ``make eco-own-checks`` and the
-``compact-``, ``fast-`` and ``eco2-`` forms read each of them with the netlist and the slow parasitics in the timer alone, and
+``compact-``, ``fast-``, ``eco2-`` and ``eco3-`` forms read each of them
+with the netlist and the slow parasitics in the timer alone, and
 check that the LEF pins equal the routed pins, that the supply pins are
 on TopMetal1 alone and that nothing of the block lies on TopMetal2.

@@ -445,6 +445,10 @@ grant left unused on port 0, where a         1, at the edge that ends  nothing
 control cell could have been sent            phase 1
 ============================================ ========================= =========================
 
+A control cell refused because the reply buffer is full was sent with
+``igN_valid`` on beat 0, so its grant counts as used and no breach is
+counted; the refusal is counted in ``ctrl_refused`` alone.
+
 An unused grant is counted at the edge that ends phase 1, so it is never
 at the clear edge of a counter read, and a grant left unused in the
 execute cell time of a read of the port's own counter is in that read. A
