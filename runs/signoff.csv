@@ -55,6 +55,20 @@ xbar_eco2,setup_slack_ns,1.29255
 xbar_eco2,synth_cells,60609
 xbar_eco2,timed_endpoints,84921
 xbar_eco2,wire_length_um,6.23612e+06
+xbar_eco3,bench_cells_per_cell_time,8
+xbar_eco3,cell_area_um2,1.84798e+06
+xbar_eco3,core_area_um2,6.09224e+06
+xbar_eco3,die_area_um2,6.19853e+06
+xbar_eco3,excepted_endpoints,4856
+xbar_eco3,exceptions,8
+xbar_eco3,hold_slack_ns,0.050077
+xbar_eco3,max_delays_ns,25
+xbar_eco3,period_ns,9.615
+xbar_eco3,power_mw,60.3287
+xbar_eco3,setup_slack_ns,1.23549
+xbar_eco3,synth_cells,62364
+xbar_eco3,timed_endpoints,84921
+xbar_eco3,wire_length_um,6.2434e+06
 xbar_fast,bench_cells_per_cell_time,8
 xbar_fast,cell_area_um2,1.83246e+06
 xbar_fast,core_area_um2,6.09224e+06
