@@ -1,5 +1,5 @@
-Extra DRC rules, runs base-extra, fast-extra, eco2-extra and compact-extra
-==========================================================================
+Extra DRC rules, runs base-extra to eco3-extra
+==============================================
 
 The sign-off runs leave out the kit's extra DRC rules, as a release of over
 10,000 cells does. They were run once on release 1.0's GDS, the layout of
@@ -37,23 +37,43 @@ digest ``d31ce203...``) followed in the same session (run compact-extra,
 ``-D flow=build/flow/compact``, 07:49 to 09:18), with the same result: 862
 rules, no marker, 5,311 s.
 
+In release 1.4 the same check ran on the two new GDS files, side by side
+at 3 cores each (``-j 3``): the stepping with its spare cells, the layout
+of eco2-r2 (run eco2s-extra, ``-D flow=build/flow/eco2``, digest
+``551e4cea...``), and the metal-only change, the layout of eco3-r1 (run
+eco3-extra, ``-D flow=build/flow/eco3``, digest ``c9497e15...``), from
+13:40 to 15:02. Both found no marker with 862 rules. eco2s-extra::
+
+    PASS  drc          3 of 3 items passed, 4872 s
+
+and eco3-extra::
+
+    PASS  drc          3 of 3 items passed, 4878 s
+
+For their first 20 minutes they ran beside the first whole sign-off of
+``xbar_eco3``, and their six KLayout processes of up to 5 GB each left
+that run short of memory (run eco3-p1 in the record "Metal-only change of
+the 104 MHz stepping").
+
 The deck ran in parts, the extra rules in six of one core each:
 
-============ ============ ============ ============ ============= =======
-Part         base-extra   fast-extra   eco2-extra   compact-extra Markers
-============ ============ ============ ============ ============= =======
-extra 0      6,113 s      6,878 s      6,042 s      4,700 s       0
-extra 1      1,336 s      1,466 s      1,541 s      1,197 s       0
-extra 2      2,633 s      2,815 s      2,672 s      2,315 s       0
-extra 3      2,503 s      2,657 s      2,519 s      2,179 s       0
-extra 4      4,315 s      4,590 s      4,361 s      2,632 s       0
-extra 5      1,651 s      1,601 s      1,601 s      1,449 s       0
-wells        885 s        802 s        652 s        645 s         0
-front end    1,214 s      1,220 s      1,051 s      1,038 s       0
-back end     1,131 s      1,462 s      1,130 s      1,065 s       0
-============ ============ ============ ============ ============= =======
+============ ============ ============ ============ ============= ============ ============ =======
+Part         base-extra   fast-extra   eco2-extra   compact-extra eco2s-extra  eco3-extra   Markers
+============ ============ ============ ============ ============= ============ ============ =======
+extra 0      6,113 s      6,878 s      6,042 s      4,700 s       3,506 s      3,501 s      0
+extra 1      1,336 s      1,466 s      1,541 s      1,197 s       887 s        881 s        0
+extra 2      2,633 s      2,815 s      2,672 s      2,315 s       1,526 s      1,539 s      0
+extra 3      2,503 s      2,657 s      2,519 s      2,179 s       1,385 s      1,378 s      0
+extra 4      4,315 s      4,590 s      4,361 s      2,632 s       2,367 s      2,396 s      0
+extra 5      1,651 s      1,601 s      1,601 s      1,449 s       937 s        945 s        0
+wells        885 s        802 s        652 s        645 s         440 s        442 s        0
+front end    1,214 s      1,220 s      1,051 s      1,038 s       586 s        583 s        0
+back end     1,131 s      1,462 s      1,130 s      1,065 s       615 s        606 s        0
+============ ============ ============ ============ ============= ============ ============ =======
 
-The whole check took 112, 123, 112 and 89 minutes on 4 cores. Parts 1 to 3 hold the
+The whole check took 112, 123, 112 and 89 minutes on 4 cores, and 81
+minutes each for eco2s-extra and eco3-extra on 3 cores (a less loaded
+machine). Parts 1 to 3 hold the
 latch-up rules (``LU.a``, ``LU.d``, ``LU.d1``), and part 0 most of the
 others. The kit's SRAMs are black boxes to the deck.
 

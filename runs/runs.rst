@@ -69,6 +69,16 @@ eco2-p2       3174754  GDS, 23 checks   +1.294   0.000    +0.050 0        0    1
 eco2-r1       7785b75  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.83       79,382
 eco2-extra    7785b75  extra DRC rules  --       --       --     --       0    1.83       79,382
 compact-extra ad5d3a9  extra DRC rules  --       --       --     --       0    1.82       78,759
+eco2-s1       tree     GDS, reader      --       --       --     --       --   --         --
+eco2-s2       tree     ECO change       --       --       --     0        209  --         --
+eco2-s3       tree     ECO change       +1.289   0.000    +0.066 0        0    1.85       81,356
+eco2-r2       d94d4a7  SIGNOFF PASS     +1.293   0.000    +0.050 0        0    1.85       81,356
+eco3-t1       tree     ECO change       --       --       --     0        2    --         --
+eco2s-extra   4333e0c  extra DRC rules  --       --       --     --       0    1.85       81,356
+eco3-extra    4333e0c  extra DRC rules  --       --       --     --       0    1.85       81,356
+eco3-p1       4333e0c  23 checks, OOM   --       --       --     --       --   --         --
+eco3-r1       4333e0c  SIGNOFF PASS     +1.236   0.000    +0.050 --       0    1.85       81,356
+base-rel13    ae6166f  FAIL, lock       --       --       --     --       --   --         --
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -104,23 +114,42 @@ Records:
 - Fast speed grade closure, runs fast-p1, fast-p2 and fast-r1: the first
   routed layout and its miss, the setup margin and the ECO round, and the
   whole sign-off at 125 MHz.
-- Extra DRC rules, runs base-extra, fast-extra, eco2-extra and
-  compact-extra: the kit's extra rules on the GDS of every layout, with no
+- Extra DRC rules, runs base-extra to eco3-extra: the kit's extra rules
+  on the GDS of every layout, the stepping with its spare cells
+  (eco2s-extra) and the metal-only change (eco3-extra) included, with no
   marker.
 - Release 1.2, runs base-rec12, eco-rec12, compact-rec12 and fast-rec12:
   the whole ``make signoff`` of all four configurations with the record,
   from a clean checkout.
 - Release notes: each level's figures by release, and the open items.
-- Functional ECO of the 104 MHz stepping, runs eco2-t1 to eco2-r1: the
+- Functional ECO of the 104 MHz stepping, runs eco2-t1 to eco2-r2: the
   counters cleared on read as a change on the ECO revision's routed
   database, the trials of its route, the clear nets and the whole
-  sign-off of ``xbar_eco2``.
+  sign-off of ``xbar_eco2``; the spare cells (eco2-s1 to eco2-s3) and the
+  whole sign-off with them (eco2-r2).
+- Metal-only change of the 104 MHz stepping, runs eco3-t1 to eco3-r1:
+  the unused grant counted as a breach, made through the spare cells in
+  metal and vias alone, and the whole sign-off of ``xbar_eco3``.
+- Release 1.3, run base-rel13: the whole ``make signoff`` of release 1.3
+  under the release bars, from a clean clone, which failed the lock on
+  ``xbar`` and stopped.
 
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
 eco2-t1 to eco2-t5 are trials of the functional ECO's change stage on
 the working tree, with the flow's own timing after extraction and the
 router's markers in the DRC column (eco2-t2 and eco2-t5 did not close).
+eco2-s1 to eco2-s3 are the spare cell runs of the stepping's change stage
+on the working tree: eco2-s1 stopped in the sign-off command's netlist
+reader on tie nets named like their cells, and eco2-s2 routed with 209
+faults (the router's markers). eco3-t1 is the metal-only change with every
+untouched net held, stopped with two faults after 23 iterations; its
+figures were not taken. eco3-p1 is the first whole sign-off of
+``xbar_eco3``, stopped by the kernel's out-of-memory killer after 23
+checks had passed, beside the two extra DRC runs. base-rel13 is the
+release run of release 1.3 (run record "Release 1.3"): ``xbar`` failed the
+lock and passed its other 29 checks, among them the record check, whose
+figures lie within 2% of base-r9's; the run's own figures were not taken.
 eco2-p1 and eco2-p2 ran the change through GDS and views, and the sign-off
 command's logic, timing, layout and deck groups on them; eco2-p1 stopped in
 two checks on a name that a cell and a net shared. Their area and cells are
