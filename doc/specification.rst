@@ -1390,7 +1390,13 @@ before. Over the 34 changed nets the worst figures are a setup slack of
 of 1.168 ns at the slow corner (against the Liberty limit of 2.507 ns)
 and 0.185 pF. The tapped nets carry the long legs to the spares: the beat
 0 decode net that serves ports 2 to 7 has 0.184 pF. The change stage
-writes them net by net (``changed_nets.rpt``).
+writes them net by net (``changed_nets.rpt``). The whole sign-off of
+``xbar_eco3`` (run eco3-r1, SIGNOFF PASS, 30 checks), with the limits'
+0.289 ns of uncertainty and its own extraction, finds the worst setup
+path at the slow corner in a breach counter, ``phase[1]`` to
+``u_ig4.errors[0]``, at +1.236 ns (+1.293 ns in the stepping), +3.529 ns
+at the fast corner, and hold at +0.050 ns at the fast corner, as in the
+stepping.
 
 Frozen rules. ``signoff/xbar_eco3.toml`` starts its frozen table from the
 final DEF of ``xbar_eco2`` and keeps ports, pins, pin order, outline, clock
