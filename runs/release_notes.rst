@@ -5,11 +5,16 @@ Downstream-XBAR is released by level. Release 1.0 holds the base revision
 ``xbar`` at 100 MHz and the ECO revision ``xbar_eco``, in which a timing ECO
 raises the next stepping to 104 MHz. Release 1.1 adds the compact derivative
 ``xbar_compact``, a lower-cost chip of the next stepping, and release 1.2
-adds the fast speed grade ``xbar_fast``. Release 1.3 is in progress. It adds
-``xbar_eco2``, the 104 MHz stepping with its status counters cleared on
-read, made by a functional ECO on the routed database of eco-r4. That level
-passed its whole sign-off with ``--record`` (eco2-r1), and the whole
-``make signoff`` of release 1.3 has not run yet.
+adds the fast speed grade ``xbar_fast``. Release 1.3 adds ``xbar_eco2``,
+the 104 MHz stepping with its status counters cleared on read, made by a
+functional ECO on the routed database of eco-r4 (eco2-r1). Its whole
+``make signoff`` under the release bars failed the lock on ``xbar`` and
+stopped (base-rel13), so release 1.3 is not closed. Release 1.4 adds 141
+clusters of spare cells to the stepping before its base masks (eco2-r2)
+and the level ``xbar_eco3``, the stepping with an unused grant counted as
+a contract breach, made in metal and vias alone through those spare cells
+(eco3-r1). The whole ``make signoff`` of release 1.4 under the release bars
+has not run.
 
 This record keeps the figures of each level with the run that made it, and
 the detail behind the short items of the README. The runs themselves are
@@ -42,8 +47,16 @@ described in the records named below.
    * - 1.3
      - ``xbar_eco2``
      - eco2-r1 with ``--record`` (inputs of 7785b75); the whole make with
-       ``--record`` and ``--release`` not run yet
-     - "Functional ECO of the 104 MHz stepping"
+       ``--release`` on a clean clone of ae6166f failed the lock on
+       ``xbar`` and stopped (base-rel13)
+     - "Functional ECO of the 104 MHz stepping", "Release 1.3"
+   * - 1.4
+     - spare cells in ``xbar_eco2``, ``xbar_eco3``
+     - eco2-r2 with ``--record`` (inputs of d94d4a7), eco3-r1 with
+       ``--record`` (4333e0c)E3_REL14_ROW; the whole make with ``--release``
+       not run
+     - "Functional ECO of the 104 MHz stepping", "Metal-only change of the
+       104 MHz stepping"
 
 Where the figures come from
 ---------------------------
@@ -57,7 +70,11 @@ compact-r1, the flow and whole sign-off of its layout at commit d58b504 with
 grade's figures come from run fast-r1, the whole sign-off of its layout with
 ``--record`` on a working tree whose flow files equal those of commit
 73f2363. fast-rec12 rebuilt that layout to the same DEF and reproduced the
-figures.
+figures. The stepping's figures come from eco2-r2, the whole sign-off of
+``xbar_eco2`` with its spare cells with ``--record`` on a working tree
+whose stepping inputs equal commit d94d4a7 (eco2-r1 for the stepping
+without spare cells), and those of ``xbar_eco3`` from eco3-r1, its whole
+sign-off with ``--record`` at commit 4333e0c.
 
 For release 1.2, ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean
 checkout of commit d4958d1. It rebuilt all four layouts from an empty build
@@ -335,6 +352,41 @@ the grade, and say which period each layout uses. Release 1.0 and the
 derivative keep 0.3 ns, and their final DEFs, rebuilt after that change, are
 equal byte for byte to those of release 1.1.
 
+104 MHz stepping
+----------------
+
+The stepping keeps the ECO revision's outline, pins, clock tree and every
+start cell. ``xbar_eco2`` adds the counters cleared on read (382 cells) and
+then 141 spare clusters of 11 gates and 3 tie cells on a 200 um grid with
+channel ends, every other cell locked. ``xbar_eco3`` rewires 16 of those
+spare gates in Metal1 to Metal5 and Via1 to Via4 so that a grant left
+unused counts as a breach; no cell is added, removed, moved or resized,
+fill included.
+
+================================== ============= ============= =============
+Figure                             eco2-r1       eco2-r2       eco3-r1
+================================== ============= ============= =============
+worst setup, sign-off, slow        +1.294 ns     +1.293 ns     +1.236 ns
+worst hold, sign-off, fast         +0.050 ns     +0.050 ns     +0.050 ns
+changed instances                  382 (0.48%)   2,356 (2.98%) 0
+nets rerouted                      904           1,774         54
+placed cells                       79,382        81,356        81,356
+synthesized cells (reference)      60,609        60,609        62,364
+power, workload                    60.3 mW       60.3 mW       60.3 mW
+static IR drop                     0.061%        0.061%        0.061%
+wire length                        6.22 m        6.24 m        6.24 m
+DRC markers                        0             0             0
+sign-off checks passed             30            30            30
+================================== ============= ============= =============
+
+The changed instances of ``xbar_eco2`` count against eco-r4's final DEF
+(limit 4%), those of ``xbar_eco3`` against the final DEF of ``xbar_eco2``,
+fill included. The spare cells stand at most 207.5 um from any standard
+cell (median 95.2 um). The masks to remake for ``xbar_eco3`` are Metal1 to
+Metal5 and Via1 to Via4. The records "Functional ECO of the 104 MHz
+stepping" and "Metal-only change of the 104 MHz stepping" give the runs,
+trials and own checks.
+
 Closed work
 -----------
 
@@ -397,6 +449,23 @@ Closed work
   fast-rec12 rebuilt (``signoff run signoff/xbar_fast.toml --release``, run
   fast-rel12, 30 checks, record check passing), in the working folder after
   the run with the record.
+- Functional ECO of the stepping (``xbar_eco2``): the counters cleared on
+  read, 382 cells added on eco-r4's routed database with no start cell
+  moved, resized or removed, the routed netlist proved equal to the patched
+  RTL, SIGNOFF PASS with ``--record`` (eco2-r1, 30 checks).
+- Spare cells in the stepping: 141 clusters placed on free sites with every
+  other cell locked and a check that stops on a moved cell, at most 207.5 um
+  from any standard cell, 2,356 changed instances against eco-r4 (2.98% of
+  4%), SIGNOFF PASS with ``--record`` (eco2-r2, 30 checks) and the own
+  checks passing on the same layout.
+- Metal-only change (``xbar_eco3``): the breach logic of each port found by
+  simulation in the routed netlist and rewired through 16 spare gates of 5
+  clusters, 0 cells added, removed, resized or moved, fill included, 54 nets
+  routed again, masks Metal1 to Metal5 and Via1 to Via4, the routed netlist
+  proved equal to the twice-patched RTL, SIGNOFF PASS with ``--record``
+  (eco3-r1, 30 checks, setup +1.236 ns, hold +0.050 ns) and the own checks
+  passing on the same layout; the kit's extra DRC rules found no marker on
+  its GDS (eco3-extra).
 
 Open items
 ----------
@@ -407,7 +476,11 @@ Extra DRC rules
    ran on the GDS of release 1.0, of the fast grade, of ``xbar_eco2`` and of
    the derivative (runs base-extra, fast-extra, eco2-extra and
    compact-extra, 862 rules, no marker, 112, 123, 112 and 89 minutes, run
-   record "Extra DRC rules"). Density after fill was not run on any layout.
+   record "Extra DRC rules"). The GDS of ``xbar_eco2`` that eco2-extra read
+   had no spare cells; in release 1.4 the rules ran on the GDS of
+   ``xbar_eco2`` with its spare cells and on that of ``xbar_eco3`` (runs
+   eco2s-extra and eco3-extra, 81 minutes each), with no marker. Density
+   after fill was not run on any layout.
 
 Release bars in release 1.2
    ``make signoff SIGNOFF_FLAGS=--release`` was not run as a whole for
@@ -418,25 +491,60 @@ Release bars in release 1.2
    eco-rel11, compact-rel11), and their layouts are unchanged.
 
 Release 1.3 whole run
-   ``make signoff`` of the five levels with ``--record`` and then with
-   ``--release`` has not run for release 1.3. A whole run of four levels
-   took 204 minutes in release 1.2, and the stepping adds about an hour, so
-   the run was left for a session of its own. ``xbar_eco2`` passed alone
-   with ``--record`` (eco2-r1).
+   ``make signoff SIGNOFF_FLAGS=--release`` ran once on a clean clone of
+   ae6166f, the last commit of release 1.3 (base-rel13, run record
+   "Release 1.3"). It rebuilt the five layouts and passed their own checks,
+   and ``xbar`` then passed 29 checks and failed ``lock``, because the
+   locked files gained the limits of ``xbar_eco3`` after that commit. The
+   make stopped there, and the other four levels gave no verdict in it. A
+   try with the new locked file copied in was cut off by a machine stop.
+   Release 1.3 is not closed; its layouts of ``xbar`` to ``xbar_fast`` are
+   those of release 1.4.
 
-Wires moved by the stepping's route
+Release 1.4 whole run
+   ``make signoff SIGNOFF_FLAGS=--release`` of the six levels has not run.
+   Six whole sign-off runs, one at a time, take about five hours after the
+   rebuild and did not fit after the runs with ``--record`` (eco2-r2,
+   eco3-r1).E3_REL14_OPEN
+
+Wires moved by the stepping's routes
    The functional ECO routes again the 744 nets that its new cells use. The
    router also moved the wires of 161 other nets, 12 of them clock leaf
    nets, which ran on Metal1 or Metal2 over or beside a new cell. With all
    of them held the route ended with 345 faults, and with the clock nets
-   held with 22 (runs eco2-t2 and eco2-t5). The clock report of the stepping
-   equals that of the ECO revision to 1 ps.
+   held with 22 (runs eco2-t2 and eco2-t5). Placing the spare cells moved
+   the wires of 607 nets with the same pins in the same way. The metal-only
+   change routes again the 50 nets whose pins it changes and frees the 83
+   nets within 1 um of a cell whose pins move; of those the router moved 4
+   (``clknet_leaf_20_clock_west_net_1``,
+   ``clknet_leaf_571_clock_trunk_net_1``, ``scan_en_tree_1759`` and
+   ``u_out1.drops[14]``). With all of them held the route kept two Metal2
+   spacing faults through 23 iterations (eco3-t1). The clock reports of the
+   stepping equal that of the ECO revision to 1 ps.
+
+Limits heading of ``xbar_eco3``
+   The heading comment of the locked limits of ``xbar_eco3`` calls the
+   level a "metal-only change of its congestion handling", which was the
+   change first planned. The specification's change is the unused-grant
+   breach (design review DR31, which dropped the congestion change). The
+   limits' figures equal those of ``xbar_eco2``, as the specification
+   gives them, so only the heading misstates the level. The file stays as
+   locked, and the row ``xbar_eco3-limits-heading`` of ``signoff/pending``
+   says so.
+
+Refused control cell and an unused grant
+   The specification does not say whether a control cell refused because
+   the reply buffer is full uses its grant. It was sent with ``igN_valid``
+   on beat 0, so ``xbar_eco3`` counts its grant as used and no breach; the
+   interface page states this.
 
 Stop cases of the stepping
    ``counter_stop`` sets the counters through a module bound into the
    design, which the sign-off command refuses in its bench, so it runs by
    ``make eco2-bench-stop`` and the sign-off's mutants do not see it. None
-   of the 50 mutants of the sign-off run fell in the clear logic.
+   of the 50 mutants of the sign-off run fell in the clear logic, and none
+   of the mutants run on the twice-patched copy of ``xbar_eco3`` fell in
+   the breach logic of the unused grant, so no mutant tests that logic.
 
 Size
    The design is about two and a half times the specification's size of
@@ -474,10 +582,13 @@ Frozen check
    from the base netlist (ports, netlist, logic, clock tree), and the
    project's own ``eco/frozen_layout.py`` holds the outline, pins, pin order,
    macros and grid (run record "Timing ECO at 104 MHz"). It was tried again
-   for release 1.3 (run folder frozen-try13) with the same message. The
+   for release 1.3 (run folder frozen-try13) and again for release 1.4
+   (run folder eco-frozen-try, with pins, pin order, outline and placement
+   kept) with the same message, twice in release 1.4's sessions. The
    stepping's check starts from the ECO revision's final DEF, which differs
    from its own, and passes with pins, pin order, outline, clock tree and
-   placement kept.
+   placement kept; that of ``xbar_eco3`` starts from the stepping's final
+   DEF and also keeps the base layers.
 
 Surviving mutant
    One mutant (104) survives. The verification page shows why it changes no
@@ -501,7 +612,7 @@ Hierarchy
 Continuous integration
 ----------------------
 
-``make ci`` runs five groups side by side, each of them step by step, and the
+``make ci`` runs six groups side by side, each of them step by step, and the
 layouts at 4 threads each:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks
@@ -517,6 +628,8 @@ layouts at 4 threads each:
 - the sign-off command's lock, design, bench and mutant checks on the
   patched copy of ``xbar_eco2``, its stop cases and the failing cases of
   its new runs on the unpatched RTL
+- the same checks on the twice-patched copy of ``xbar_eco3``, and its new
+  runs on the RTL of ``xbar_eco2`` (five failing cases, two regressions)
 
 It then runs the pin order checks of the derivative and the grade against
 release 1.0, with the derivative's bad-input case, and ends with a line that
@@ -530,6 +643,10 @@ commit 6739f1e, empty home folder          23 of 23     11 min
 commit 7ce2f4e, empty home folder          23 of 23     11 min
 commit d4958d1, whole ``make signoff``     20 of 20     11.5 min
 beside it
+commit 4f9ad30, empty home folder, beside  25 of 25     28 min
+two whole sign-off runs
+commit c9e434b, empty home folder, beside  25 of 25     10 min
+the rebuild of a whole ``make signoff``
 ========================================== ============ ==========
 
 The ``function`` group is the longest. The sign-off command builds the bench
@@ -537,7 +654,13 @@ three times (bench, coverage, mutants) without optimization, one build after
 another, and runs about 4 minutes of mutants and a minute of mutant proofs,
 none of which the project controls. The three layouts to placement and their
 early runs take about 6 minutes each beside it. The CI run of release 1.1
-took 21 minutes beside the release run (run record "Release 1.1").
+took 21 minutes beside the release run (run record "Release 1.1"). The
+run at 4f9ad30 took 28 minutes because it ran under a load of over 30
+beside two whole sign-off runs: its three function groups (release 1.0,
+``xbar_eco2``, ``xbar_eco3``) each spent 13 to 16 minutes in the bench and
+ended at 26 to 28 minutes with the mutants, while the layout groups ended
+at 11 to 18 minutes. On the quieter machine at c9e434b the same 25 steps
+took 10 minutes.
 
 Make targets
 ------------
@@ -555,13 +678,15 @@ Target                           What it does
                                  database, with its GDS and views in
                                  ``build/flow/eco/``
 ``make signoff``                 every stage to GDS for both revisions, the
-                                 derivative, the fast grade and the stepping,
-                                 the project's own checks and the whole
-                                 sign-off run of each (``signoff/xbar.toml``,
+                                 derivative, the fast grade, the stepping and
+                                 its metal-only change, the project's own
+                                 checks and the whole sign-off run of each
+                                 (``signoff/xbar.toml``,
                                  ``signoff/xbar_eco.toml``,
                                  ``signoff/xbar_compact.toml``,
                                  ``signoff/xbar_fast.toml``,
-                                 ``signoff/xbar_eco2.toml``), with
+                                 ``signoff/xbar_eco2.toml``,
+                                 ``signoff/xbar_eco3.toml``), with
                                  ``SIGNOFF_FLAGS=--record`` renewing
                                  ``runs/signoff.csv``
 ``make compact-TARGET``          any flow or check target for the compact
@@ -606,7 +731,26 @@ Target                           What it does
                                  four-state reset, hand-off and clock report
                                  of the stepping (``eco2-count``,
                                  ``eco2-frozen``, ``eco2-equiv`` and
-                                 ``eco2-picture`` alone)
+                                 ``eco2-picture`` alone), and the spare
+                                 report (``eco2-spares``; picture
+                                 ``eco2-spares-picture``)
+``make eco3``                    the metal-only change of the stepping: the
+                                 twice-patched RTL, model and testbench
+                                 (``eco3-sources``), its synthesis, the breach
+                                 query and the change on the stepping's
+                                 database, GDS and views in
+                                 ``build/flow/eco3/``
+``make eco3-bench``              the twice-patched testbench on the
+                                 twice-patched RTL (``eco3-bench-cases`` the
+                                 new runs on the stepping's RTL, where five
+                                 must fail and two regressions pass)
+``make eco3-own-checks``         frozen layout, change count against the
+                                 stepping, GDS layers that differ (the masks
+                                 to remake), the failing cases, scan shift,
+                                 four-state reset, hand-off and clock report
+                                 (``eco3-count``, ``eco3-frozen``,
+                                 ``eco3-masks``, ``eco3-cases``,
+                                 ``eco3-equiv`` and ``eco3-picture`` alone)
 ``make cell-account``            the final layout's cells by kind, by the step
                                  that added them and by the net they serve
 ``make congestion-map``          the routing usage map of the final layout,

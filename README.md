@@ -16,7 +16,9 @@ database. `xbar_compact` is closed at 104 MHz in a die a fifth smaller.
 `xbar_fast` runs at 125 MHz in the outline of release 1.0, so it drops into
 the same place in the chip. `xbar_eco2` is the 104 MHz stepping with its
 status counters cleared on read, made by a functional ECO on the routed
-database of eco-r4.
+database of eco-r4, and it holds 141 clusters of spare cells. `xbar_eco3`
+is that stepping with an unused grant counted as a contract breach, made
+in metal and vias alone through its spare cells.
 
 ![Routed layout, run base-r9](runs/xbar_routed.png)
 
@@ -26,52 +28,61 @@ label table sits at mid-height on the west side, beside the ingress pins.
 
 ## Status
 
-The figures below are those of release 1.2. `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit d4958d1 rebuilt all
-four layouts from an empty build folder and gave SIGNOFF PASS for each (runs
-base-rec12, eco-rec12, compact-rec12 and fast-rec12). The record it wrote
-equals the committed `runs/signoff.csv` line for line, so the figures of
-base-r9, eco-r4, compact-r1 and fast-r1 reproduce to the last digit.
+This is release 1.4. It adds the spare cells of the stepping `xbar_eco2`
+and the level `xbar_eco3`, its metal-only change. The figures below come
+from these whole sign-off runs with `--record`: base-r9 and eco-r4 (commit
+549452f), compact-r1 (d58b504) and fast-r1 (flow files of 73f2363), all
+four reproduced to the last digit by base-rec12 to fast-rec12 (d4958d1),
+eco2-r2 (the stepping with its spare cells, inputs of d94d4a7) and eco3-r1
+(the metal-only change, commit 4333e0c). E3_RELEASE_STATUS
 
-Release 1.3 is in progress. It adds `xbar_eco2`, whose whole sign-off run
-with `--record` (eco2-r1, on a working tree whose inputs equal commit
-7785b75) gave SIGNOFF PASS, and its column
-below comes from that run. The whole `make signoff` of release 1.3, which
-rebuilds and signs off all five levels from a clean checkout, has not run
-yet. The per-release figures and their history are in the run record
-[Release notes](runs/release_notes.rst), the stepping's change in
-[Functional ECO of the 104 MHz stepping](runs/eco2.rst), and every run is
-listed in [runs/runs.rst](runs/runs.rst).
+Release 1.3 is not closed. Its whole `make signoff SIGNOFF_FLAGS=--release`
+ran once on a clean clone of its last commit, ae6166f: `xbar` passed every
+check but `lock`, which failed because the locked files now hold the limits
+of `xbar_eco3` and release 1.3 does not, and the make stopped there, so the
+other four levels gave no verdict in it (run base-rel13, record
+[Release 1.3](runs/release_1_3.rst)). The whole `make signoff` of release
+1.4 under the release bars has not run either (see the open items).
+
+The per-release figures and their history are in the run record
+[Release notes](runs/release_notes.rst), the stepping's changes in
+[Functional ECO of the 104 MHz stepping](runs/eco2.rst) and
+[Metal-only change of the 104 MHz stepping](runs/eco3.rst), and every run
+is listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 The targets are the specification's limits for each level, and each column
 gives the figures of the sign-off run named in its heading.
 
-| Figure | Target | `xbar`, base-r9 | `xbar_eco`, eco-r4 | `xbar_compact`, compact-r1 | `xbar_fast`, fast-r1 | `xbar_eco2`, eco2-r1 |
-| --- | --- | --- | --- | --- | --- | --- |
-| Period, setup uncertainty | per level | 10 ns, 0.3 ns | 9.615 ns, 0.3 ns | 9.615 ns, 0.289 ns | 8.0 ns, 0.24 ns | 9.615 ns, 0.289 ns |
-| Setup slack, slow corner | at least 0 | +1.679 ns | +1.294 ns | +1.271 ns | +0.164 ns | +1.294 ns |
-| Hold slack, fast corner | at least 0 | +0.050 ns | +0.050 ns | +0.043 ns | +0.042 ns | +0.050 ns |
-| Throughput | 8 cells per cell time | 8.000 | 8.000 | 8.000 | 8.000 | 8.000 |
-| Power, workload | | 58.0 mW | 60.3 mW | 59.9 mW | 72.9 mW | 60.3 mW |
-| Static IR drop | at most 3% per rail | 0.059% | 0.061% | 0.041% | 0.070% | 0.061% |
-| Synthesized cells | at most 64,000 | 60,386 | 60,386 | 60,380 | 60,543 | 60,609 |
-| Placed cells | at most 64,000 | 79,000 (missed) | 79,000 (missed) | 78,759 (missed) | 79,892 (missed) | 79,382 (missed) |
-| Die area | at most 6,200,000 um2, 4,958,000 for `xbar_compact` | 6,198,533 um2 | 6,198,533 um2 | 4,957,507 um2 | 6,198,533 um2 | 6,198,533 um2 |
-| Changed instances against eco-r4 | at most 4% | -- | 0 | -- | -- | 382 added (0.48%) |
-| DRC markers | 0 | 0 | 0 | 0 | 0 | 0 |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
+| Figure | Target | `xbar`, base-r9 | `xbar_eco`, eco-r4 | `xbar_compact`, compact-r1 | `xbar_fast`, fast-r1 | `xbar_eco2`, eco2-r2 | `xbar_eco3`, eco3-r1 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Period, setup uncertainty | per level | 10 ns, 0.3 ns | 9.615 ns, 0.3 ns | 9.615 ns, 0.289 ns | 8.0 ns, 0.24 ns | 9.615 ns, 0.289 ns | 9.615 ns, 0.289 ns |
+| Setup slack, slow corner | at least 0 | +1.679 ns | +1.294 ns | +1.271 ns | +0.164 ns | +1.293 ns | +1.236 ns |
+| Hold slack, fast corner | at least 0 | +0.050 ns | +0.050 ns | +0.043 ns | +0.042 ns | +0.050 ns | +0.050 ns |
+| Throughput | 8 cells per cell time | 8.000 | 8.000 | 8.000 | 8.000 | 8.000 | 8.000 |
+| Power, workload | | 58.0 mW | 60.3 mW | 59.9 mW | 72.9 mW | 60.3 mW | 60.3 mW |
+| Static IR drop | at most 3% per rail | 0.059% | 0.061% | 0.041% | 0.070% | 0.061% | 0.061% |
+| Synthesized cells | at most 64,000 | 60,386 | 60,386 | 60,380 | 60,543 | 60,609 | 62,364 |
+| Placed cells | at most 64,000 | 79,000 (missed) | 79,000 (missed) | 78,759 (missed) | 79,892 (missed) | 81,356 (missed) | 81,356 (missed) |
+| Die area | at most 6,200,000 um2, 4,958,000 for `xbar_compact` | 6,198,533 um2 | 6,198,533 um2 | 4,957,507 um2 | 6,198,533 um2 | 6,198,533 um2 | 6,198,533 um2 |
+| Changed instances | at most 4% against eco-r4; none against `xbar_eco2` for `xbar_eco3` | -- | 0 | -- | -- | 2,356 added (2.98%) | 0 (16 spare cells used) |
+| DRC markers | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
 
-The flow closes `xbar`, `xbar_eco`, `xbar_compact` and `xbar_eco2` with
-0.3 ns of setup uncertainty and `xbar_fast` with 3% of its period. The
-synthesized count of `xbar_eco2` is that of the patched RTL, its reference
-for equivalence; its layout is the ECO revision's with 382 cells added.
-The counters of `xbar_eco2` are cleared when read, as the interface page
-says under "Counter reads". The sign-off size check
-holds only the synthesized count, so the placed count is listed in
-`signoff/pending` (see below). The clock tree, scan, pin and routing figures
-of each level are in the release notes.
+The flow closes `xbar`, `xbar_eco`, `xbar_compact`, `xbar_eco2` and
+`xbar_eco3` with 0.3 ns of setup uncertainty and `xbar_fast` with 3% of its
+period. The synthesized counts of `xbar_eco2` and `xbar_eco3` are those of
+their patched RTL, the references for equivalence. The layout of
+`xbar_eco2` is the ECO revision's with the counters' 382 cells and 1,974
+spare cells added, and that of `xbar_eco3` is the same set of cells,
+rewired in Metal1 to Metal5 and Via1 to Via4. The counters of both are
+cleared when read, and `xbar_eco3` also counts a grant left unused as a
+breach, as the interface page says under "Counter reads" and "Ingress
+contract breaches". The sign-off size check holds only the synthesized count, so
+the placed count is listed in `signoff/pending` (see below). The clock
+tree, scan, pin and routing figures of each level are in the release
+notes.
 
 ## Hand-off views
 
@@ -87,6 +98,12 @@ to use them.
 | `xbar_compact`, 104 MHz | `build/flow/compact/` | `make compact-gds` | `make compact-views` |
 | `xbar_fast`, 125 MHz | `build/flow/fast/` | `make fast-gds` | `make fast-views` |
 | `xbar_eco2`, 104 MHz | `build/flow/eco2/` | `make eco2` | `make eco2` |
+| `xbar_eco3`, 104 MHz | `build/flow/eco3/` | `make eco3` | `make eco3` |
+
+`xbar_eco3` keeps every cell and base layer of `xbar_eco2`. The masks to
+remake for it are Metal1 to Metal5 and Via1 to Via4 (`make eco3-masks`
+compares the two GDS files layer by layer); TopMetal1, TopMetal2 and their
+vias stay.
 
 | View | File |
 | --- | --- |
@@ -99,57 +116,79 @@ to use them.
 
 Each SDC gives its period and setup uncertainty as values and names the
 register clock pin that the port budgets count from, so it reads without any
-script of the flow. `make own-checks` and its `eco-`, `compact-`, `fast-`
-and `eco2-` forms time each SDC alone with the netlist and parasitics, and check the LEF
+script of the flow. `make own-checks` and its `eco-`, `compact-`, `fast-`,
+`eco2-` and `eco3-` forms time each SDC alone with the netlist and parasitics, and check the LEF
 pins, the supply pins on TopMetal1 and an empty TopMetal2.
 
 ## What is closed and what is open
 
 Closed:
 
-- All four signed-off levels pass the release bars (base-rel11, eco-rel11,
-  compact-rel11, fast-rel12).
+- `xbar`, `xbar_eco`, `xbar_compact` and `xbar_fast` passed the release
+  bars (base-rel11, eco-rel11, compact-rel11, fast-rel12), and their
+  layouts are unchanged since; `xbar` passed every release check but the
+  lock again in base-rel13. E3_RELEASE_CLOSED
 - The ECO round of `xbar_eco` changes 0 of 79,009 instances (eco-r4).
 - The testbench passes on the RTL and the netlists, with 100% line and 99.3%
   branch coverage, and the mutant check passes its bars.
 - The own scan shift, reset, clock report, utilization, hand-off, pin order
   and drop-in checks pass on every signed-off layout.
-- `xbar_eco2` is made on the routed database of eco-r4 with 382 cells
-  added (0.48%) and no start cell moved, resized or removed. Its routed
-  netlist is proved equal to the patched RTL, its frozen check keeps
-  pins, pin order, outline, clock tree and placement, and the patched
-  testbench's new runs fail on the unpatched RTL (eco2-r1, record
-  "Functional ECO of the 104 MHz stepping").
+- `xbar_eco2` is made on the routed database of eco-r4 with 382 cells for
+  the counters and 1,974 spare cells added (2.98% of 4%), and no start
+  cell moved, resized or removed. Its routed netlist is proved equal to the
+  patched RTL, its frozen check keeps pins, pin order, outline, clock tree
+  and placement (eco2-r2). The spare cells stand in 141 clusters, at most
+  207.5 um from any standard cell.
+- `xbar_eco3` is made in metal and vias alone: 0 cells added, removed,
+  resized or moved, fill included, 16 spare cells used, 54 nets routed
+  again. Its routed netlist is proved equal to the twice-patched RTL, and
+  its frozen check keeps ports, pins, pin order, outline, clock tree,
+  placement and base layers (eco3-r1). The twice-patched testbench's new
+  runs fail on the RTL of `xbar_eco2`, but for the two regressions.
 
 Open:
 
-- The whole `make signoff` of release 1.3 (five levels from a clean
-  checkout, `--record` and then `--release`) has not run. `xbar_eco2` ran
-  alone with `--record` (eco2-r1). The release bars were not run as a whole
-  for release 1.2 either: only `xbar_fast` ran under them (fast-rel12),
-  and the other layouts are unchanged since release 1.1.
-- Density after fill ran on no layout. The kit's extra DRC rules ran on
-  the GDS of every layout (base-extra, fast-extra, eco2-extra,
-  compact-extra: 862 rules, no marker).
-- In `xbar_eco2` the router moved the wires of 161 nets that the change
-  does not touch, 12 of them clock leaf nets, where their Metal1 or Metal2
-  wire crossed a new cell. With every such wire held the route did not
-  close (eco2-t2, eco2-t5). The clock report is unchanged to 1 ps.
+- Release 1.3 is not closed: its whole `make signoff` under the release
+  bars failed the lock on `xbar` and stopped (base-rel13). The whole `make
+  signoff SIGNOFF_FLAGS=--release` of release 1.4 has not run: the six
+  whole sign-off runs, one at a time, take about five hours after the
+  rebuild, which did not fit after the runs with `--record`.
+- The locked limits of `xbar_eco3` call the level a metal-only change of
+  its congestion handling in their heading, which was the change first
+  planned; the level counts unused grants as breaches instead. The
+  figures are right and the file stays as locked (row
+  `xbar_eco3-limits-heading` of `signoff/pending`).
+- The router moved wires of nets that the changes do not touch: 161 nets
+  (12 clock leaf nets) in the counters' change, 607 nets in placing the
+  spare cells, and 4 in the metal-only change (two of them clock leaf
+  nets, `clknet_leaf_20_clock_west_net_1` and
+  `clknet_leaf_571_clock_trunk_net_1`). With all of them held the route
+  did not close (eco2-t2, eco2-t5, eco3-t1). The clock report is
+  unchanged to 1 ps.
+- Density after fill ran on no layout. The kit's extra DRC rules, which
+  the sign-off runs leave out, ran apart on the GDS of every layout,
+  `xbar_eco2` with and without its spare cells and `xbar_eco3` included
+  (862 rules, no marker; eco2s-extra and eco3-extra in release 1.4).
 - The stop cases of `xbar_eco2` (`counter_stop`) set the counters by a
   module bound into the design, which the sign-off bench refuses, so they
   run by `make eco2-bench-stop` and its mutants do not see them. None of
-  the sign-off's 50 mutants fell in the clear logic.
-- 79,000 cells are placed (base-r9) against the ceiling of 64,000 and the
-  specification's 32,000 (row `xbar-placed-cells` of `signoff/pending`).
+  the sign-off's mutants fell in the clear logic, nor in the breach logic
+  of `xbar_eco3`.
+- A control cell refused because the reply buffer is full counts as a used
+  grant in `xbar_eco3`, since it was sent. The specification does not say
+  which it is; the interface page states the choice.
+- 81,356 cells are placed in `xbar_eco2` and `xbar_eco3` (79,000 in
+  base-r9) against the ceiling of 64,000 and the specification's 32,000
+  (row `xbar-placed-cells` of `signoff/pending`).
 - The scan chains are 20, not the 16 of the plan, for the same reason.
 - Global routing leaves 2 gcell edges over the adjusted capacity in `xbar`
   and 5 in `xbar_fast`, none over the real track count.
 - The margins of `xbar_fast` are thin by design, +0.164 ns of setup and
   +0.042 ns of hold (fast-r1).
 - The sign-off `frozen` check refuses a start DEF equal to the final one
-  (eco-r1, tried again with version 1.6d in this release), so
-  `eco/frozen_layout.py` holds the layout of `xbar_eco`. The check of
-  `xbar_eco2` starts from the ECO revision's DEF and passes.
+  (eco-r1, tried again with version 1.6d in releases 1.2 to 1.4), so
+  `eco/frozen_layout.py` holds the layout of `xbar_eco`. The checks of
+  `xbar_eco2` and `xbar_eco3` start from other DEFs and pass.
 - Mutant 104 survives, and the verification page shows why it changes no
   output.
 - The workload draws other packets in the simulator than in the sign-off
@@ -164,19 +203,22 @@ The release notes give the cause and the runs behind each item.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's function checks on release 1.0 and on the patched copy of
-`xbar_eco2` (with its stop cases and the failing cases of its new runs),
-the layouts of `xbar`, `xbar_compact` and `xbar_fast` through placement
-with their early sign-off runs and target checks, and the pin order checks.
-Its 23 steps took 11 minutes on a clean clone of 7ce2f4e with an empty home
-folder, and the last line counts those passed and failed.
+command's function checks on release 1.0, on the patched copy of
+`xbar_eco2` (with its stop cases and the failing cases of its new runs)
+and on the twice-patched copy of `xbar_eco3` (with the failing cases of its
+new runs), the layouts of `xbar`, `xbar_compact` and `xbar_fast` through
+placement with their early sign-off runs and target checks, and the pin
+order checks. Its 25 steps took 10 minutes on a clean clone of c9e434b
+with an empty home folder, beside the rebuild of release 1.4's release
+run, and the last line counts the steps passed and failed.
 
-`make signoff` builds every stage to GDS for all five layouts, runs the
+`make signoff` builds every stage to GDS for all six layouts, runs the
 project's own checks and then the whole sign-off run of each configuration
 (`signoff/xbar.toml`, `signoff/xbar_eco.toml`, `signoff/xbar_compact.toml`,
-`signoff/xbar_fast.toml`, `signoff/xbar_eco2.toml`). It took three and a
-half hours for four levels in release 1.2, and the stepping adds about an
-hour. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`signoff/xbar_fast.toml`, `signoff/xbar_eco2.toml`,
+`signoff/xbar_eco3.toml`), one after the other. It took three and a half
+hours for four levels in release 1.2, and each sign-off run takes 40 to 65
+minutes. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
 
 `make help` lists the main targets, and the release notes list every target
