@@ -53,7 +53,7 @@ described in the records named below.
    * - 1.4
      - spare cells in ``xbar_eco2``, ``xbar_eco3``
      - eco2-r2 with ``--record`` (inputs of d94d4a7), eco3-r1 with
-       ``--record`` (4333e0c)E3_REL14_ROW; the whole make with ``--release``
+       ``--record`` (4333e0c); the whole make with ``--release``
        not run
      - "Functional ECO of the 104 MHz stepping", "Metal-only change of the
        104 MHz stepping"
@@ -505,7 +505,7 @@ Release 1.4 whole run
    ``make signoff SIGNOFF_FLAGS=--release`` of the six levels has not run.
    Six whole sign-off runs, one at a time, take about five hours after the
    rebuild and did not fit after the runs with ``--record`` (eco2-r2,
-   eco3-r1).E3_REL14_OPEN
+   eco3-r1).
 
 Wires moved by the stepping's routes
    The functional ECO routes again the 744 nets that its new cells use. The

@@ -34,7 +34,7 @@ from these whole sign-off runs with `--record`: base-r9 and eco-r4 (commit
 549452f), compact-r1 (d58b504) and fast-r1 (flow files of 73f2363), all
 four reproduced to the last digit by base-rec12 to fast-rec12 (d4958d1),
 eco2-r2 (the stepping with its spare cells, inputs of d94d4a7) and eco3-r1
-(the metal-only change, commit 4333e0c). E3_RELEASE_STATUS
+(the metal-only change, commit 4333e0c).
 
 Release 1.3 is not closed. Its whole `make signoff SIGNOFF_FLAGS=--release`
 ran once on a clean clone of its last commit, ae6166f: `xbar` passed every
@@ -127,7 +127,7 @@ Closed:
 - `xbar`, `xbar_eco`, `xbar_compact` and `xbar_fast` passed the release
   bars (base-rel11, eco-rel11, compact-rel11, fast-rel12), and their
   layouts are unchanged since; `xbar` passed every release check but the
-  lock again in base-rel13. E3_RELEASE_CLOSED
+  lock again in base-rel13.
 - The ECO round of `xbar_eco` changes 0 of 79,009 instances (eco-r4).
 - The testbench passes on the RTL and the netlists, with 100% line and 99.3%
   branch coverage, and the mutant check passes its bars.
