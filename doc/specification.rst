@@ -1394,7 +1394,7 @@ writes them net by net (``changed_nets.rpt``). The whole sign-off of
 ``xbar_eco3`` (run eco3-r1, SIGNOFF PASS, 30 checks), with the limits'
 0.289 ns of uncertainty and its own extraction, finds the worst setup
 path at the slow corner in a breach counter, ``phase[1]`` to
-``u_ig4.errors[0]``, at +1.236 ns (+1.293 ns in the stepping), +3.529 ns
+``u_ig4.errors[0]``, at +1.235 ns (+1.293 ns in the stepping), +3.529 ns
 at the fast corner, and hold at +0.050 ns at the fast corner, as in the
 stepping.
 

@@ -189,7 +189,7 @@ The frozen check, from the stepping's final DEF, counts 0 cells added,
 removed, resized or moved and 54 nets rerouted, with ports, pins, pin
 order, outline, clock tree, placement and base layers kept (7 of 7 items,
 no exception). The worst setup path at the slow corner is now a breach
-counter's, ``phase[1]`` to ``u_ig4.errors[0]``, +1.236 ns (the stepping's
+counter's, ``phase[1]`` to ``u_ig4.errors[0]``, +1.235 ns (the stepping's
 worst was +1.293 ns); the flow's own +1.163 ns above takes 0.3 ns of
 uncertainty where the limits ask 0.289 ns, and its own extraction. Setup
 at the fast corner is +3.529 ns over the design (the change stage reports
@@ -207,7 +207,7 @@ proof.
 ================================== ================ ================
 Figure                             eco2-r2          eco3-r1
 ================================== ================ ================
-worst setup, sign-off, slow        +1.293 ns        +1.236 ns
+worst setup, sign-off, slow        +1.293 ns        +1.235 ns
 worst setup, sign-off, fast        --               +3.529 ns
 worst hold, sign-off, fast         +0.050 ns        +0.050 ns
 changed instances                  2,356 (2.98%),   0, against

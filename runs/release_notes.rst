@@ -14,7 +14,8 @@ clusters of spare cells to the stepping before its base masks (eco2-r2)
 and the level ``xbar_eco3``, the stepping with an unused grant counted as
 a contract breach, made in metal and vias alone through those spare cells
 (eco3-r1). The whole ``make signoff`` of release 1.4 under the release bars
-has not run.
+gave SIGNOFF PASS for all six levels from a clean clone of c9e434b
+(base-rel14 to eco3-rel14), so release 1.4 is closed.
 
 This record keeps the figures of each level with the run that made it, and
 the detail behind the short items of the README. The runs themselves are
@@ -53,10 +54,10 @@ described in the records named below.
    * - 1.4
      - spare cells in ``xbar_eco2``, ``xbar_eco3``
      - eco2-r2 with ``--record`` (inputs of d94d4a7), eco3-r1 with
-       ``--record`` (4333e0c); the whole make with ``--release``
-       not run
+       ``--record`` (4333e0c), base-rel14 to eco3-rel14 with
+       ``--release`` (c9e434b)
      - "Functional ECO of the 104 MHz stepping", "Metal-only change of the
-       104 MHz stepping"
+       104 MHz stepping", "Release 1.4"
 
 Where the figures come from
 ---------------------------
@@ -366,7 +367,7 @@ fill included.
 ================================== ============= ============= =============
 Figure                             eco2-r1       eco2-r2       eco3-r1
 ================================== ============= ============= =============
-worst setup, sign-off, slow        +1.294 ns     +1.293 ns     +1.236 ns
+worst setup, sign-off, slow        +1.294 ns     +1.293 ns     +1.235 ns
 worst hold, sign-off, fast         +0.050 ns     +0.050 ns     +0.050 ns
 changed instances                  382 (0.48%)   2,356 (2.98%) 0
 nets rerouted                      904           1,774         54
@@ -463,9 +464,14 @@ Closed work
   clusters, 0 cells added, removed, resized or moved, fill included, 54 nets
   routed again, masks Metal1 to Metal5 and Via1 to Via4, the routed netlist
   proved equal to the twice-patched RTL, SIGNOFF PASS with ``--record``
-  (eco3-r1, 30 checks, setup +1.236 ns, hold +0.050 ns) and the own checks
+  (eco3-r1, 30 checks, setup +1.235 ns, hold +0.050 ns) and the own checks
   passing on the same layout; the kit's extra DRC rules found no marker on
   its GDS (eco3-extra).
+- Release 1.4's whole run under the release bars. ``make signoff
+  SIGNOFF_FLAGS=--release`` on a clean clone of commit c9e434b rebuilt all
+  six layouts to the same DEFs, passed the own checks of each, and gave
+  SIGNOFF PASS for all six configurations with the record check passing,
+  in 184 minutes (base-rel14 to eco3-rel14, run record "Release 1.4").
 
 Open items
 ----------
@@ -488,7 +494,9 @@ Release bars in release 1.2
    three and a half hours and only the run with ``--record`` fitted. The
    grade alone passed under the release bars (fast-rel12). Release 1.0 and
    the derivative last passed under them in release 1.1 (base-rel11,
-   eco-rel11, compact-rel11), and their layouts are unchanged.
+   eco-rel11, compact-rel11), and their layouts are unchanged. All four
+   passed under the release bars again, in the whole run of release 1.4
+   (base-rel14 to fast-rel14).
 
 Release 1.3 whole run
    ``make signoff SIGNOFF_FLAGS=--release`` ran once on a clean clone of
@@ -500,12 +508,6 @@ Release 1.3 whole run
    try with the new locked file copied in was cut off by a machine stop.
    Release 1.3 is not closed; its layouts of ``xbar`` to ``xbar_fast`` are
    those of release 1.4.
-
-Release 1.4 whole run
-   ``make signoff SIGNOFF_FLAGS=--release`` of the six levels has not run.
-   Six whole sign-off runs, one at a time, take about five hours after the
-   rebuild and did not fit after the runs with ``--record`` (eco2-r2,
-   eco3-r1).
 
 Wires moved by the stepping's routes
    The functional ECO routes again the 744 nets that its new cells use. The

@@ -77,8 +77,14 @@ eco3-t1       tree     ECO change       --       --       --     0        2    -
 eco2s-extra   4333e0c  extra DRC rules  --       --       --     --       0    1.85       81,356
 eco3-extra    4333e0c  extra DRC rules  --       --       --     --       0    1.85       81,356
 eco3-p1       4333e0c  23 checks, OOM   --       --       --     --       --   --         --
-eco3-r1       4333e0c  SIGNOFF PASS     +1.236   0.000    +0.050 --       0    1.85       81,356
+eco3-r1       4333e0c  SIGNOFF PASS     +1.235   0.000    +0.050 --       0    1.85       81,356
 base-rel13    ae6166f  FAIL, lock       --       --       --     --       --   --         --
+base-rel14    c9e434b  SIGNOFF PASS     +1.679   0.000    +0.050 0        0    1.82       79,000
+eco-rel14     c9e434b  SIGNOFF PASS     +1.294   0.000    +0.050 0        0    1.82       79,000
+compact-rel14 c9e434b  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1.82       78,759
+fast-rel14    c9e434b  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
+eco2-rel14    c9e434b  SIGNOFF PASS     +1.293   0.000    +0.050 0        0    1.85       81,356
+eco3-rel14    c9e434b  SIGNOFF PASS     +1.235   0.000    +0.050 --       0    1.85       81,356
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -130,6 +136,8 @@ Records:
 - Metal-only change of the 104 MHz stepping, runs eco3-t1 to eco3-r1:
   the unused grant counted as a breach, made through the spare cells in
   metal and vias alone, and the whole sign-off of ``xbar_eco3``.
+- Release 1.4, runs base-rel14 to eco3-rel14: the whole ``make signoff``
+  of the six levels under the release bars, from a clean clone.
 - Release 1.3, run base-rel13: the whole ``make signoff`` of release 1.3
   under the release bars, from a clean clone, which failed the lock on
   ``xbar`` and stopped.

@@ -36,13 +36,21 @@ four reproduced to the last digit by base-rec12 to fast-rec12 (d4958d1),
 eco2-r2 (the stepping with its spare cells, inputs of d94d4a7) and eco3-r1
 (the metal-only change, commit 4333e0c).
 
+Release 1.4 is closed under the release bars. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit c9e434b rebuilt all six
+layouts from an empty build folder, to the same DEFs byte for byte, passed
+the project's own checks on each, and gave SIGNOFF PASS for all six
+configurations with the record check passing, in 184 minutes (runs
+base-rel14 to eco3-rel14, record [Release 1.4](runs/release_1_4.rst)). The
+commits after c9e434b change only documents and run records.
+
 Release 1.3 is not closed. Its whole `make signoff SIGNOFF_FLAGS=--release`
 ran once on a clean clone of its last commit, ae6166f: `xbar` passed every
 check but `lock`, which failed because the locked files now hold the limits
 of `xbar_eco3` and release 1.3 does not, and the make stopped there, so the
 other four levels gave no verdict in it (run base-rel13, record
-[Release 1.3](runs/release_1_3.rst)). The whole `make signoff` of release
-1.4 under the release bars has not run either (see the open items).
+[Release 1.3](runs/release_1_3.rst)). Its layouts are those of release 1.4
+but for the stepping's spare cells.
 
 The per-release figures and their history are in the run record
 [Release notes](runs/release_notes.rst), the stepping's changes in
@@ -58,7 +66,7 @@ gives the figures of the sign-off run named in its heading.
 | Figure | Target | `xbar`, base-r9 | `xbar_eco`, eco-r4 | `xbar_compact`, compact-r1 | `xbar_fast`, fast-r1 | `xbar_eco2`, eco2-r2 | `xbar_eco3`, eco3-r1 |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Period, setup uncertainty | per level | 10 ns, 0.3 ns | 9.615 ns, 0.3 ns | 9.615 ns, 0.289 ns | 8.0 ns, 0.24 ns | 9.615 ns, 0.289 ns | 9.615 ns, 0.289 ns |
-| Setup slack, slow corner | at least 0 | +1.679 ns | +1.294 ns | +1.271 ns | +0.164 ns | +1.293 ns | +1.236 ns |
+| Setup slack, slow corner | at least 0 | +1.679 ns | +1.294 ns | +1.271 ns | +0.164 ns | +1.293 ns | +1.235 ns |
 | Hold slack, fast corner | at least 0 | +0.050 ns | +0.050 ns | +0.043 ns | +0.042 ns | +0.050 ns | +0.050 ns |
 | Throughput | 8 cells per cell time | 8.000 | 8.000 | 8.000 | 8.000 | 8.000 | 8.000 |
 | Power, workload | | 58.0 mW | 60.3 mW | 59.9 mW | 72.9 mW | 60.3 mW | 60.3 mW |
@@ -124,10 +132,8 @@ pins, the supply pins on TopMetal1 and an empty TopMetal2.
 
 Closed:
 
-- `xbar`, `xbar_eco`, `xbar_compact` and `xbar_fast` passed the release
-  bars (base-rel11, eco-rel11, compact-rel11, fast-rel12), and their
-  layouts are unchanged since; `xbar` passed every release check but the
-  lock again in base-rel13.
+- All six levels passed the release bars in one whole `make signoff` from
+  a clean clone (base-rel14 to eco3-rel14, commit c9e434b).
 - The ECO round of `xbar_eco` changes 0 of 79,009 instances (eco-r4).
 - The testbench passes on the RTL and the netlists, with 100% line and 99.3%
   branch coverage, and the mutant check passes its bars.
@@ -149,10 +155,8 @@ Closed:
 Open:
 
 - Release 1.3 is not closed: its whole `make signoff` under the release
-  bars failed the lock on `xbar` and stopped (base-rel13). The whole `make
-  signoff SIGNOFF_FLAGS=--release` of release 1.4 has not run: the six
-  whole sign-off runs, one at a time, take about five hours after the
-  rebuild, which did not fit after the runs with `--record`.
+  bars failed the lock on `xbar` and stopped (base-rel13). Release 1.4
+  holds its levels and passed.
 - The locked limits of `xbar_eco3` call the level a metal-only change of
   its congestion handling in their heading, which was the change first
   planned; the level counts unused grants as breaches instead. The
@@ -216,9 +220,9 @@ run, and the last line counts the steps passed and failed.
 project's own checks and then the whole sign-off run of each configuration
 (`signoff/xbar.toml`, `signoff/xbar_eco.toml`, `signoff/xbar_compact.toml`,
 `signoff/xbar_fast.toml`, `signoff/xbar_eco2.toml`,
-`signoff/xbar_eco3.toml`), one after the other. It took three and a half
-hours for four levels in release 1.2, and each sign-off run takes 40 to 65
-minutes. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`signoff/xbar_eco3.toml`), one after the other. It took 184 minutes for
+the six levels in release 1.4 (22 to 28 minutes a sign-off run on a quiet
+machine, over an hour under load). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars.
 
 `make help` lists the main targets, and the release notes list every target
