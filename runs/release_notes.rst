@@ -649,6 +649,7 @@ commit 4f9ad30, empty home folder, beside  25 of 25     28 min
 two whole sign-off runs
 commit c9e434b, empty home folder, beside  25 of 25     10 min
 the rebuild of a whole ``make signoff``
+commit f329b4f, empty home folder, alone   25 of 25     8 min
 ========================================== ============ ==========
 
 The ``function`` group is the longest. The sign-off command builds the bench
