@@ -82,8 +82,9 @@ the ones sampled for the following cell time, so a manager has eight cycles
 after a grant to withdraw a request that the grant used up.
 
 The first phase 0 comes after the table clear (1024 cycles), 1025 cycles
-after the internal reset ends. Requests before it are not sampled and no grant is
-given. A manager can take the first grant as the start of cell time.
+after the internal reset ends. Requests and beats before it are ignored and
+count no breach, and no grant is given. A manager can take the first grant
+as the start of cell time.
 
 Scheduling
 ----------
@@ -203,9 +204,14 @@ discarded (partial packet discard):
   if it meets the rules above and closes the packet. The framer then sees a
   short packet that ends correctly, and the next packet is not joined to
   it. If that end-of-packet cell is lost as well (or if it was the lost
-  cell), the packet stays open, and every later cell of the flow at that
-  input, output and class is discarded until an end-of-packet cell of the
-  flow is kept. That cell carries the packet's label and closes it.
+  cell), the packet stays open for its own flow. Every later cell of the
+  flow at that input, output and class is discarded until an end-of-packet
+  cell of the flow is kept, and that cell carries the packet's label and
+  closes the packet. The input has no open packet there any more, so a
+  cell of another flow at that input, output and class opens a packet as
+  usual, and the truncated packet then closes without its end mark. Once
+  the flow sends a cell there that does not end a packet, its input has an
+  open packet there again.
 
 A beat is written only into a slot allocated to its cell, so a lost cell
 never overwrites a slot in use. A slot that is freed in a cycle can be
@@ -218,14 +224,14 @@ the whole packet is linked into its output queue after the last beat of its
 end-of-packet cell.
 
 Each egress port serves the real-time queue first, unless more than
-``thr_serve`` cells wait in the non-real-time queue; then that queue comes
-first. Once the egress starts a merged packet it stays on that queue until
-the packet's end-of-packet cell, so packets on one merged label never
-interleave.
+``thr_serve`` cells wait in the non-real-time queue (linked and not yet
+started); then that queue comes first. Once the egress starts a merged
+packet it stays on that queue until the packet's end-of-packet cell, so
+packets on one merged label never interleave.
 
-An input may have at most one open packet for each output and class. A cell
-that would open a second one is discarded, and the open packet is left as
-it was.
+An input may have at most one open packet for each output and class, from
+its first cell to its end-of-packet cell. A cell that would open a second
+one is discarded, and the open packet is left as it was.
 
 A packet that is discarded at its first cell stays open, in the class that
 its table entry gives, until its end-of-packet cell, and all its cells are
@@ -235,13 +241,16 @@ cells of a reassembly queue freed by partial packet discard.
 A merged packet that an input leaves unfinished keeps its reassembly queue
 until its end-of-packet cell arrives, because the block has no reassembly
 timeout. ``reassembly_cap`` and ``thr_nrt_cell`` bound what such packets can
-hold, so unmerged and real-time traffic still passes.
+hold, so other packets still find slots. Until the unfinished packet ends,
+its input can open no other packet for that output and class.
 
 Where two events meet on one queue or slot, the outcome is fixed:
 
 - Two links into one output queue in one cycle cannot happen, because an
   output receives at most one cell per cell time and links a cut-through
   cell after its lookup and a merged packet after its last beat.
+- A merged packet is linked ahead of any cell or reply that reaches the
+  same output in the next cell time.
 - A link into a queue and the egress taking a cell from it in one cycle:
   the egress takes the old head, and a cell linked into an empty queue
   becomes its head.
@@ -262,12 +271,13 @@ admission.
 Latency
 -------
 
-With ``egN_ready`` high and nothing else for the same output, table port or
-egress port in that cell time, beat 0 of an unmerged cell that is on the
-ingress pins in cycle c is on the egress pins in cycle c + 8. When several
-cells start in the same cell time, the cell of the port with k lower-numbered
-ports also sending waits k cycles for the table, so the worst case is
-c + 15.
+With ``egN_ready`` high and no other cell for the same output or egress port
+in that cell time, beat 0 of an unmerged cell that is on the ingress pins in
+cycle c is on the egress pins in cycle c + 8 + k. The table serves one
+lookup a cycle in port order, so k is the number of lower-numbered ports
+also sending cells that are looked up (a control cell is not) in that cell
+time. A cell alone leaves in cycle c + 8, and with all eight ports sending,
+the cell of port 7 leaves in cycle c + 15.
 
 Control cells and registers
 ---------------------------
@@ -300,8 +310,9 @@ other  --              error, nothing changes
 The packet status read returns in beat 2 bit o set if output o has an open
 unmerged packet of that flow ID, and bit 8 + o set if it has an open merged
 one, from any input and in either class. A packet that is being discarded
-counts as open, and so does one that owes its end mark. Bits 31:16 are 0. The status is taken in the cell time after the control cell
-arrived, at the same time as a table access. It includes every cell sent
+counts as open, and so does one that owes its end mark. Bits 31:16 are 0.
+The status is taken in the cell time after the control cell arrived, at the
+same time as a table access. It includes every cell sent
 up to and including the cell time of the control cell, and no cell sent
 two or more cell times after it. A cell sent in the cell time in between
 may or may not be included.
@@ -310,17 +321,19 @@ Each accepted control cell gets one reply cell on egress port 0, with
 ``eg0_first`` on beat 0 and ``eg0_eop`` on every beat. Its beat 0 is the
 control cell's beat 0 unchanged. Beat 1 repeats opcode, tag and address,
 with bit 15 set for an error (unknown opcode, unknown or read-only address,
-or a write to table entry 1023). Beat 2 holds the data read, or the write
-data as it arrived, and is 0 after an error. Beats 3 to 15 are 0.
+or a write to table entry 1023) and bits 14:10 at 0. Beat 2 holds the data
+read, or the write data as it arrived, and is 0 after an error. Beats 3 to 15 are 0.
 
 The reply waits in a one-entry reply buffer until output 0's reply slot is
-free. Output 0 is then left out of the next match, and the reply crosses to
-output 0 in the cell time of that match, where it is linked into the
-real-time queue as an admitted unmerged cell without label rewrite,
-outside the thresholds. The buffer is free again once the reply has
-crossed. A control cell that arrives while the buffer is full is refused
-whole: nothing is written, no reply is sent, and ``ctrl_refused``
-increments.
+free. If a reply waits and output 0's reply slot is free at the edge that
+ends phase 1 of a cell time, output 0 is left out of that cell time's match,
+and the reply crosses to output 0 in the next cell time. There it is linked
+into the real-time queue as an admitted unmerged cell without label
+rewrite, outside the thresholds. The buffer is free again from the cell
+time after the one in which the reply crosses, so a control cell sent while
+the reply crosses is refused. A control cell that arrives while the buffer
+is full is refused whole: nothing is written, no reply is sent, and
+``ctrl_refused`` increments.
 
 ======= =================== ====== ======= ===================================
 Address Register            Access Reset   Meaning
@@ -345,6 +358,11 @@ Address Register            Access Reset   Meaning
 The eight threshold registers are 7 bits wide (bits 6:0 of the write data).
 The counters are 16 bits wide and stop at 65535.
 
+A register write is made at the edge that ends phase 9 of the cell time
+after the control cell arrived. Decisions up to that edge use the old value,
+and decisions from the edge that ends phase 11 on use the new one; at the
+edge that ends phase 10 either may apply.
+
 Counter reads
 -------------
 
@@ -362,11 +380,11 @@ Level                           Counter after a register read
                                 counter starts again from 0
 =============================== ===========================================
 
-In ``xbar_eco2`` and ``xbar_eco3`` the value is taken into the reply, and
-the counter cleared, at the clear edge: the rising edge that ends phase 11 of the cell
-time after the control cell arrived, the same edge at which a table read
-or a packet status is taken. An event counted at the clear edge is not in
-the reply. The counter loads that edge's own count from 0, so the event is
+On every level the value is taken into the reply at the edge that ends
+phase 11 of the cell time after the control cell arrived, the same edge at
+which a table read or a packet status is taken. In ``xbar_eco2`` and
+``xbar_eco3`` the counter is cleared at that edge (the clear edge). An
+event counted at the clear edge is not in the reply. The counter loads that edge's own count from 0, so the event is
 the first count of the next interval and appears in the next read:
 
 =========================================== ===============================
@@ -379,6 +397,8 @@ reassembly queue of k cells purged at       k + 1
 output N, with its lost cell
 =========================================== ===============================
 
+A cell discarded at its output is counted at the edge that ends phase 5 + k
+of the cell time in which it is sent, with k as under "Latency".
 ``ctrl_refused`` counts at the edge that ends phase 1 of a cell time, so it
 has no event at the clear edge. An event between the access in phase 9 and
 the clear edge is in the reply. Every event is counted in exactly one read,
@@ -408,7 +428,8 @@ F2 onto label L, which flow F1 uses unmerged, you must follow this order:
 2. After its reply has arrived, read the packet status of F1, and repeat
    the read until the unmerged bit of the output that carries L is 0. Any
    packet of F1 that opens after the write is merged, so once the bit is 0
-   no unmerged packet of F1 is left.
+   no unmerged packet of F1 is left. A packet of F1 that owes its end mark
+   keeps the bit set until it closes.
 3. Write the entry of F2 with the merge flag set.
 
 Ingress contract breaches
@@ -425,7 +446,8 @@ without ``igN_valid`` on beat 0
 grant left unused (``xbar_eco3``     no cell crosses; the counter increments
 only)                                once for that cell time
 second open packet for an output     the cell is discarded at the output and
-and class                            counted in ``output_drops``
+and class                            counted in ``output_drops`` alone, not in
+                                     ``ingress_errors``
 ==================================== ===========================================
 
 A breach is counted at the rising edge after the first beat that breaks the

@@ -137,8 +137,8 @@ Decisions made in the models
 ----------------------------
 
 The Interface page leaves these points open, or states them only in part.
-Both models take the choice below, and the RTL and testbench must do the
-same.
+Both models take the choices below, and the RTL and testbench must do the
+same, except where an item names the models' own simplification.
 
 1. A packet that is discarded at its first cell (by a threshold, or because
    no slot was free) still opens its packet state, marked for discard, until
@@ -157,13 +157,17 @@ same.
    next end-of-packet cell of the flow that meets the per-cell rules. That
    cell leaves with the packet's label and end mark and closes the packet,
    even when it belongs to a later packet of the flow. The framer therefore
-   always sees the truncated packet end before the next packet starts. If the
+   sees the truncated packet end before the flow's next packet starts. If the
    end-of-packet cell were discarded with the rest, the next packet of the
-   flow would be joined to the truncated one and lost with it.
+   flow would be joined to the truncated one and lost with it. A cell of
+   another flow of the input opens a packet in place of the truncated one,
+   which then closes without its end mark. The models never reach that case,
+   because each input sends one flow per class.
 5. All inputs write their last beat in the same cycle, so several merged
-   packets can be linked into one output queue in one cycle. The pipeline
-   model links them one after another in input order, 0 first, and the RTL
-   must do the same within the cycle.
+   packets can be linked into one output queue in one cycle. This is the
+   models' own simplification, since the crossbar gives an output at most
+   one cell per cell time. The pipeline model links them one after another
+   in input order, 0 first.
 6. A cell linked in a cycle can be taken by the egress from the next cycle
    on, and a link and an egress read of the same queue in one cycle are
    both applied.
@@ -240,6 +244,3 @@ properties above should still be run on the testbench:
   ``eg5_ready`` low while input 1 sends the first cell of a non-real-time
   packet, then ``eg5_ready`` goes high so that the occupancy falls before its
   second cell. No cell of that packet leaves.
-- Two merged packets end together. Inputs 0 and 1 send the end-of-packet
-  cells of merged packets of one class on one label to output 5 in the same
-  cell time. Both packets leave whole, input 0's first.

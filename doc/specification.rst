@@ -219,8 +219,13 @@ when it finds room, so that the framer sees the packet end before the next
 one starts. Without this, the next packet of the flow would be joined to
 the truncated one and lost with it. A packet that still owes its end mark
 stays open and discards the flow's cells until an end-of-packet cell is
-kept. A beat is written only into a slot allocated to its cell, so a
-dropped cell never overwrites a slot in use.
+kept. Once its input has sent an end-of-packet cell, the input has no open
+packet for that output and class, so a cell of another flow opens a packet
+as usual and the truncated packet closes without its end mark. The packet
+state keeps one bit for this, set by the last end-of-packet cell of its
+input. Only the flow's own cells then pay for the lost end mark. A beat is
+written only into a slot allocated to its cell, so a dropped cell never
+overwrites a slot in use.
 
 An unmerged cell is linked into its output queue as soon as it is
 admitted, so it cuts through. A merged cell joins the reassembly queue of

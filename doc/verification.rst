@@ -45,7 +45,7 @@ Run                    What it checks
                        cycles after reset, table cleared, outputs at 0 in
                        reset (DR8)
 ``random`` (2 seeds)   mixed random traffic
-``review``             the five cases below, one after another, each from a
+``review``             the six cases below, one after another, each from a
                        reset; each case also runs alone as ``+test=NAME``
 ``ppd_end``            an unmerged packet that loses a cell keeps its
                        end-of-packet cell (egress A1 A2 A4 B1 B2 on one
@@ -72,10 +72,22 @@ Run                    What it checks
                        the first flow sends two-cell packets, with packet
                        status reads and no two packets interleaved on the
                        label
+``lost_end``           an unmerged packet of input 6 whose end-of-packet
+                       cell is lost at a held egress port 3, above
+                       ``thr_nrt_cell``, at a full output in the real-time
+                       class and at a full output with ``thr_nrt_cell`` at
+                       127: ten packets of another flow then leave whole
+                       with nothing counted, and the packet status of the
+                       first flow clears. In a fourth case the flow sends
+                       its next packet, whose cells are discarded, with a
+                       cell of another flow inside it counted as a second
+                       open packet, and its end-of-packet cell leaves with
+                       the old label
 ====================== =======================================================
 
 The sign-off command takes at most 12 runs, so the four cases of the
-second plan review and ``ppd_sweep`` share the ``review`` run. The cases
+second plan review, ``ppd_sweep`` and ``lost_end`` share the ``review``
+run. The cases
 also check themselves directly: the egress order and marks of each
 cell, the drop counters and the grant counts are compared with fixed
 values, so a case fails even where the model and the design agree on a
@@ -98,8 +110,13 @@ slot count (31 at output 0), and for the non-real-time class it is
 ``thr_nrt_cell`` at its reset value of 28. Exactly four cells then leave
 each egress before the end-of-packet cell and the next packet arrive, so
 the loss never depends on the cycle in which a slot is freed. The case
-adds about 7,000 cycles, and the whole ``review`` run ends after 33,117
-cycles, inside the bench watchdog of 40,000.
+adds about 7,000 cycles. The whole ``review`` run ends after 49,405
+cycles, so it raises its watchdog from 40,000 to 60,000 cycles.
+
+``lost_end`` fails on the output module of release 1.4, which took a cell
+of another flow for a second open packet while a truncated packet waited
+for its end mark: none of the other flow's cells left, and all were
+counted in ``output_drops``.
 
 You can see the order check of ``merge_order`` fail with
 ``+test=merge_order +order=wrong``,
@@ -299,6 +316,14 @@ other cell counts, with the same figure of 8.000 cells per cell time.
 The two runs are therefore not the same test of the same traffic. The run
 was kept as it is, because a change would move the workload power that
 the sign-off records.
+
+The reference model takes a counter's value for a register read when the
+control cell is decided, in phase 4 of its cell time, where the block
+takes it at the edge that ends phase 11 of the next cell time. A cell
+discarded in between is in the block's reply and not in the model's, so
+``+test=random +seed=8`` fails with a counter one higher than expected.
+The runs of the list do not meet that case. The models of ``xbar_eco2``
+and ``xbar_eco3`` take the value at the block's edge.
 
 Each test runs in a process of its own. With all of them in one process
 the sign-off command's build made one C++ function of about 33 MB and took

@@ -47,7 +47,7 @@
      function string text();
        return $sformatf("uid %0d from %0d beat0 %08h beat1 %08h eop %0d", uid, source, beats[0], beats[1], eop);
      endfunction
-@@ -153,6 +177,21 @@
+@@ -154,6 +178,21 @@
      word_t data;
    endclass
  
@@ -69,7 +69,7 @@
    class pending_decision;
      longint due;
      ingress_cell item;
-@@ -177,7 +216,14 @@
+@@ -178,7 +217,14 @@
      int ctrl_refused;
      int ingress_errors[PORTS];
      int drops_lo[PORTS];
@@ -85,7 +85,7 @@
  
      // Scheduler, pointers per class
      int grant_ptr[2][PORTS];
-@@ -242,10 +288,15 @@
+@@ -243,10 +289,15 @@
        reassembly_cap = 16;
        thr_nrt_cell = 28;
        ctrl_refused = 0;
@@ -102,7 +102,7 @@
          for (int c = 0; c < 2; c++) begin
            grant_ptr[c][p] = 0;
            accept_ptr[c][p] = 0;
-@@ -297,6 +348,105 @@
+@@ -298,6 +349,105 @@
        return value > COUNTER_MAX ? COUNTER_MAX : value;
      endfunction
  
@@ -208,7 +208,7 @@
      // iSLIP
  
      function void islip(int slot, bit [15:0] req[PORTS], bit exclude0);
-@@ -555,10 +705,12 @@
+@@ -556,10 +706,12 @@
          item.first_cycle = cell_start(cell_time);
          if (!item.granted || !item.valid[0]) begin
            ingress_errors[p] = saturate(ingress_errors[p] + 1);
@@ -221,7 +221,7 @@
            for (int b = 1; b < BEATS; b++)
              if (!item.valid[b])
                item.beats[b] = 0;
-@@ -572,7 +724,7 @@
+@@ -573,7 +725,7 @@
            order_lo++;
          decision = new();
          decision.item = item;
@@ -230,7 +230,7 @@
          decisions.push_back(decision);
        end
      endfunction
-@@ -586,6 +738,7 @@
+@@ -587,6 +739,7 @@
          else
            arrive(decision.item, now);
        end
@@ -238,7 +238,7 @@
      endfunction
  
      // Occupancy bounds
-@@ -626,9 +779,10 @@
+@@ -627,9 +780,10 @@
        return 1;
      endfunction
  
@@ -251,17 +251,17 @@
      endfunction
  
      // Cells in the reassembly queues of output o. A merged packet that has
-@@ -709,7 +863,7 @@
-         entry = lookup_table[flow];
-         cls = entry[ENTRY_RT] ? RT : NRT;
-         if (state[o][i][cls].open) begin
+@@ -713,7 +867,7 @@
+         // A packet that owes its end mark after its input's end-of-packet
+         // cell no longer counts as open for a packet of another flow
+         if (state[o][i][cls].open && !(state[o][i][cls].owes_eop && state[o][i][cls].ended)) begin
 -          drop(o, 0);
 +          drop(o, 0, item);
            return;
          end
          packet = state[o][i][cls];
-@@ -734,7 +888,7 @@
-       end
+@@ -741,7 +895,7 @@
+       packet.ended = item.eop;
  
        if (packet.discarding) begin
 -        drop(o, 0);
@@ -269,7 +269,7 @@
          if (item.eop)
            packet.open = 0;
          return;
-@@ -742,25 +896,25 @@
+@@ -749,25 +903,25 @@
  
        // Skip to the end mark that an unmerged packet still owes
        if (packet.owes_eop && !item.eop) begin
@@ -299,7 +299,7 @@
            packet.owes_eop = 1;
          end
          return;
-@@ -825,6 +979,7 @@
+@@ -832,6 +986,7 @@
          if (reply_maybe && reply_maybe_first <= cell_time - 2)
            error($sformatf("bench: control cell in cell time %0d while the reply buffer state is unknown", cell_time));
          ctrl_refused = saturate(ctrl_refused + 1);
@@ -307,7 +307,7 @@
          notes.push_back($sformatf("control cell in cell time %0d refused", cell_time));
          return;
        end
-@@ -884,15 +1039,7 @@
+@@ -891,15 +1046,7 @@
              result = reassembly_cap;
            else if (addr == REG_THR_NRT_CELL)
              result = thr_nrt_cell;
@@ -324,7 +324,7 @@
              fault = 1;
          end
          OP_PACKET_STATUS:
-@@ -916,6 +1063,16 @@
+@@ -923,6 +1070,16 @@
        reply.beats[2] = result;
        reply.beat2_alt = alt;
  
@@ -341,7 +341,7 @@
        // Take the packet status in the next two cell times
        if (status) begin
          status_read read = new();
-@@ -980,7 +1137,7 @@
+@@ -987,7 +1144,7 @@
        string heads = "";
  
        last_reply = 0;
@@ -350,7 +350,7 @@
          if (!reply_maybe)
            error($sformatf("eg0: reply %s left at cycle %0d, but output 0 was never left out of a match for it", reply_unit.cells[0].text(), first_seen));
          reply_crossed(reply_maybe ? reply_maybe_last : reply_cell_time);
-@@ -1013,6 +1170,14 @@
+@@ -1020,6 +1177,14 @@
              index = u;
            end
          end
@@ -365,7 +365,7 @@
        if (chosen == null) begin
          error($sformatf("eg%0d: unexpected cell at cycle %0d, beat0 %08h beat1 %08h eop %0d; queue heads:%s", o, first_seen, got[0], got[1], got_eop, heads == "" ? " none" : heads));
          return;
-@@ -1058,6 +1223,10 @@
+@@ -1065,6 +1230,10 @@
        item = chosen.cells.pop_front();
        if (item.unresolved)
          error($sformatf("eg%0d: status reply %s left at cycle %0d, before the packet status could be taken", o, item.text(), first_seen));

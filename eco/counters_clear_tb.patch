@@ -100,8 +100,8 @@
      else
        note($sformatf("%s: eg%0d counted %0d discarded cells", what, out, added));
    endtask
-@@ -2073,6 +2130,543 @@
-     fork run_merge_order(); join
+@@ -2215,6 +2272,543 @@
+     fork run_lost_end(); join
    endtask
  
 +  // Counters cleared on read
@@ -644,7 +644,7 @@
    // Run selection
    initial begin
      model = new();
-@@ -2103,7 +2697,12 @@
+@@ -2245,7 +2839,12 @@
        "latency": fork run_latency(); join
        "merge": fork run_merge(); join
        "admission": fork run_admission(); join
@@ -658,7 +658,7 @@
        "breach": fork run_breach(); join
        "models": fork run_models(); join
        "backpressure": fork run_backpressure(); join
-@@ -2115,6 +2714,12 @@
+@@ -2258,6 +2857,12 @@
        "class_pointers": fork run_class_pointers(); join
        "merge_order": fork run_merge_order(); join
        "review": fork run_review(); join

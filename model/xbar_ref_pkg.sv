@@ -136,6 +136,7 @@ package xbar_ref_pkg;
     word_t entry;
     bit discarding;
     bit owes_eop;
+    bit ended;
     int linked;
     egress_cell queue[$];
   endclass
@@ -708,7 +709,10 @@ package xbar_ref_pkg;
       if (packet == null) begin
         entry = lookup_table[flow];
         cls = entry[ENTRY_RT] ? RT : NRT;
-        if (state[o][i][cls].open) begin
+
+        // A packet that owes its end mark after its input's end-of-packet
+        // cell no longer counts as open for a packet of another flow
+        if (state[o][i][cls].open && !(state[o][i][cls].owes_eop && state[o][i][cls].ended)) begin
           drop(o, 0);
           return;
         end
@@ -732,6 +736,9 @@ package xbar_ref_pkg;
           packet.discarding = !verdict[0];
         end
       end
+
+      // Note whether the input has sent its end-of-packet cell here
+      packet.ended = item.eop;
 
       if (packet.discarding) begin
         drop(o, 0);

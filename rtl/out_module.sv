@@ -78,6 +78,7 @@ module out_module #(
   logic             state_open    [16];
   logic             state_discard [16];
   logic             state_sent    [16];
+  logic             state_ended   [16];
   logic [9:0]       state_flow    [16];
   logic [19:0]      state_label   [16];
   logic             state_merge   [16];
@@ -111,7 +112,7 @@ module out_module #(
   logic             early_merge;
   logic [CW-1:0]    early_count;
   logic             early_fits;
-  logic [1:0]       early_open;
+  logic [1:0]       early_busy;
   logic             accept;
   logic             lost;
   logic             purge;
@@ -310,7 +311,8 @@ module out_module #(
     early_merge   <= state_merge[read_index];
     early_count   <= state_count[read_index];
     early_fits    <= in_slot_valid && (!state_merge[read_index] || 8'(state_count[read_index]) < {1'b0, merge_cap});
-    early_open    <= {state_open[{in_source, 1'b1}], state_open[{in_source, 1'b0}]};
+    early_busy    <= {state_open[{in_source, 1'b1}] && !state_ended[{in_source, 1'b1}],
+                      state_open[{in_source, 1'b0}] && !state_ended[{in_source, 1'b0}]};
   end
 
   // The reassembly total cannot change between a cell's first beat and its
@@ -321,8 +323,10 @@ module out_module #(
 
   // Packet verdict and the cell's own rules. An unmerged packet that lost a
   // cell after linking others still owes its end mark, so its
-  // end-of-packet cell is tried like a cell of an admitted packet.
-  assign second_open     = !matched && early_open[new_class];
+  // end-of-packet cell is tried like a cell of an admitted packet. Once its
+  // input has sent an end-of-packet cell, a cell of another flow opens a
+  // packet in its place, because the input has no open packet left there.
+  assign second_open     = !matched && early_busy[new_class];
   assign queued_before   = matched ? early_count : '0;
   assign packet_admitted = matched ? !early_discard : (!second_open && !threshold_drop);
   assign owed_end        = matched && early_discard && early_sent && in_eop;
@@ -349,6 +353,7 @@ module out_module #(
     logic          open;
     logic          discard;
     logic          sent;
+    logic          ended;
     logic [9:0]    flow;
     logic [19:0]   label;
     logic          merge;
@@ -363,10 +368,12 @@ module out_module #(
         open    <= 1'b0;
         discard <= 1'b0;
         sent    <= 1'b0;
+        ended   <= 1'b0;
       end else if (selected) begin
         open    <= !in_eop || (!accept && sent_next);
         discard <= !accept;
         sent    <= sent_next;
+        ended   <= in_eop;
       end
     end
 
@@ -401,6 +408,7 @@ module out_module #(
     assign state_open[index]    = open;
     assign state_discard[index] = discard;
     assign state_sent[index]    = sent;
+    assign state_ended[index]   = ended;
     assign state_flow[index]    = flow;
     assign state_label[index]   = label;
     assign state_merge[index]   = merge;

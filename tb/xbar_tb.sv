@@ -1551,6 +1551,144 @@ module xbar_tb;
     read_counters();
   endtask
 
+  // Truncated packet that lost its end mark, followed by another flow
+
+  localparam int LOST_FLOW = 40;
+  localparam int OTHER_FLOW = 41;
+  localparam int LOST_FILL_FLOW = 42;
+  localparam int LOST_PORT = 6;
+  localparam int LOST_OUT = 3;
+
+  // Table entries of the three flows, flows 40 and 41 in class cls
+  task automatic lost_end_flows(int cls);
+    table_write(LOST_FLOW, 1, cls == RT, 0, 'h00040);
+    table_write(OTHER_FLOW, 1, cls == RT, 0, 'h00041);
+    table_write(LOST_FILL_FLOW, 1, 1, 0, 'h00042);
+  endtask
+
+  // Send A1 into eg3 held not ready, fill the output with real-time cells of
+  // ig7 and lose A2, the end-of-packet cell. Then let eg3 drain.
+  task automatic lose_end_mark(int cls, int fill, string what);
+    ingress_cell held [$];
+    word_t drops;
+    int first;
+    int fill_first;
+    int picks [$];
+    bit eops [$];
+    int labels [$];
+
+    read_value(REG_OUTPUT_DROPS + LOST_OUT, drops);
+    ready_mode[LOST_OUT] = 1;
+    first = uid_count;
+    push_packet(LOST_PORT, LOST_OUT, cls, LOST_FLOW, 2);
+    hold_back(LOST_PORT, LOST_OUT, cls, 1, held);
+    wait_sent();
+    if (model.waiting_cells(LOST_OUT) != 1)
+      fail($sformatf("%s: eg%0d holds %0d cells after A1, expected 1", what, LOST_OUT, model.waiting_cells(LOST_OUT)));
+
+    // Fill eg3 from ig7
+    fill_first = uid_count;
+    for (int k = 0; k < fill; k++) begin
+      push_packet(7, LOST_OUT, RT, LOST_FILL_FLOW, 1);
+      picks.push_back(k);
+      eops.push_back(1);
+      labels.push_back('h00042);
+    end
+    wait_sent();
+    if (model.waiting_cells(LOST_OUT) != fill + 1)
+      fail($sformatf("%s: eg%0d holds %0d cells after the fill, expected %0d", what, LOST_OUT, model.waiting_cells(LOST_OUT), fill + 1));
+
+    // Lose A2, then drain eg3
+    release_held(LOST_PORT, LOST_OUT, cls, held);
+    wait_sent();
+    expect_drops(LOST_OUT, drops, 1, {what, ", A2 lost"});
+    ready_mode[LOST_OUT] = 0;
+    drain();
+    expect_sequence(LOST_FLOW, first, '{0}, '{0}, '{'h00040}, {what, ", A1 without its end mark"});
+    expect_sequence(LOST_FILL_FLOW, fill_first, picks, eops, labels, {what, ", fill cells"});
+    expect_status(LOST_FLOW, 16'h0001 << LOST_OUT, {what, ", packet A owing its end mark"});
+  endtask
+
+  // Send ten packets of flow 41 from ig6 to eg3, which must pass whole
+  task automatic other_flow_packets(int cls, string what);
+    word_t drops;
+    int first;
+    int picks [$];
+    bit eops [$];
+    int labels [$];
+
+    read_value(REG_OUTPUT_DROPS + LOST_OUT, drops);
+    first = uid_count;
+    for (int p = 0; p < 10; p++) begin
+      int length = 1 + pick(3);
+      push_packet(LOST_PORT, LOST_OUT, cls, OTHER_FLOW, length);
+      for (int k = 0; k < length; k++) begin
+        picks.push_back(picks.size());
+        eops.push_back(k == length - 1);
+        labels.push_back('h00041);
+      end
+    end
+    drain();
+    expect_sequence(OTHER_FLOW, first, picks, eops, labels, {what, ", packets of flow 41"});
+    expect_drops(LOST_OUT, drops, 0, {what, ", packets of flow 41"});
+    expect_status(LOST_FLOW, 0, {what, ", packet A closed by flow 41"});
+  endtask
+
+  task automatic run_lost_end();
+    ingress_cell held [$];
+    word_t drops;
+    int first;
+
+    // Lose A2 above thr_nrt_cell
+    note("non-real-time packet A loses its end mark above thr_nrt_cell, flow 41 follows");
+    lost_end_flows(NRT);
+    lose_end_mark(NRT, model.thr_nrt_cell, "non-real-time, above thr_nrt_cell");
+    other_flow_packets(NRT, "non-real-time, above thr_nrt_cell");
+
+    // Lose A2 for want of a slot
+    restart_case("the real-time case");
+    note("real-time packet A loses its end mark at a full eg3, flow 41 follows");
+    lost_end_flows(RT);
+    lose_end_mark(RT, SLOTS - 1, "real-time, no free slot");
+    other_flow_packets(RT, "real-time, no free slot");
+
+    // Raise thr_nrt_cell so that only the slot count stops A2
+    restart_case("the non-real-time case without a free slot");
+    note("non-real-time packet A loses its end mark at a full eg3 with thr_nrt_cell raised, flow 41 follows");
+    lost_end_flows(NRT);
+    register_write(REG_THR_NRT_CELL, 127);
+    lose_end_mark(NRT, SLOTS - 1, "non-real-time, no free slot");
+    other_flow_packets(NRT, "non-real-time, no free slot");
+
+    // Let flow 40 send the next packet itself, on a new label
+    restart_case("the case of flow 40's next packet");
+    note("flow 40 sends its next packet after the lost end mark, with a cell of flow 41 inside it");
+    lost_end_flows(NRT);
+    lose_end_mark(NRT, model.thr_nrt_cell, "flow 40 next");
+    table_write(LOST_FLOW, 1, 0, 0, 'h00440);
+
+    // Send B1, one cell of flow 41, then B2 and B3
+    read_value(REG_OUTPUT_DROPS + LOST_OUT, drops);
+    first = uid_count;
+    push_packet(LOST_PORT, LOST_OUT, NRT, LOST_FLOW, 3);
+    hold_back(LOST_PORT, LOST_OUT, NRT, 2, held);
+    push_packet(LOST_PORT, LOST_OUT, NRT, OTHER_FLOW, 1);
+    release_held(LOST_PORT, LOST_OUT, NRT, held);
+    drain();
+    expect_sequence(LOST_FLOW, first, '{2}, '{1}, '{'h00040}, "flow 40 next, B3 closes packet A");
+    expect_left(first + 3, 1, 0, "flow 40 next, cell of flow 41 inside packet B");
+    expect_drops(LOST_OUT, drops, 3, "flow 40 next");
+    expect_status(LOST_FLOW, 0, "flow 40 next, packet A closed by B3");
+
+    // Check that both flows pass again
+    first = uid_count;
+    push_packet(LOST_PORT, LOST_OUT, NRT, LOST_FLOW, 2);
+    drain();
+    expect_sequence(LOST_FLOW, first, '{0, 1}, '{0, 1}, '{'h00440, 'h00440}, "flow 40 next, packet C");
+    other_flow_packets(NRT, "flow 40 next");
+    read_counters();
+  endtask
+
   // End mark of a cut-short packet at every output, input and class
 
   localparam int SWEEP_FILL_FLOW = 750;
@@ -2062,6 +2200,8 @@ module xbar_tb;
 
   // Each case runs in a process of its own, as in the run selection below
   task automatic run_review();
+    // Six cases, each from a reset, need more than the default watchdog
+    watchdog = 60000;
     fork run_ppd_end(); join
     restart_case("ppd_sweep");
     fork run_ppd_sweep(); join
@@ -2071,6 +2211,8 @@ module xbar_tb;
     fork run_class_pointers(); join
     restart_case("merge_order");
     fork run_merge_order(); join
+    restart_case("lost_end");
+    fork run_lost_end(); join
   endtask
 
   // Run selection
@@ -2110,6 +2252,7 @@ module xbar_tb;
       "reset": fork run_reset(); join
       "random": fork run_random(); join
       "ppd_end": fork run_ppd_end(); join
+      "lost_end": fork run_lost_end(); join
       "ppd_sweep": fork run_ppd_sweep(); join
       "nrt_reserve": fork run_nrt_reserve(); join
       "class_pointers": fork run_class_pointers(); join
