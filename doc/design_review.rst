@@ -54,9 +54,10 @@ described on the protocol models page.
        per cycle, so seven of the first beats leave after more than 8
        cycles.
      - serious
-     - The 8-cycle bound is stated for a cell with no other cell for its
-       output, table port or egress port in that cell time. The worst case
-       of 15 cycles is stated too.
+     - Not fixed. The table keeps its single port, so the 8-cycle bound is
+       met for one lookup per cell time, and a cell waits a cycle for each
+       lower-numbered port looked up in the same cell time, up to 15
+       cycles. The miss is listed as open.
      - ``+test=latency`` (both figures)
    * - DR5
      - Eight 512x32 macros stacked singly with 95 um channels need
@@ -321,12 +322,12 @@ the grade.
        leaves at cycle 9, and with eight lookups the last leaves at cycle
        15.
      - minor
-     - Not a fault of the grade. It is the case of DR4: "uncontended"
-       includes the table port, and the specification states both 8 and
-       15 cycles. The grade keeps release 1.0's cycle behaviour.
+     - Not a fault of the grade. It is the case of DR4, which is open.
+       The grade keeps release 1.0's cycle behaviour, 8 cycles for one
+       lookup per cell time and up to 15 with eight.
      - the testbench's latency test on the grade's synthesized and routed
        netlists (``make fast-netlist-bench NETLIST_STAGE=final``: 8 cycles
-       uncontended, 8 to 15 with eight lookups)
+       for one lookup, 8 to 15 with eight lookups)
 
 The specification's section on the functional ECO of the 104 MHz stepping
 (counters cleared on read) was reviewed against the statement of work

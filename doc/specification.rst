@@ -170,15 +170,21 @@ Edge  Register or macro access
 ===== =========================================================================
 
 Beat b is written at edge 3 + b and read at edge 6 + b or later, so a
-beat is always written before it is read. The first beat leaves 8 cycles
-after it entered, which is the required bound. No stage can be added
-without breaking it.
+beat is always written before it is read. The first beat of a cell alone
+leaves 8 cycles after it entered. No stage can be added without making
+that longer.
 
-The table has one port and all cells of a cell time start together, so
-the 8-cycle figure holds for one lookup per cell time. The lookups of one
-cell time are served one per cycle in port order. With all eight inputs
-sending, port 7's lookup is served 7 cycles late, and its first beat
-leaves after 15 cycles. Both figures are stated on the Interface page under
+The table has one port and all cells of a cell time start together. The
+lookups of one cell time are served one per cycle in port order, so a
+cell whose port has k lower-numbered ports looked up in the same cell time
+leaves after 8 + k cycles. With all eight inputs sending, which the rated
+throughput needs, port 7's first beat leaves after 15 cycles. The
+requirement of 8 cycles for an uncontended cell counts only the output and
+the egress port as contention, so it is met for one lookup per cell time
+and missed by up to 7 cycles at the rated load. Meeting it there takes
+eight table reads in one cycle, such as a copy of the table for each
+input, which the nine macros of this floorplan do not hold. The miss is
+listed as open. Both figures are stated on the Interface page under
 "Latency" and are measured by the latency run of the testbench.
 
 Admission and queues

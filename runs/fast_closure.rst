@@ -83,7 +83,7 @@ layout: scan shift through the 20 chains, the four-state reset run, the clock
 report, utilization (48.9% at the floorplan, 52.2% routed), the hand-off
 check, the pin order against release 1.0, the drop-in check (outline, 772
 pins in order, 9 macros and grid equal to release 1.0's routed layout) and
-the testbench's latency test on the routed netlist (8 cycles uncontended, 8
+the testbench's latency test on the routed netlist (8 cycles for one lookup, 8
 to 15 with eight lookups). All twelve runs of the testbench also pass on the
 routed netlist (``make fast-netlist-bench NETLIST_STAGE=final`` with the
 runs of ``fast/design.json``, 3.5 minutes), the workload with 8.000 cells

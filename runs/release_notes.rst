@@ -118,8 +118,8 @@ Release 1.0
      - 8.000
      - bench ``+test=workload``
    * - First-beat latency
-     - 8 cycles uncontended, 15 with eight lookups
-     - 8 and 15
+     - 8 cycles uncontended
+     - 8 for one lookup in a cell time, up to 15 with eight (missed)
      - bench ``+test=latency``
    * - Core clock, base
      - 10 ns at slow 1.08 V 125 C, 5% OCV, 0.3 ns uncertainty
@@ -328,8 +328,9 @@ grade closure".
      - 8.000
      - fast-r1 bench
    * - First-beat latency
-     - 8 cycles uncontended, 15 with eight lookups
-     - 8 and 15 on the routed netlist
+     - 8 cycles uncontended
+     - 8 for one lookup in a cell time, up to 15 with eight (missed), on the
+       routed netlist
      - ``make fast-netlist-bench NETLIST_STAGE=final``
    * - Cells
      - about 32,000 placed, at most 64,000 synthesized
