@@ -6,7 +6,7 @@ ECO_PERIOD = 9.615
 # At most this share of the base revision's cells may be added, removed, resized or moved.
 ECO_MAX_CHANGED_PCT = 4
 ECO_SCRIPTS = $(wildcard eco/timing_eco.tcl eco/cell_places.tcl flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl \
-	flow/scripts/repair_hold.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl \
+	flow/scripts/repair_hold.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl flow/scripts/extract_def.tcl \
 	flow/scripts/check_supplies.tcl)
 ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_MAX_CHANGED_PCT CLOCK_PERIOD
 export ECO_MAX_CHANGED_PCT

@@ -42,7 +42,7 @@ ECO2_START = $(ECO_DIR)/final/$(DESIGN)
 ECO2_CHANGE_DIR = $(ECO2_DIR)/change
 ECO2_SCRIPTS = $(wildcard eco/functional_eco.tcl eco/read_change.tcl eco/check_change.tcl eco/cell_places.tcl eco/report_clear_nets.tcl eco/spare_cells.tcl eco/hold_nets.tcl \
 	flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/report_corners.tcl \
-	flow/scripts/extract_corners.tcl flow/scripts/cell_log.tcl flow/scripts/check_supplies.tcl)
+	flow/scripts/extract_corners.tcl flow/scripts/extract_def.tcl flow/scripts/cell_log.tcl flow/scripts/check_supplies.tcl)
 # Wires of other nets within this distance of a new cell may move for its pins (um).
 ECO2_FREE_MARGIN = 1.0
 export ECO2_FREE_MARGIN

@@ -90,7 +90,7 @@ cts: place
 		$(call run_layout,flow/scripts/cts.tcl,$(CTS_DIR)/cts.log,$(CTS_CHECKS),$(CORNERS_ALLOW)))
 
 # Global and detailed routing, fill and extracted timing
-ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/global_route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl flow/scripts/report_reset.tcl \
+ROUTE_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/cell_log.tcl flow/scripts/repair_hold.tcl flow/scripts/read_corners.tcl flow/scripts/route.tcl flow/scripts/global_route.tcl flow/scripts/report_corners.tcl flow/scripts/extract_corners.tcl flow/scripts/extract_def.tcl flow/scripts/report_reset.tcl \
 	flow/scripts/check_supplies.tcl flow/scripts/report_groups.tcl flow/scripts/table_offset.tcl)
 route: cts
 	$(call run_stage,route,$(ROUTE_DIR)/$(DESIGN).odb, \
@@ -155,7 +155,7 @@ gds: final
 # LEF, Liberty and SPEF at each corner, netlist and constraints
 # Each corner's timing model is written in a session of its own, because with both
 # corners loaded the fast model takes the slow clock-to-output times.
-VIEWS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl)
+VIEWS_SCRIPTS = $(wildcard flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl flow/scripts/extract_corners.tcl flow/scripts/extract_def.tcl)
 views: final
 	$(call run_stage,views,$(VIEWS_DIR)/$(DESIGN)_fast.lib, \
 		$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).v $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_SCRIPTS) $(LAYOUT_HOOK), \

@@ -24,13 +24,15 @@ read_sdc $model_sdc
 # Extract the corner's parasitics
 # The rules are nominal, so the capacitance is scaled by the corner's share of the kit's
 # spread, as in the routing stage.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+source flow/scripts/extract_corners.tcl
+set extract_dir [file dirname $views_dir]/views_extract_$corner
+file mkdir $extract_dir
+set nominal [extract_nominal $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $extract_dir]
 set spef_file $views_dir/$::env(DESIGN)_$corner.spef
-write_spef $spef_file.nominal
-set stream [open $spef_file.nominal]
+set stream [open $nominal]
 set spef [read $stream]
 close $stream
-file delete $spef_file.nominal
+file delete $nominal
 set scale [dict get [list slow $::env(RC_SCALE_SLOW) fast $::env(RC_SCALE_FAST)] $corner]
 if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" spef]} {
     error "views: the extracted SPEF has no capacitance unit of 1 PF"
