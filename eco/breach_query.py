@@ -235,25 +235,72 @@ def find_port(netlist, port, seed):
     }
 
 
+def beat0_nets(netlist):
+    # Nets anywhere in the design that carry beat 0, found among the nets that depend on
+    # the phase registers alone
+    phase = [netlist.register(f"phase[{bit}]")[0] for bit in range(4)]
+    generator = random.Random(0)
+    values = {net: generator.getrandbits(VECTORS) for net in phase}
+    beat0 = values[phase[0]] & ~values[phase[1]] & ~values[phase[2]] & ~values[phase[3]] & MASK
+    decoded = set()
+    frontier = list(phase)
+    while frontier:
+        net = frontier.pop()
+        for name, _ in netlist.loads.get(net, []):
+            master, pins = netlist.cells[name]
+            for pin in netlist.functions.get(master, {}):
+                output = pins.get(pin)
+                if not output or output in decoded:
+                    continue
+                order, leaves = netlist.cone([output])
+                if leaves <= set(phase):
+                    decoded.add(output)
+                    frontier.append(output)
+    values = netlist.simulate(sorted(decoded, key=lambda net: len(netlist.cone([net])[0])), values)
+    return [net for net in sorted(decoded) if values[net] == beat0]
+
+
 def load_count(netlist, net):
     return len(netlist.loads.get(net, []))
 
 
-def nearest_tap(netlist, places, nets, point, extra_loads):
-    # The net with room for one more load whose driver is nearest
+def read_slacks(path):
+    # Setup slack of each net's driver, in ns
+    slacks = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise QueryError(f"net slack line not read: {line}")
+        slacks[fields[0]] = float(fields[1])
+    if not slacks:
+        raise QueryError(f"no net slack in {path}")
+    return slacks
+
+
+def nearest_tap(netlist, places, nets, point, extra_loads, slacks, min_slack):
+    # The net with room for one more load whose driver is nearest, among those with the
+    # setup slack to carry the new wire; failing that, the one with the most slack
     best = None
+    fallback = None
     for net in nets:
         if load_count(netlist, net) + extra_loads.get(net, 0) >= FANOUT_LIMIT:
             continue
         driver = netlist.driver.get(net)
-        if driver is None or def_name(driver[0]) not in places:
+        if driver is None or def_name(driver[0]) not in places or def_name(net) not in slacks:
             continue
+        slack = slacks[def_name(net)]
         _, x, y = places[def_name(driver[0])]
         distance = abs(x - point[0]) + abs(y - point[1])
-        if best is None or distance < best[0]:
+        if slack >= min_slack and (best is None or distance < best[0]):
             best = (distance, net)
-    if best is None:
+        if fallback is None or slack > fallback[0]:
+            fallback = (slack, net)
+    if best is None and fallback is None:
         raise QueryError(f"no net with room among {nets[:6]}")
+    if best is None:
+        print(f"breach query: no net with {min_slack} ns of setup slack among {nets[:6]}, taking"
+              f" {def_name(fallback[1])} with {fallback[0]:.3f} ns", flush=True)
+        return fallback[1]
     return best[1]
 
 
@@ -264,15 +311,22 @@ def main():
     parser.add_argument("--liberty", required=True, help="cell library with functions")
     parser.add_argument("--plan", required=True, help="edits to write, for the layout script")
     parser.add_argument("--out", required=True, help="report")
+    parser.add_argument("--net-slack", required=True, help="setup slack of each net's driver")
+    parser.add_argument("--min-slack", type=float, default=2.0,
+                        help="setup slack (ns) that a tapped net must have before the change")
     args = parser.parse_args()
 
     try:
         print(f"breach query: reading {args.netlist}", flush=True)
         netlist = Netlist(read_netlist(args.netlist), read_functions(args.liberty))
         places = read_places(args.def_path)
+        slacks = read_slacks(args.net_slack)
+        shared_beat0 = beat0_nets(netlist)
+        print(f"breach query: {len(shared_beat0)} nets carry beat 0 outside the ports' cones", flush=True)
         found = []
         for port in range(PORTS):
             found.append(find_port(netlist, port, seed=port + 1))
+            found[-1]["beat0"] += [net for net in shared_beat0 if net not in found[-1]["beat0"]]
             print(f"breach query: port {port}: gate {found[-1]['gate']} ({found[-1]['gate_master']}),"
                   f" valid on pin {found[-1]['pin']}{' inverted' if found[-1]['pin_inverted'] else ''}", flush=True)
     except (QueryError, OSError) as error:
@@ -349,7 +403,7 @@ def main():
         names = [name for name, _ in cells]
 
         def tap(nets):
-            net = nearest_tap(netlist, places, nets, centres[cluster], extra_loads)
+            net = nearest_tap(netlist, places, nets, centres[cluster], extra_loads, slacks, args.min_slack)
             extra_loads[net] += 1
             return def_name(net)
 

@@ -69,12 +69,17 @@ eco2-change:
 		$(call run_layout,eco/functional_eco.tcl,$(ECO2_CHANGE_DIR)/change.log,$(FINAL_CHECKS),$(ROUTE_ALLOW)))
 	@grep -E '^eco2: ' $(ECO2_CHANGE_DIR)/change.log
 
+# The round repairs setup to this margin (ns). The clear logic ends behind the control
+# unit's next-state logic, and the metal-only change of xbar_eco3, which can resize
+# nothing, took 0.1 ns from that path where the stepping had left it at +0.015 ns.
+ECO2_SETUP_MARGIN = 0.3
 eco2-round:
 	$(call run_stage,final,$(FINAL_DEF), \
 		$(ECO2_CHANGE_DIR)/$(DESIGN).odb $(ECO2_CHANGE_DIR)/slow.spef $(ECO2_CHANGE_DIR)/fast.spef \
 		$(FUNC_SDC) $(ECO_SCRIPTS) $(LAYOUT_HOOK), \
-		$(call stage_settings,$(ECO_SETTINGS)) $(LAYOUT_VERSION), \
+		$(call stage_settings,$(ECO_SETTINGS)) ECO2_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) $(LAYOUT_VERSION), \
 		STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ECO2_CHANGE_DIR)/$(DESIGN).odb SPEF_DIR=$(ECO2_CHANGE_DIR) \
+		SETUP_MARGIN=$(ECO2_SETUP_MARGIN) \
 		$(call run_layout,eco/timing_eco.tcl,$(FINAL_DIR)/eco.log,$(FINAL_CHECKS),$(ROUTE_ALLOW)))
 	@grep -E '^eco: ' $(FINAL_DIR)/eco.log
 

@@ -44,22 +44,42 @@ ECO3_PLAN = $(ECO3_QUERY_DIR)/breach_plan.txt
 ECO3_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO3_SCRIPTS = $(wildcard eco/metal_eco.tcl eco/read_change.tcl eco/check_change.tcl eco/hold_nets.tcl eco/report_clear_nets.tcl \
 	flow/scripts/read_libraries.tcl flow/scripts/read_corners.tcl flow/scripts/report_corners.tcl \
-	flow/scripts/extract_corners.tcl flow/scripts/check_supplies.tcl)
+	flow/scripts/extract_corners.tcl flow/scripts/extract_def.tcl flow/scripts/check_supplies.tcl)
 # Nets with Metal1 or Metal2 wire within this margin (um) of a cell whose pins move are
 # free to move in the route, as in the stepping's change.
 ECO3_FREE_MARGIN = 1.0
 export ECO3_FREE_MARGIN
 ECO3_SETTINGS = $(ROUTE_SETTINGS) CLOCK_PERIOD ECO3_FREE_MARGIN
 
-.PHONY: eco3 eco3-query eco3-change
+.PHONY: eco3 eco3-net-slack eco3-query eco3-change
 
 eco3: eco2 eco3-synth
-	$(MAKE) --no-print-directory -o final eco3-query eco3-change gds views FLOW_DIR=$(ECO3_DIR) CLOCK_PERIOD=$(ECO_PERIOD)
+	$(MAKE) --no-print-directory -o final eco3-net-slack eco3-query eco3-change gds views FLOW_DIR=$(ECO3_DIR) \
+		CLOCK_PERIOD=$(ECO_PERIOD)
 
+# Setup slack of every net of the stepping, so that the change taps nets that can carry
+# more wire
+ECO3_NET_SLACK = $(ECO3_DIR)/net_slack/net_slack.txt
+eco3-net-slack:
+	$(call run_stage,net_slack,$(ECO3_NET_SLACK), \
+		$(ECO3_START).odb $(ECO2_DIR)/final/slow.spef $(FUNC_SDC) eco/net_slack.tcl flow/scripts/read_libraries.tcl \
+			flow/scripts/read_corners.tcl $(LAYOUT_HOOK), \
+		$(call stage_settings,CLOCK_PERIOD) $(LAYOUT_VERSION), \
+		STAGE_DIR=$(ECO3_DIR)/net_slack INPUT_DB=$(ECO3_START).odb SPEF=$(ECO2_DIR)/final/slow.spef \
+			NET_SLACK=$(ECO3_NET_SLACK) \
+		$(call run_layout,eco/net_slack.tcl,$(ECO3_DIR)/net_slack/net_slack.log,,))
+	@grep -E '^net slack: ' $(ECO3_DIR)/net_slack/net_slack.log
+
+# A tapped net takes a new wire to a spare cluster up to 200 um away and the spare's
+# input. A beat-0 net with 0.05 ns of setup slack fell to -0.65 ns with them, so a tapped
+# net must have 2 ns.
+ECO3_MIN_SLACK = 2.0
 eco3-query:
 	$(call run_stage,query,$(ECO3_PLAN), \
-		$(ECO3_START).v $(ECO3_START).def eco/breach_query.py eco/count_changes.py $(ECO3_LIBERTY),, \
+		$(ECO3_START).v $(ECO3_START).def $(ECO3_NET_SLACK) eco/breach_query.py eco/count_changes.py $(ECO3_LIBERTY), \
+		ECO3_MIN_SLACK=$(ECO3_MIN_SLACK), \
 		python3 eco/breach_query.py --netlist $(ECO3_START).v --def $(ECO3_START).def --liberty $(ECO3_LIBERTY) \
+			--net-slack $(ECO3_NET_SLACK) --min-slack $(ECO3_MIN_SLACK) \
 			--plan $(ECO3_PLAN) --out $(ECO3_QUERY_DIR)/breach_logic.rpt)
 
 # The change is the final stage: no timing round follows, since a round may add or

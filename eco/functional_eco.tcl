@@ -82,9 +82,11 @@ for {set n 0} {$n < 8} {incr n} {
 }
 # Take a register's value from a net with room for one more load
 # The Liberty fanout limit is 8. Where the output net is full, a buffer on it gives the
-# same value.
+# same value. Where no buffer has room either, a new buffer takes over the scan-in load
+# of the output net, because the shift path has slack to spare, and gives its value.
 proc tap {inst} {
-    set best [pin_net $inst Q]
+    set output [pin_net $inst Q]
+    set best $output
     foreach term [$best getITerms] {
         set load [$term getInst]
         if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} {
@@ -95,10 +97,20 @@ proc tap {inst} {
             set best $copy
         }
     }
-    if {[loads $best] >= 8} {
-        error "eco2: no net with room for [$inst getName]"
+    if {[loads $best] < 8} {
+        return $best
     }
-    return $best
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SCD"} {
+            set name eco2_tap_[llength $::added]
+            set copy [add_cell sg13g2_buf_1 $name [place_of [list $inst]] [list A $output]]
+            $term disconnect
+            $term connect $copy
+            puts "eco2: [$inst getName] tapped through $name, which drives [[$term getInst] getName]/SCD"
+            return $copy
+        }
+    }
+    error "eco2: no net with room for [$inst getName]"
 }
 proc loads {net} {
     return [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]]
@@ -323,6 +335,35 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $:
     -output_drc $stage_dir/route_drc.rpt -verbose 1
 log_cells detailed_route
 release_nets $held
+
+# Mend antenna and spacing faults that the route left
+# Diodes go beside the gates with every placed cell locked, and the router then routes
+# the faulty and the diodes' nets again.
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    detailed_route -check_only -output_drc $stage_dir/route_check.rpt -verbose 0
+    set stream [open $stage_dir/route_check.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    puts "eco2: mend round $round: $antennas antenna violations, $markers router violations"
+    if {!$antennas && !$markers} {
+        break
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {$antennas} {
+        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+        log_cells antennas
+    }
+    unlock $locked
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] end] \
+        -output_drc $stage_dir/route_drc.rpt -verbose 1
+}
 check_start_cells routing
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -99,6 +99,25 @@ set held [hold_nets eco3 $touched [expr {round($::env(ECO3_FREE_MARGIN) * $dbu)}
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] end] \
     -output_drc $stage_dir/route_drc.rpt -verbose 1
 release_nets $held
+
+# Mend antenna and spacing faults that the route left
+# Antennas get metal bridges alone, since no cell may be added.
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    detailed_route -check_only -output_drc $stage_dir/route_check.rpt -verbose 0
+    set stream [open $stage_dir/route_check.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    puts "eco3: mend round $round: $antennas antenna violations, $markers router violations"
+    if {!$antennas && !$markers} {
+        break
+    }
+    if {$antennas} {
+        repair_antennas $::env(ANTENNA_DIODE) -jumper_only
+    }
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $::env(ROUTING_LAYERS) -] end] \
+        -output_drc $stage_dir/route_drc.rpt -verbose 1
+}
 check_cells routing
 
 # Check the database, and write it with the touched nets
@@ -106,6 +125,9 @@ set eco_prefix eco3
 source eco/check_change.tcl
 
 # Time the extracted wires
+# The timer needs wires at both corners before the first corner's SPEF is read, and the
+# change has estimated none.
+estimate_parasitics -placement
 extract_corners $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $stage_dir
 report_corners eco3 $stage_dir
 
