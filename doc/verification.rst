@@ -45,7 +45,7 @@ Run                    What it checks
                        cycles after reset, table cleared, outputs at 0 in
                        reset (DR8)
 ``random`` (2 seeds)   mixed random traffic
-``review``             the six cases below, one after another, each from a
+``review``             the seven cases below, one after another, each from a
                        reset; each case also runs alone as ``+test=NAME``
 ``ppd_end``            an unmerged packet that loses a cell keeps its
                        end-of-packet cell (egress A1 A2 A4 B1 B2 on one
@@ -83,11 +83,18 @@ Run                    What it checks
                        cell of another flow inside it counted as a second
                        open packet, and its end-of-packet cell leaves with
                        the old label
+``lost_end_sweep``     a truncated packet that loses its end-of-packet cell
+                       at every output, input and class, while the other
+                       inputs' packets at that output stay open, and a
+                       two-cell packet of another flow that must open in
+                       its place: 128 such packets leave whole, the packet
+                       status of the next flows reads 0 and every output
+                       counts 16 discarded cells
 ====================== =======================================================
 
 The sign-off command takes at most 12 runs, so the four cases of the
-second plan review, ``ppd_sweep`` and ``lost_end`` share the ``review``
-run. The cases
+second plan review, ``ppd_sweep``, ``lost_end_sweep`` and ``lost_end``
+share the ``review`` run. The cases
 also check themselves directly: the egress order and marks of each
 cell, the drop counters and the grant counts are compared with fixed
 values, so a case fails even where the model and the design agree on a
@@ -110,8 +117,12 @@ slot count (31 at output 0), and for the non-real-time class it is
 ``thr_nrt_cell`` at its reset value of 28. Exactly four cells then leave
 each egress before the end-of-packet cell and the next packet arrive, so
 the loss never depends on the cycle in which a slot is freed. The case
-adds about 7,000 cycles. The whole ``review`` run ends after 49,405
-cycles, so it raises its watchdog from 40,000 to 60,000 cycles.
+adds about 7,000 cycles. ``lost_end_sweep`` fills every output with open
+two-cell packets, one from each input and class, and then loses one held
+end-of-packet cell a round at each output, so a wrong input's or class's
+state refuses the next flow. It adds about 5,100 cycles. The whole
+``review`` run ends after 54,489 cycles, so it raises its watchdog from
+40,000 to 65,000 cycles.
 
 ``lost_end`` fails on the output module of release 1.4, which took a cell
 of another flow for a second open packet while a truncated packet waited

@@ -1837,6 +1837,164 @@ module xbar_tb;
       expect_drops(o, drops[o], 2 * PORTS, "sweep");
   endtask
 
+  // Lost end mark at every output, input and class, and the next flow
+
+  localparam int END_RT_FLOW = 760;
+  localparam int END_NRT_FLOW = 761;
+  localparam int NEXT_RT_FLOW = 762;
+  localparam int NEXT_NRT_FLOW = 763;
+
+  ingress_cell lost_ends [2][PORTS][PORTS];
+  ingress_cell next_ends [2][PORTS][PORTS];
+  int end_first [2][PORTS][PORTS];
+  int end_linked [2][PORTS][PORTS];
+  int next_first [2][PORTS][PORTS];
+
+  // Send the end-of-packet cells held back for one round into the full outputs
+  function automatic void send_lost_ends(int cls, int round);
+    for (int o = 0; o < PORTS; o++) begin
+      int port = (round + o) % PORTS;
+      voq[port][o][cls].push_back(lost_ends[cls][port][o]);
+    end
+  endfunction
+
+  // Open a two-cell packet of the next flow behind each lost end mark, and
+  // keep its end-of-packet cell back
+  function automatic void open_next(int cls, int round);
+    int flow = cls == RT ? NEXT_RT_FLOW : NEXT_NRT_FLOW;
+    for (int o = 0; o < PORTS; o++) begin
+      int port = (round + o) % PORTS;
+      next_first[cls][port][o] = uid_count;
+      push_packet(port, o, cls, flow, 2);
+      next_ends[cls][port][o] = voq[port][o][cls].pop_back();
+    end
+  endfunction
+
+  // Check the truncated packet of one input, output and class, and the
+  // packet of the next flow that took its place
+  function automatic bit check_lost_end(int cls, int port, int out);
+    int first = end_first[cls][port][out];
+    int linked = end_linked[cls][port][out];
+    int next = next_first[cls][port][out];
+    int end_label = cls == RT ? 'h0a760 : 'h0a761;
+    int next_label = cls == RT ? 'h0a762 : 'h0a763;
+    string kind = cls == RT ? "real-time" : "non-real-time";
+    string what = $sformatf("%s packets of ig%0d at eg%0d", kind, port, out);
+    bit good = 1;
+
+    for (int uid = first; uid < first + linked; uid++)
+      if (!seen_at.exists(uid)) begin
+        fail($sformatf("%s: cell %0d of the truncated packet never left", what, uid - first + 1));
+        good = 0;
+      end else if (left_eop[uid] || left_beat0[uid][19:0] != end_label) begin
+        fail($sformatf("%s: cell %0d of the truncated packet left with eop %0d and label %05h", what, uid - first + 1, left_eop[uid], left_beat0[uid][19:0]));
+        good = 0;
+      end
+    if (seen_at.exists(first + linked)) begin
+      fail($sformatf("%s: the lost end-of-packet cell left the egress", what));
+      good = 0;
+    end
+    for (int k = 0; k < 2; k++)
+      if (!seen_at.exists(next + k)) begin
+        fail($sformatf("%s: cell %0d of the next flow's packet never left", what, k + 1));
+        return 0;
+      end else if (left_eop[next + k] != k || left_beat0[next + k][19:0] != next_label) begin
+        fail($sformatf("%s: cell %0d of the next flow's packet left with eop %0d and label %05h, expected %0d and %05h", what, k + 1, left_eop[next + k], left_beat0[next + k][19:0], k, next_label));
+        good = 0;
+      end
+    if (seen_at[next + 1] <= seen_at[next]) begin
+      fail($sformatf("%s: the next flow's packet left out of order", what));
+      good = 0;
+    end
+    return good;
+  endfunction
+
+  task automatic run_lost_end_sweep();
+    int count [PORTS];
+    int whole [2] = '{0, 0};
+
+    table_write(END_RT_FLOW, 1, 1, 0, 20'h0a760);
+    table_write(END_NRT_FLOW, 1, 0, 0, 20'h0a761);
+    table_write(NEXT_RT_FLOW, 1, 1, 0, 20'h0a762);
+    table_write(NEXT_NRT_FLOW, 1, 0, 0, 20'h0a763);
+
+    // Raise the non-real-time thresholds so that only the slot count stops a
+    // cell, in both classes alike
+    register_write(REG_THR_NRT, 127);
+    register_write(REG_THR_NRT_CELL, 127);
+
+    // Fill every output with an open packet from each input and class.
+    // Output 0 keeps a slot for replies, so one of its packets links one cell
+    // only.
+    note("every egress held and filled with open packets of flows 760 and 761, one from each input and class");
+    set_ready(1);
+    for (int o = 0; o < PORTS; o++)
+      for (int i = 0; i < PORTS; i++)
+        for (int c = 0; c < 2; c++) begin
+          int length = o == 0 && i == 0 && c == NRT ? 2 : 3;
+          end_first[c][i][o] = uid_count;
+          end_linked[c][i][o] = length - 1;
+          push_packet(i, o, c, c == RT ? END_RT_FLOW : END_NRT_FLOW, length);
+          lost_ends[c][i][o] = voq[i][o][c].pop_back();
+        end
+    wait_sent();
+    for (int o = 0; o < PORTS; o++)
+      if (model.waiting_cells(o) != model.data_capacity(o))
+        fail($sformatf("lost end sweep: eg%0d holds %0d cells after the fill, expected %0d", o, model.waiting_cells(o), model.data_capacity(o)));
+
+    // Lose one end mark at each full output per round, free a slot, and open
+    // a packet of the next flow in its place. The next flow's packets stay
+    // open until the last round, so every other packet state of the output
+    // waits for an end mark, and a read of the wrong input's state refuses
+    // the next flow.
+    for (int o = 0; o < PORTS; o++)
+      count[o] = 1;
+    send_lost_ends(RT, 0);
+    for (int step = 0; step < 2 * PORTS; step++) begin
+      int cls = step < PORTS ? RT : NRT;
+      int round = step % PORTS;
+      string kind = cls == RT ? "real-time" : "non-real-time";
+      note($sformatf("%s round %0d of %0d, eg0 loses the end mark of ig%0d", kind, round + 1, PORTS, round));
+
+      // Free a slot once the end marks are decided, up to 18 cycles after their grant
+      while (!sources_empty())
+        @(negedge clk);
+      wait_cycles(CELL_CYCLES + 5);
+      release_cells(count);
+      open_next(cls, round);
+      if (step + 1 < 2 * PORTS) begin
+        while (!sources_empty())
+          @(negedge clk);
+        send_lost_ends(step + 1 < PORTS ? RT : NRT, (step + 1) % PORTS);
+      end
+    end
+    wait_sent();
+
+    // Let every egress run for a few cell times first, so that no
+    // end-of-packet cell meets a full output while the egress frees a slot
+    note("every egress released, packets of flows 762 and 763 closed");
+    set_ready(0);
+    wait_cells(4);
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < PORTS; i++)
+        for (int o = 0; o < PORTS; o++)
+          voq[i][o][c].push_back(next_ends[c][i][o]);
+    drain();
+
+    // Check that no packet of the next flows still shows as open
+    expect_status(NEXT_RT_FLOW, 0, "lost end sweep, real-time packets of the next flow closed");
+    expect_status(NEXT_NRT_FLOW, 0, "lost end sweep, non-real-time packets of the next flow closed");
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < PORTS; i++)
+        for (int o = 0; o < PORTS; o++)
+          whole[c] += check_lost_end(c, i, o);
+    note($sformatf("packets of the next flow that left whole after a lost end mark: %0d of 64 real-time, %0d of 64 non-real-time", whole[RT], whole[NRT]));
+
+    // Expect one drop per input and class, counted from the reset before the case
+    for (int o = 0; o < PORTS; o++)
+      expect_drops(o, 0, 2 * PORTS, "lost end sweep");
+  endtask
+
   // Reassembly cap and the non-real-time cell threshold
 
   task automatic run_nrt_reserve();
@@ -2200,8 +2358,8 @@ module xbar_tb;
 
   // Each case runs in a process of its own, as in the run selection below
   task automatic run_review();
-    // Six cases, each from a reset, need more than the default watchdog
-    watchdog = 60000;
+    // Seven cases, each from a reset, need more than the default watchdog
+    watchdog = 65000;
     fork run_ppd_end(); join
     restart_case("ppd_sweep");
     fork run_ppd_sweep(); join
@@ -2211,6 +2369,8 @@ module xbar_tb;
     fork run_class_pointers(); join
     restart_case("merge_order");
     fork run_merge_order(); join
+    restart_case("lost_end_sweep");
+    fork run_lost_end_sweep(); join
     restart_case("lost_end");
     fork run_lost_end(); join
   endtask
@@ -2253,6 +2413,7 @@ module xbar_tb;
       "random": fork run_random(); join
       "ppd_end": fork run_ppd_end(); join
       "lost_end": fork run_lost_end(); join
+      "lost_end_sweep": fork run_lost_end_sweep(); join
       "ppd_sweep": fork run_ppd_sweep(); join
       "nrt_reserve": fork run_nrt_reserve(); join
       "class_pointers": fork run_class_pointers(); join
