@@ -228,8 +228,11 @@ stays open and discards the flow's cells until an end-of-packet cell is
 kept. Once its input has sent an end-of-packet cell, the input has no open
 packet for that output and class, so a cell of another flow opens a packet
 as usual and the truncated packet closes without its end mark. The packet
-state keeps one bit for this, set by the last end-of-packet cell of its
-input. Only the flow's own cells then pay for the lost end mark. A beat is
+state needs no bit of its own for this. Its open flag clears at every
+end-of-packet cell of its input, and a state that closed while discarding
+after linked cells still owes its end mark and matches its own flow, which
+a packet that closes in any other way never does. Only the flow's own
+cells then pay for the lost end mark. A beat is
 written only into a slot allocated to its cell, so a dropped cell never
 overwrites a slot in use.
 

@@ -78,7 +78,7 @@ module out_module #(
   logic             state_open    [16];
   logic             state_discard [16];
   logic             state_sent    [16];
-  logic             state_ended   [16];
+  logic             state_live    [16];
   logic [9:0]       state_flow    [16];
   logic [19:0]      state_label   [16];
   logic             state_merge   [16];
@@ -112,7 +112,7 @@ module out_module #(
   logic             early_merge;
   logic [CW-1:0]    early_count;
   logic             early_fits;
-  logic [1:0]       early_busy;
+  logic [1:0]       early_open;
   logic             accept;
   logic             lost;
   logic             purge;
@@ -235,9 +235,9 @@ module out_module #(
     end
   end
 
-  // match the flow against the open packets of its input
+  // match the flow against the live packets of its input
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_match
-    assign match[class_index] = state_open[{leg_source, 1'(class_index)}] &&
+    assign match[class_index] = state_live[{leg_source, 1'(class_index)}] &&
                                 state_flow[{leg_source, 1'(class_index)}] == leg_data[9:0];
   end
 
@@ -311,8 +311,7 @@ module out_module #(
     early_merge   <= state_merge[read_index];
     early_count   <= state_count[read_index];
     early_fits    <= in_slot_valid && (!state_merge[read_index] || 8'(state_count[read_index]) < {1'b0, merge_cap});
-    early_busy    <= {state_open[{in_source, 1'b1}] && !state_ended[{in_source, 1'b1}],
-                      state_open[{in_source, 1'b0}] && !state_ended[{in_source, 1'b0}]};
+    early_open    <= {state_open[{in_source, 1'b1}], state_open[{in_source, 1'b0}]};
   end
 
   // The reassembly total cannot change between a cell's first beat and its
@@ -323,10 +322,10 @@ module out_module #(
 
   // Packet verdict and the cell's own rules. An unmerged packet that lost a
   // cell after linking others still owes its end mark, so its
-  // end-of-packet cell is tried like a cell of an admitted packet. Once its
-  // input has sent an end-of-packet cell, a cell of another flow opens a
-  // packet in its place, because the input has no open packet left there.
-  assign second_open     = !matched && early_busy[new_class];
+  // end-of-packet cell is tried like a cell of an admitted packet. Only a
+  // packet that its input has not ended counts as open against a cell of
+  // another flow.
+  assign second_open     = !matched && early_open[new_class];
   assign queued_before   = matched ? early_count : '0;
   assign packet_admitted = matched ? !early_discard : (!second_open && !threshold_drop);
   assign owed_end        = matched && early_discard && early_sent && in_eop;
@@ -340,7 +339,10 @@ module out_module #(
   assign lost            = !in_reply && packet_admitted && !cell_fits;
   assign purge           = lost && packet_merge && queued_before != '0;
 
-  // update the packet state, keeping it open while an end mark is owed
+  // Update the packet state. Open follows the input, so it clears at every
+  // end-of-packet cell. A state closed while still discarding after linked
+  // cells owes its end mark and stays live for its own flow; a packet that
+  // closes any other way never leaves both bits set.
   assign state_write = decide_data && !second_open;
   assign state_new   = !matched;
   assign count_next  = (accept && packet_merge) ? queued_before + CW'(1) : '0;
@@ -353,7 +355,6 @@ module out_module #(
     logic          open;
     logic          discard;
     logic          sent;
-    logic          ended;
     logic [9:0]    flow;
     logic [19:0]   label;
     logic          merge;
@@ -368,12 +369,10 @@ module out_module #(
         open    <= 1'b0;
         discard <= 1'b0;
         sent    <= 1'b0;
-        ended   <= 1'b0;
       end else if (selected) begin
-        open    <= !in_eop || (!accept && sent_next);
+        open    <= !in_eop;
         discard <= !accept;
         sent    <= sent_next;
-        ended   <= in_eop;
       end
     end
 
@@ -408,7 +407,7 @@ module out_module #(
     assign state_open[index]    = open;
     assign state_discard[index] = discard;
     assign state_sent[index]    = sent;
-    assign state_ended[index]   = ended;
+    assign state_live[index]    = open || (discard && sent);
     assign state_flow[index]    = flow;
     assign state_label[index]   = label;
     assign state_merge[index]   = merge;
@@ -474,7 +473,7 @@ module out_module #(
   end
 
   for (genvar index = 0; index < 16; index++) begin : g_status
-    assign status_hit[index]   = state_open[index] && state_flow[index] == status_flow_held;
+    assign status_hit[index]   = state_live[index] && state_flow[index] == status_flow_held;
     assign status_merge[index] = state_merge[index];
   end
 
