@@ -167,9 +167,10 @@ def find_port(netlist, port, seed):
     new_breach = values[running] & (expected ^ values[valid]) & MASK
     values = netlist.simulate(order, values)
 
-    # The gate that compares the cell with the valid pin
-    # Its output is the breach before the running flag, and one input is the valid flag
-    # itself, so that input can take the valid flag or a grant of beat 0.
+    # The gates that compare the cell with the valid pin
+    # Each output is the breach before the running flag, and one input is the valid flag
+    # itself, so that input can take the valid flag or a grant of beat 0. Repair can
+    # leave copies of the gate, each with some of the loads; every copy is changed.
     compare = (in_cell ^ values[valid]) & MASK
     gates = []
     for net in order:
@@ -183,8 +184,10 @@ def find_port(netlist, port, seed):
                 gates.append((name, net, pin, source, False))
             elif values[source] == ~values[valid] & MASK:
                 gates.append((name, net, pin, source, True))
-    if len(gates) != 1:
-        raise QueryError(f"port {port}: {len(gates)} gates compare the cell with the valid flag")
+    if not gates:
+        raise QueryError(f"port {port}: no gate compares the cell with the valid flag")
+    if len({(netlist.cells[name][0], pin, source, inverted) for name, _, pin, source, inverted in gates}) != 1:
+        raise QueryError(f"port {port}: {len(gates)} gates compare the cell with the valid flag in different ways")
     name, net, pin, source, inverted = gates[0]
 
     # Check the change by simulation
@@ -194,16 +197,20 @@ def find_port(netlist, port, seed):
     grant_beat0 = (beat0 & values[granted]) & MASK
     changed_valid = values[valid] | grant_beat0
     master = netlist.cells[name][0]
-    pins = netlist.cells[name][1]
 
-    def changed_gate(current):
-        inputs = {other: current[net_of] for other, net_of in pins.items() if other != netlist.driver[net][1]
-                  and net_of in current}
-        inputs[pin] = (~changed_valid if inverted else changed_valid) & MASK
-        return eval(netlist.functions[master][netlist.driver[net][1]], {}, inputs) & MASK
+    def changed_gate(gate, output):
+        pins = netlist.cells[gate][1]
+        out_pin = netlist.driver[output][1]
+
+        def evaluate(current):
+            inputs = {other: current[net_of] for other, net_of in pins.items() if other != out_pin
+                      and net_of in current}
+            inputs[pin] = (~changed_valid if inverted else changed_valid) & MASK
+            return eval(netlist.functions[master][out_pin], {}, inputs) & MASK
+        return evaluate
 
     start_values = {leaf: values[leaf] for leaf in leaves}
-    after = netlist.simulate(order, start_values, {net: changed_gate})
+    after = netlist.simulate(order, start_values, {output: changed_gate(gate, output) for gate, output, *_ in gates})
     seen_next = ((beat0 & new_breach) | (~beat0 & (values[seen_net] | new_breach))) & MASK
     if after[sinks[0]] != seen_next:
         raise QueryError(f"port {port}: the breach flag's next value differs from the new breach")
@@ -221,6 +228,7 @@ def find_port(netlist, port, seed):
     return {
         "port": port,
         "gate": name,
+        "gates": [gate for gate, *_ in gates],
         "gate_master": master,
         "gate_output": net,
         "pin": pin,
@@ -442,8 +450,10 @@ def main():
             flipped = f"{base}_grant_or_valid" if output.endswith("_low") else f"{base}_grant_or_valid_low"
             lines += [f"net {flipped}", f"pin {names[used]} A {output}", f"pin {names[used]} Y {flipped}"]
             output = flipped
-        lines.append(f"pin {def_name(item['gate'])} {item['pin']} {output}")
-        report.append(f"port {port}: gate {def_name(item['gate'])} {item['gate_master']} pin {item['pin']}"
+        for gate in item["gates"]:
+            lines.append(f"pin {def_name(gate)} {item['pin']} {output}")
+        report.append(f"port {port}: gate {' '.join(def_name(gate) for gate in item['gates'])} {item['gate_master']}"
+                      f" pin {item['pin']}"
                       f" (was {def_name(item['pin_net'])}), cluster {cluster} at {distance:.0f} um, {recipe},"
                       f" spares {' '.join(names)}, beat 0 from {beat0}, grant from {granted}, valid from {valid},"
                       f" {item['changed_sinks']} of 17 sinks change")
