@@ -64,7 +64,7 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester owns reset; rst_n is static during shift"
 
-# Spare cells (spare_*): 141 clusters of 11 gates and 3 tie cells. Every gate input is
+# Spare cells (spare_*): 138 clusters of 11 gates and 3 tie cells. Every gate input is
 # tied low, so every gate output is constant, and it is left open until a metal-only
 # change uses the gate. With the output open the structure check finds no constant
 # output, and an [[allow]] entry for constant_output spare_* fails it as a name that
