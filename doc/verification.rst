@@ -149,22 +149,23 @@ saturation arm of the output module's drop counter, which needs 65,535
 drops at one output.
 
 The mutant check draws 30 mutants over all modules and 20 more in
-control logic. Its last run caught 30 of 30 in the first draw (one more
-was set aside by the command and redrawn, none proved equivalent) and 19
-of 20 in the control draw (95%). Mutants 97 and 100 stop one packet
-state from recording that its packet has linked a cell (output 1 for
-input 0 in the real-time class, output 6 for input 4 in the
-non-real-time class). They survived before ``ppd_sweep`` was added, and
-the ``review`` run now catches both. The one survivor (104) inverts
-``state_new`` in the enable of a clock gate in front of a reassembly
-queue's count and tail. It changes no output: the registers behind that
-gate are read only for a matched cell of a merged packet that is still
-admitted, and every such packet has had both written by its accepted
-first cell and by each later accepted cell, which the mutant writes too.
-The writes that the mutant loses or adds fall on unmerged packets, which
-never read them, or on packets that are already being discarded. The
-command's own proof did not settle it within its time, so it is listed
-as a survivor.
+control logic. Its last run (base-r12) caught 30 of 30 in the first draw
+(one more was set aside by the command and redrawn, none proved
+equivalent) and 19 of 20 in the control draw (95%). On the output module
+with an end bit in each packet state (run base-r10) two mutants of the
+packet states survived: one read the end bit of the wrong input for the
+real-time class at output 0, and one never closed the non-real-time state
+of input 3 at output 0. ``lost_end_sweep`` was added for them and fails on
+both, and on copies of them at other outputs, inputs and classes. The one
+survivor (104) inverts ``state_new`` in the enable of a clock gate in
+front of a reassembly queue's count and tail. It changes no output: the
+registers behind that gate are read only for a matched cell of a merged
+packet that is still admitted, and every such packet has had both written
+by its accepted first cell and by each later accepted cell, which the
+mutant writes too. The writes that the mutant loses or adds fall on
+unmerged packets, which never read them, or on packets that are already
+being discarded. The command's own proof did not settle it within its
+time, so it is listed as a survivor.
 
 Counters cleared on read
 ------------------------
