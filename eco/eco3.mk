@@ -145,8 +145,9 @@ eco3-cases:
 		--after $(ECO3_START).gds --map $(PLATFORM_DIR)/sg13g2.map --out $(ECO3_CASE_DIR)/masks.rpt, \
 		$(ECO3_CASE_DIR)/masks.out,^FAIL gds layers: [0-9]+ differences outside the metal and via layers)
 	$(call expect_fail,eco3-query-case,python3 eco/breach_query.py --netlist $(ECO3_DIR)/final/$(DESIGN).v \
-		--def $(ECO3_DIR)/final/$(DESIGN).def --liberty $(ECO3_LIBERTY) --plan $(ECO3_CASE_DIR)/plan.txt \
-		--out $(ECO3_CASE_DIR)/breach.rpt,$(ECO3_CASE_DIR)/query.out,^FAIL breach query: port 0: 0 gates compare)
+		--def $(ECO3_DIR)/final/$(DESIGN).def --liberty $(ECO3_LIBERTY) --net-slack $(ECO3_NET_SLACK) \
+		--plan $(ECO3_CASE_DIR)/plan.txt \
+		--out $(ECO3_CASE_DIR)/breach.rpt,$(ECO3_CASE_DIR)/query.out,^FAIL breach query: port 0: no gate compares)
 
 # Picture of the change: spare cells used, the gates rewired and the nets routed again
 ECO3_PICTURE = runs/xbar_eco3_change.png
