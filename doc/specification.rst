@@ -729,7 +729,8 @@ core, 1,934.40 x 2,513.70 um        4,862,501
 =================================== ==============
 
 The cells and macros fill 61.3% of the derivative's core. Release 1.0's
-netlist fills 48.9% of its core of 6,092,238 um2 (run base-r9).
+netlist fills 48.9% of its core of 6,092,238 um2 (run base-r9), and
+48.97% (2,983,036 um2) with the output module of release 1.5.
 
 Macro column and pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -868,33 +869,34 @@ Results
 The derivative passed its whole sign-off at 9.615 ns at the first
 attempt (run compact-r1, run record "Compact derivative closure"), and
 again under the release bars from a clean checkout with the same figures
-(run compact-rel11). The table sets it beside both revisions of release
-1.0.
+(run compact-rel11). With the output module of release 1.5 it was laid
+out again and passed with the figures below (run compact-r2, run record
+"Release 1.5"). The table sets it beside both revisions of release 1.0,
+laid out again in the same release.
 
 ================================ ============ ============ ============
-Figure                           base-r9      eco-r4       compact-r1
+Figure                           base-r12     eco-r6       compact-r2
 ================================ ============ ============ ============
 period                           10 ns        9.615 ns     9.615 ns
 die area (um2)                   6,198,533    6,198,533    4,957,507
-starting utilization             48.9%        48.9%        61.3%
-placed cells                     79,000       79,000       78,759
-cell area                        1.823 mm2    1.823 mm2    1.821 mm2
-wire length                      6.20 m       6.20 m       6.05 m
-worst setup, slow                +1.679 ns    +1.294 ns    +1.271 ns
-worst hold, fast                 +0.050 ns    +0.050 ns    +0.043 ns
-insertion delay, slow            2.161 ns     2.161 ns     2.162 ns
-skew, slow                       0.265 ns     0.265 ns     0.321 ns
-port register spread, slow       0.148 ns     0.148 ns     0.164 ns
-power, workload                  58.0 mW      60.3 mW      59.9 mW
-static IR drop                   0.059%       0.061%       0.041%
+starting utilization             49.0%        49.0%        61.3%
+placed cells                     79,353       79,353       79,433
+cell area                        1.827 mm2    1.827 mm2    1.828 mm2
+wire length                      6.26 m       6.26 m       6.11 m
+worst setup, slow                +1.638 ns    +1.253 ns    +1.361 ns
+worst hold, fast                 +0.042 ns    +0.042 ns    +0.055 ns
+insertion delay, slow            2.215 ns     2.215 ns     2.311 ns
+skew, slow                       0.289 ns     0.289 ns     0.316 ns
+port register spread, slow       0.113 ns     0.113 ns     0.139 ns
+power, workload                  58.2 mW      60.5 mW      60.4 mW
+static IR drop                   0.049%       0.050%       0.040%
 DRC markers                      0            0            0
-flow and sign-off run time       50 min       47 min       50 min
 ================================ ============ ============ ============
 
 Insertion delay and skew are the project's clock report, and the port
 register spread is the sign-off command's. The derivative's worst setup
-path is a scheduler path, and the table read keeps +1.395 ns in the
-flow's own timing of the routed layout.
+path is the table read, and the scheduler keeps +1.598 ns in the flow's
+own timing of the routed layout.
 
 Fast speed grade
 ----------------
@@ -1083,50 +1085,52 @@ Clock and power
 
 The tree keeps release 1.0's trunk and branch. Power scales with the clock,
 from 58.0 mW at 10 ns to about 58.0 x 1.25 = 72.5 mW, and the workload
-measured 72.9 mW (run fast-r1). The static drop grows with it to 0.070%,
-far under the limit of 3%.
+measured 72.9 mW (run fast-r1) and 72.5 mW on the layout of release 1.5
+(run fast-r2). The static drop grows with it to 0.069%, far under the
+limit of 3%.
 
 Results
 ~~~~~~~
 
 The grade passed its whole sign-off at 8.0 ns at its first whole run
 (run fast-r1, 29 checks, DRC and LVS included, run record "Fast speed grade
-closure"). The table sets it beside both revisions of release 1.0 and the
-derivative.
+closure"). With the output module of release 1.5 it was laid out again
+and passed with the figures below (run fast-r2, run record "Release 1.5").
+The table sets it beside both revisions of release 1.0 and the
+derivative, laid out again in the same release.
 
 ================================ ============ ============ ============ ============
-Figure                           base-r9      eco-r4       compact-r1   fast-r1
+Figure                           base-r12     eco-r6       compact-r2   fast-r2
 ================================ ============ ============ ============ ============
 period                           10 ns        9.615 ns     9.615 ns     8.0 ns
 setup uncertainty                0.3 ns       0.3 ns       0.3 ns       0.24 ns
-worst setup, sign-off, slow      +1.679 ns    +1.294 ns    +1.271 ns    +0.164 ns
-label table read                 +1.742 ns    +1.357 ns    +1.395 ns    +0.174 ns
-scheduler iteration              +1.863 ns    +1.478 ns    +1.245 ns    +0.237 ns
-reset release                    +2.077 ns    +1.692 ns    +2.537 ns    +1.830 ns
-cell buffer read                 +2.456 ns    +2.071 ns    +1.972 ns    +0.387 ns
-ports in                         +2.165 ns    +1.973 ns    +1.633 ns    +1.042 ns
-ports out                        +3.125 ns    +2.913 ns    +3.053 ns    +1.719 ns
-worst hold, sign-off, fast       +0.050 ns    +0.050 ns    +0.043 ns    +0.042 ns
-insertion delay, slow            2.161 ns     2.161 ns     2.162 ns     2.136 ns
-skew, slow                       0.265 ns     0.265 ns     0.321 ns     0.448 ns
-table offset, slow               0.175 ns     0.175 ns     0.191 ns     0.439 ns
-port register spread, slow       0.148 ns     0.148 ns     0.164 ns     0.105 ns
-power, workload                  58.0 mW      60.3 mW      59.9 mW      72.9 mW
-static IR drop                   0.059%       0.061%       0.041%       0.070%
-placed cells                     79,000       79,000       78,759       79,892
-cell area                        1.823 mm2    1.823 mm2    1.821 mm2    1.832 mm2
-wire length                      6.20 m       6.20 m       6.05 m       6.40 m
+worst setup, sign-off, slow      +1.638 ns    +1.253 ns    +1.361 ns    +0.112 ns
+label table read                 +1.638 ns    +1.253 ns    +1.361 ns    +0.176 ns
+scheduler iteration              +1.973 ns    +1.588 ns    +1.598 ns    +0.112 ns
+reset release                    +2.974 ns    +2.589 ns    +2.582 ns    +1.266 ns
+cell buffer read                 +2.434 ns    +2.049 ns    +1.898 ns    +0.509 ns
+ports in                         +2.089 ns    +1.897 ns    +2.061 ns    +1.052 ns
+ports out                        +3.154 ns    +2.942 ns    +2.958 ns    +2.032 ns
+worst hold, sign-off, fast       +0.042 ns    +0.042 ns    +0.055 ns    +0.045 ns
+insertion delay, slow            2.215 ns     2.215 ns     2.311 ns     2.259 ns
+skew, slow                       0.289 ns     0.289 ns     0.316 ns     0.448 ns
+table offset, slow               0.148 ns     0.148 ns     0.186 ns     0.434 ns
+port register spread, slow       0.113 ns     0.113 ns     0.139 ns     0.147 ns
+power, workload                  58.2 mW      60.5 mW      60.4 mW      72.5 mW
+static IR drop                   0.049%       0.050%       0.040%       0.069%
+placed cells                     79,353       79,353       79,433       79,966
+cell area                        1.827 mm2    1.827 mm2    1.828 mm2    1.834 mm2
+wire length                      6.26 m       6.26 m       6.11 m       6.28 m
 DRC markers                      0            0            0            0
-flow and sign-off run time       50 min       47 min       50 min       45 min
 ================================ ============ ============ ============ ============
 
-The per-group rows are the flow's own extracted timing of each routed
-layout at its period (route stage, slow corner), with eco-r4 timed on the
-base layout at 9.615 ns. Insertion delay, skew and the table offset are the
-project's clock report, without derates. The offset of the other layouts is
-what their trees gave unasked. The port register spread and everything
-else are the sign-off command's. The grade's flow took 5 minutes to GDS
-and views and its sign-off run 40 minutes.
+The per-group rows are the flow's own extracted timing of each final
+layout at its period (slow corner), with eco-r6 timed on the base layout
+at 9.615 ns. Insertion delay, skew and the table offset are the project's
+clock report, without derates. The offset of the other layouts is what
+their trees gave unasked. The port register spread and everything else
+are the sign-off command's. The grade's worst setup path at sign-off is a
+scheduler iteration, with the table read 64 ps behind it.
 
 Functional ECO: counters cleared on read
 ----------------------------------------
@@ -1136,7 +1140,7 @@ its 17 status counters are cleared when they are read. A control processor
 that polls them then gets the events of each interval, and a counter
 reaches its stop at 65535 only if that many events fall between two reads.
 The change is a functional ECO on the routed database of the ECO revision
-(run eco-r4, 79,009 instances), and the result is the level ``xbar_eco2``.
+(run eco-r6, 79,362 instances), and the result is the level ``xbar_eco2``.
 Release 1.0, its ECO revision, the compact derivative and the fast speed
 grade keep their function, RTL, testbench and layouts.
 
@@ -1188,40 +1192,46 @@ database in these steps:
    to state 3 at that edge and at no other, so with the state at 2 the next
    value of state bit 0 is 1 exactly in phase 11. Every tapped register
    output gets one load, from a buffered copy where the output is full.
+   Where no copy has room either (state bit 2), a new buffer takes over
+   the output's scan-in load and gives the value, since the shift path has
+   slack to spare.
 3. Put a 2-input multiplexer (bits that the increment can set) or a
    forcing gate (every other bit) in front of each counter bit's D pin, on
    the counter flip-flop's own place.
 4. Legalize the new cells with every start cell locked, buffer the 17
    clear nets by repair of slew, capacitance and fanout on those nets
    alone (every other net and cell held), and legalize again.
-5. Route again the nets that a new cell uses, with every other wire held,
-   then fill, check and extract.
+5. Route again the nets that a new cell uses, with every other wire held.
+   Up to three mend rounds follow for antenna and route faults: diodes
+   beside the gates with every placed cell locked, then the router again.
+   Then fill, check and extract.
 
 A timing round (``eco/timing_eco.tcl``) then reads the parasitics
 extracted after the change, since the start's hold none of the new nets,
-and repairs only a miss. The change adds 382 cells: 250 gates, 64
-multiplexers, 12 inverters and 56 clear-net buffers, which is 0.48% of the
-start's instances against the limit of 4%. The round adds none.
+and repairs setup up to a margin of 0.3 ns. The metal-only change of
+``xbar_eco3`` can resize nothing and took 0.1 ns from the clear paths in a
+first plan, so the stepping keeps that margin. The change adds 369 cells:
+250 gates, 64 multiplexers, 12 inverters, one tap buffer and 42 clear-net
+buffers, which is 0.46% of the start's instances against the limit of 4%.
+The round found +0.763 ns and adds none.
 ``make eco2-count`` counts both steps from their DEFs against the start.
 
-All 17 counters stand within about 0.7 mm of the decode, because the
+All 17 counters stand within about 0.6 mm of the decode, because the
 placer put them beside the control unit's read multiplexer, where the plan
 had assumed 2 to 3 mm for the drop counters. The clear paths have the whole
 period less the uncertainty, 9.615 - 0.3 = 9.315 ns, between two registers
 of equal clock arrival. The longest starts at the phase register and runs
-through the buffered phase decode of the state register's next value
-(3.9 ns), the clear decode (1.9 ns) and two or three clear-net buffers to
-a counter's multiplexer, and meets the slow corner with +1.499 ns after
-extraction. The clear nets' slew, capacitance and slack are reported for
+through the buffered phase decode of the state register's next value, the
+clear decode and two or three clear-net buffers to a counter's
+multiplexer, and meets the slow corner with +0.763 ns after extraction. The clear nets' slew, capacitance and slack are reported for
 every counter (``clear_nets_eco2.rpt`` of the change stage).
 
 Only the nets that a new cell uses are routed again, and every other wire
 is held as special wiring during the route. A net with wire on Metal1 or
 Metal2 over a new cell, or within 1 um of one, is left free, because the
 new cell's pins need that room: with every wire held the route ended with
-345 shorts and spacing faults. Of the 777 nets left free, the router moved
-161 (12 of them clock leaf nets, whose buffers and sinks stay as they
-are).
+345 shorts and spacing faults in release 1.4. 3,052 nets are left free
+beside the new cells and the spare cells.
 
 Frozen rules and checks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1280,21 +1290,20 @@ Points                                          Count
 grid points over the core                       154
 channel ends                                    8
 dropped with no free place beyond a macro       0
-dropped with no standard cell within 200 um     12
+dropped with no standard cell within 200 um     15
 dropped within 50 um of a kept point            9
-clusters                                        141
+clusters                                        138
 =============================================== ========
 
-That makes 141 x 14 = 1,974 spare cells. With the counters' change (382
-cells) the stepping changes 2,356 of eco-r4's 79,009 instances, 2.98%
-against the limit of 4%, which leaves 804 instances for a later timing
-round. The plan's estimate was about 125 clusters and 1,600 cells; the
+That makes 138 x 14 = 1,932 spare cells on the layout of release 1.5.
+With the counters' change (369 cells) the stepping changes 2,301 of
+eco-r6's 79,362 instances, 2.90% against the limit of 4%, which leaves
+873 instances for a later timing round. The plan's estimate was about 125 clusters and 1,600 cells; the
 channel ends and the tie cells (3, not 2, a cluster) make the difference.
 
 ``make eco2-spares`` measures the set on the final DEF: the largest
-distance from a standard cell to its nearest cluster is 207.5 um (a cell at
-the north-west corner), the 99th percentile 184.2 um and the median 95.2
-um. A change through one spare at 200 um adds two wire legs of about 200
+distance from a standard cell to its nearest cluster is 207.5 um, the
+99th percentile 184.5 um and the median 95.1 um. A change through one spare at 200 um adds two wire legs of about 200
 um and the spare's own delay, about 0.4 to 0.6 ns at the slow corner, which
 the changed path must have as slack. The report also gives the clusters
 by region (the picture ``runs/xbar_eco2_spares.png`` marks them).
@@ -1346,7 +1355,8 @@ Method (``eco/breach_query.py``, ``eco/metal_eco.tcl``, ``make eco3``):
    8,192 random vectors on its leaves (registers and ports); the gate
    sought is the one whose output is the comparison of the expected cell
    with the valid flag, or its complement, and one of whose inputs carries
-   the valid flag or its complement. Exactly one gate a port must match.
+   the valid flag or its complement. Every gate that matches is changed,
+   and all of a port's gates must compare in the same way.
 2. Check the change on the same vectors: with that input taking the new
    function, the breach flag's next value must be the new breach, and
    every sink of the cone must change only where a grant of beat 0 went
@@ -1355,62 +1365,66 @@ Method (``eco/breach_query.py``, ``eco/metal_eco.tcl``, ``make eco3``):
    one of two recipes: an ``a21oi`` and an inverter, or two ``nand2``
    gates from the valid flag's complement. A cluster serves two ports.
    Tap the beat 0, grant and valid nets at a driver with room for one
-   more load under the fanout limit of 8.
+   more load under the fanout limit of 8 and with 2 ns of setup slack in
+   the stepping (``make eco3`` writes every net's slack first), or at the
+   one with the most slack where none has 2 ns.
 4. Apply the plan to the final database of ``xbar_eco2``: move the pins,
    check that no cell was added, removed, moved or resized (fill
    included), destroy the wires of the touched nets and route them again
-   with every other wire held, then check and extract.
+   with every other wire held, mend any antenna fault with metal bridges
+   and any route fault by routing again, then check and extract.
 
 No cell is added, removed, moved or resized, no buffer and no antenna
 diode is added, and logic that the change leaves without a load stays in
 place.
 
 In the stepping's routed netlist each port's comparison gate is an
-``sg13g2_xnor2_1`` with the valid flag on pin A. The plan (run eco3-r1)
-takes these clusters, by Manhattan distance from the gate to the
-cluster's centre:
+``sg13g2_xnor2_1`` (``sg13g2_xor2_1`` at port 6, whose valid input is
+inverted), with the valid flag on pin A (pin B at port 7). Port 0 has two
+copies of its gate on the same inputs, each with some of the loads, and
+both are changed. A tapped net must have 2 ns of setup slack in the
+stepping, because a beat 0 net of 0.05 ns fell to -0.65 ns under the new
+wires in a first plan; the query therefore also takes the nets outside a
+port's cone that decode beat 0 from the phase registers alone. Port 6 has
+one grant net, with 1.98 ns, which is taken. The plan
+(run eco3-r2) takes these clusters, by Manhattan distance from the gate to
+the cluster's centre:
 
 ======= =========== ======== ========================================
 Port    Cluster     Distance Recipe
 ======= =========== ======== ========================================
-0       spare_028   93 um    a21oi and inverter
-1       spare_028   51 um    two nand2
-2       spare_027   148 um   a21oi and inverter
-3       spare_041   85 um    a21oi and inverter
-4       spare_041   113 um   two nand2
-5       spare_027   156 um   two nand2
-6       spare_014   233 um   a21oi and inverter
-7       spare_040   222 um   a21oi and inverter
+0       spare_041   96 um    a21oi and inverter
+1       spare_028   114 um   a21oi and inverter
+2       spare_028   7 um     two nand2 and inverter
+3       spare_041   16 um    two nand2 and inverter
+4       spare_040   167 um   a21oi and inverter
+5       spare_027   194 um   a21oi and inverter
+6       spare_027   191 um   two nand2 and inverter
+7       spare_040   214 um   two nand2
 ======= =========== ======== ========================================
 
-That is 72 edits: 16 spare cells used (5 ``sg13g2_a21oi_2``, 5
-``sg13g2_inv_2``, 6 ``sg13g2_nand2_2``), 8 gates with one pin moved and 50
-nets with new or changed pins, all routed again. The 83 nets with Metal1 or
-Metal2 wire within 1 um of the 24 cells whose pins move are free to move in
-the route, since the spares were placed before the stepping's route and
-its wires run over their pins; with every other net held the route kept
-two Metal2 spacing faults through 23 iterations and was stopped (eco3-t1). The router
-moved 4 of the 83: two clock leaf nets (``clknet_leaf_20_clock_west_net_1``
-and ``clknet_leaf_571_clock_trunk_net_1``), one net of the scan enable
-tree and one drop counter bit of output 1. Route and antenna checks are
-clean.
+That is 82 edits: 19 spare cells used (4 ``sg13g2_a21oi_2``, 7
+``sg13g2_inv_2``, 8 ``sg13g2_nand2_2``), 9 gates with one pin moved and 50
+nets touched, all routed again. The 92 nets with Metal1 or Metal2 wire
+within 1 um of the 28 cells whose pins move are free to move in the
+route, since the spares were placed before the stepping's route and its
+wires run over their pins; with every other net held the route kept two
+Metal2 spacing faults through 23 iterations in release 1.4 (eco3-t1). Up
+to three mend rounds follow the route, with metal bridges alone for an
+antenna fault, and none was needed. Route and antenna checks are clean.
 
 On the parasitics extracted from the changed database the design's worst
-setup slack at the slow corner is +1.163 ns (from +1.289 ns), and it now
-runs through a changed net: the beat 0 decode that feeds ports 0 and 1.
-Hold is +0.286 ns at the slow corner and +0.066 ns at the fast one, as
-before. Over the 34 changed nets the worst figures are a setup slack of
-+1.163 ns, hold slacks of +0.824 ns (slow) and +0.266 ns (fast), a slew
-of 1.168 ns at the slow corner (against the Liberty limit of 2.507 ns)
-and 0.185 pF. The tapped nets carry the long legs to the spares: the beat
-0 decode net that serves ports 2 to 7 has 0.184 pF. The change stage
-writes them net by net (``changed_nets.rpt``). The whole sign-off of
-``xbar_eco3`` (run eco3-r1, SIGNOFF PASS, 30 checks), with the limits'
-0.289 ns of uncertainty and its own extraction, finds the worst setup
-path at the slow corner in a breach counter, ``phase[1]`` to
-``u_ig4.errors[0]``, at +1.235 ns (+1.293 ns in the stepping), +3.529 ns
-at the fast corner, and hold at +0.050 ns at the fast corner, as in the
-stepping.
+setup slack at the slow corner is +0.715 ns (+0.763 ns in the stepping).
+Hold is +0.279 ns at the slow corner and +0.030 ns at the fast one, as in
+the stepping. Over the 38 changed nets the worst figures are a setup slack
+of +1.009 ns, a slew of 1.614 ns at the slow corner (against the Liberty
+limit of 2.507 ns) and 0.252 pF. The change stage writes them net by net
+(``changed_nets.rpt``). The whole sign-off of ``xbar_eco3`` (run eco3-r2,
+SIGNOFF PASS, 30 checks), with the limits' 0.289 ns of uncertainty and
+its own extraction, finds the worst setup path at the slow corner in a
+breach counter, ``phase[3]`` to ``u_ig0.errors[0]``, at +0.716 ns (+0.764
+ns on the same path in the stepping, run eco2-r3), and hold at +0.042 ns
+at the fast corner, as in the stepping.
 
 Frozen rules. ``signoff/xbar_eco3.toml`` starts its frozen table from the
 final DEF of ``xbar_eco2`` and keeps ports, pins, pin order, outline, clock

@@ -15,7 +15,11 @@ and the level ``xbar_eco3``, the stepping with an unused grant counted as
 a contract breach, made in metal and vias alone through those spare cells
 (eco3-r1). The whole ``make signoff`` of release 1.4 under the release bars
 gave SIGNOFF PASS for all six levels from a clean clone of c9e434b
-(base-rel14 to eco3-rel14), so release 1.4 is closed.
+(base-rel14 to eco3-rel14), so release 1.4 is closed. Release 1.5 lays all
+six levels out again with the output module's rule for a truncated packet
+that lost its end mark, and with the flow's extraction made as sign-off
+makes it (base-r12 to eco3-r2). Its whole ``make signoff`` under the
+release bars has not run, so release 1.5 is not closed.
 
 This record keeps the figures of each level with the run that made it, and
 the detail behind the short items of the README. The runs themselves are
@@ -58,6 +62,12 @@ described in the records named below.
        ``--release`` (c9e434b)
      - "Functional ECO of the 104 MHz stepping", "Metal-only change of the
        104 MHz stepping", "Release 1.4"
+   * - 1.5
+     - all six levels laid out again
+     - base-r12, eco-r6, compact-r2, fast-r2, eco2-r3 and eco3-r2 with
+       ``--record`` (82299f8 and later commits that change no make input);
+       no run with ``--release``
+     - "Release 1.5"
 
 Where the figures come from
 ---------------------------
@@ -474,8 +484,73 @@ Closed work
   SIGNOFF PASS for all six configurations with the record check passing,
   in 184 minutes (base-rel14 to eco3-rel14, run record "Release 1.4").
 
+Release 1.5
+-----------
+
+Release 1.5 changes the output module's rule for a truncated packet that
+lost its end mark (Interface page, "Packets, admission and queues") and
+lays all six levels out again with it, with the flow's extraction made as
+sign-off makes it. Each level passed its whole sign-off with ``--record``
+on the layouts of commit f249ed3 (run record "Release 1.5"):
+
+============================ =========== =========== =========== =========== =========== ===========
+Figure                       base-r12    eco-r6      compact-r2  fast-r2     eco2-r3     eco3-r2
+============================ =========== =========== =========== =========== =========== ===========
+period (ns)                  10          9.615       9.615       8.0         9.615       9.615
+setup slack, slow (ns)       +1.638      +1.253      +1.361      +0.112      +0.764      +0.716
+hold slack, fast (ns)        +0.042      +0.042      +0.055      +0.045      +0.042      +0.042
+synthesized cells            60,690      60,690      60,725      60,689      60,920      60,874
+placed cells                 79,353      79,353      79,433      79,966      81,654      81,654
+wire length (m)              6.26        6.26        6.11        6.28        6.29        6.30
+power, workload (mW)         58.2        60.5        60.4        72.5        60.5        60.6
+static IR drop               0.049%      0.050%      0.040%      0.069%      0.050%      0.050%
+checks passed                29          30          29          29          30          30
+============================ =========== =========== =========== =========== =========== ===========
+
+The stepping adds 369 cells for the counters and 1,932 spare cells in 138
+clusters (2,301 of eco-r6's 79,362 instances, 2.90% of 4%), and the
+metal-only change uses 19 spare gates of 4 clusters, with 61 nets routed
+again and no cell added, removed, resized or moved. The first-beat latency
+is 8 cycles for one lookup in a cell time and up to 15 with eight, which
+misses the requirement (see "Open items").
+
 Open items
 ----------
+
+Release 1.5 whole run
+   ``make signoff SIGNOFF_FLAGS=--release`` has not run on a clean clone for
+   release 1.5, so the rebuild of all six layouts to the same DEFs and the
+   release bars are not shown for it. Each level passed its whole sign-off
+   with ``--record`` (base-r12 to eco3-r2, run record "Release 1.5").
+
+First-beat latency
+   The requirement is 8 cycles for an uncontended unmerged cell, where only
+   the output and the egress port count as contention. The label table has
+   one port, which serves the lookups of a cell time one a cycle in port
+   order, so a cell leaves after 8 + k cycles when k lower-numbered ports
+   are looked up in its cell time, up to 15 at the rated load of eight
+   cells per cell time. The pipeline has no stage to spare, and meeting the
+   bound at that load takes eight table reads in one cycle, which the nine
+   macros of the floorplan do not hold (row ``xbar-first-beat-latency`` of
+   ``signoff/pending``; design review DR4).
+
+Truncated packet taken over by another flow
+   A packet that lost its end-of-packet cell closes without its end mark
+   once a cell of another flow of its input opens a packet for the same
+   output and class. The framer then sees the truncated flow's next packet
+   follow its last cell on the label with no end mark in between. Until
+   then, its flow's cells are discarded until one of its end-of-packet
+   cells is kept, and the packet status of its flow stays set, so step 2 of
+   "Merging a flow onto a label in use" waits for that end mark.
+
+Counter read edge in the reference model
+   The reference model of the first four levels takes a counter's value for
+   a register read when the control cell is decided, in phase 4, where the
+   block takes it at the edge that ends phase 11 of the next cell time. A
+   cell discarded in between is in the block's reply and not in the
+   model's, so ``+test=random +seed=8`` fails with a counter one higher than
+   expected. No run of the list meets the case. The models of ``xbar_eco2``
+   and ``xbar_eco3`` take the value at the block's edge.
 
 Extra DRC rules
    The sign-off runs leave out the kit's extra DRC rules, as a release of
@@ -486,8 +561,9 @@ Extra DRC rules
    record "Extra DRC rules"). The GDS of ``xbar_eco2`` that eco2-extra read
    had no spare cells; in release 1.4 the rules ran on the GDS of
    ``xbar_eco2`` with its spare cells and on that of ``xbar_eco3`` (runs
-   eco2s-extra and eco3-extra, 81 minutes each), with no marker. Density
-   after fill was not run on any layout.
+   eco2s-extra and eco3-extra, 81 minutes each), with no marker. Neither
+   the extra rules nor density after fill ran on the layouts of release
+   1.5, and density after fill ran on no layout.
 
 Release bars in release 1.2
    ``make signoff SIGNOFF_FLAGS=--release`` was not run as a whole for
@@ -523,7 +599,11 @@ Wires moved by the stepping's routes
    ``clknet_leaf_571_clock_trunk_net_1``, ``scan_en_tree_1759`` and
    ``u_out1.drops[14]``). With all of them held the route kept two Metal2
    spacing faults through 23 iterations (eco3-t1). The clock reports of the
-   stepping equal that of the ECO revision to 1 ps.
+   stepping equal that of the ECO revision to 1 ps. On the layouts of
+   release 1.5 the stepping's change leaves 3,052 nets free beside its new
+   cells and the spare cells, and the router moved the wires of 615 of
+   them; the metal-only change leaves 92 free beside the 28 cells whose
+   pins move, and the router moved the wires of 11 of those.
 
 Limits heading of ``xbar_eco3``
    The heading comment of the locked limits of ``xbar_eco3`` calls the
@@ -551,11 +631,12 @@ Stop cases of the stepping
 
 Size
    The design is about two and a half times the specification's size of
-   32,000 cells, even at the smallest slot count. 79,000 cells are placed
-   (78,759 in the derivative, 79,892 in the fast grade), over the ceiling of
-   64,000 in the specification's limits. The sign-off size check holds only
-   the synthesized count to it (60,386, and 60,543 in the grade synthesized
-   at 8.0 ns). The item stands in ``signoff/pending``. The plan did not count
+   32,000 cells, even at the smallest slot count. 79,353 cells are placed
+   in release 1.5 (79,433 in the derivative, 79,966 in the fast grade and
+   81,654 in the stepping with its spare cells), over the ceiling of 64,000
+   in the specification's limits. The sign-off size check holds only the
+   synthesized count to it (60,690, 60,725 in the derivative and 60,689 in
+   the grade). The item stands in ``signoff/pending``. The plan did not count
    the packet states per input and class (800 flip-flops in each output
    module) or the 800 clock gates of the descriptor files, and of the 22,274
    cells that the layout adds it counted 3,860. The specification's unit
@@ -566,13 +647,14 @@ Scan chains
    The scan chains are 20, not the 16 of the plan, for the same reason.
 
 Routing overflow
-   Global routing of release 1.0 leaves 2 gcell edges over the adjusted
-   capacity (none over the real track count) in the crossbar column, and
-   that of the fast grade 5. The derivative leaves none.
+   Global routing of release 1.5 leaves 4 gcell edges over the adjusted
+   capacity (none over the real track count) in ``xbar``, 1 in the
+   derivative and none in the fast grade (2, none and 5 in release 1.4).
 
 Fast grade margins
-   The fast grade's margins are thin by design, with +0.164 ns of setup on
-   the table read and +0.042 ns of hold at sign-off (fast-r1). Its table
+   The fast grade's margins are thin by design, with +0.112 ns of setup on
+   a scheduler iteration (+0.176 ns on the table read in the flow) and
+   +0.045 ns of hold at sign-off (fast-r2). Its table
    offset is one delay cell above the plan's sizing of 0.34 ns, because
    without it the read missed by 5 ps at the tree's estimate.
 
@@ -585,9 +667,10 @@ Frozen check
    from the base netlist (ports, netlist, logic, clock tree), and the
    project's own ``eco/frozen_layout.py`` holds the outline, pins, pin order,
    macros and grid (run record "Timing ECO at 104 MHz"). It was tried again
-   for release 1.3 (run folder frozen-try13) and again for release 1.4
-   (run folder eco-frozen-try, with pins, pin order, outline and placement
-   kept) with the same message, twice in release 1.4's sessions. The
+   for release 1.3 (run folder frozen-try13), again for release 1.4 (run
+   folder eco-frozen-try, with pins, pin order, outline and placement kept)
+   with the same message, twice in release 1.4's sessions, and once more in
+   release 1.5, where the ECO round again changed no cell. The
    stepping's check starts from the ECO revision's final DEF, which differs
    from its own, and passes with pins, pin order, outline, clock tree and
    placement kept; that of ``xbar_eco3`` starts from the stepping's final

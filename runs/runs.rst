@@ -85,6 +85,26 @@ compact-rel14 c9e434b  SIGNOFF PASS     +1.271   0.000    +0.043 0        0    1
 fast-rel14    c9e434b  SIGNOFF PASS     +0.164   0.000    +0.042 0        0    1.83       79,892
 eco2-rel14    c9e434b  SIGNOFF PASS     +1.293   0.000    +0.050 0        0    1.85       81,356
 eco3-rel14    c9e434b  SIGNOFF PASS     +1.235   0.000    +0.050 --       0    1.85       81,356
+base-r10      38bdf85  SIGNOFF PASS     +1.465   0.000    +0.039 0        0    1.84       79,777
+fast-p3       tree     route, slack     +0.158   --       -0.026 0        0    --         --
+eco2-t6       tree     ECO change       --       --       --     --       --   --         --
+eco2-t7       tree     ECO change       --       --       --     0        1    --         --
+eco3-t2       tree     ECO change       -0.651   -64.386  +0.050 --       1    --         --
+fast-p4       38bdf85  route, slack     +0.111   0.000    +0.135 0        0    --         --
+compact-p1    38bdf85  route, slack     +1.449   0.000    +0.044 0        0    --         --
+eco3-t3       tree     ECO change       --       --       --     --       0    --         --
+eco3-t4       tree     ECO change       -0.081   -0.343   +0.028 --       0    --         --
+eco2-p3       8132ef7  ECO round        +0.411   0.000    +0.028 0        0    --         --
+eco3-p2       8132ef7  ECO change       +0.396   0.000    +0.028 --       0    --         --
+eco-r5        8132ef7  20 checks, stop  +1.080   0.000    +0.039 0        --   1.84       79,777
+base-r11      6547f8a  16 checks, stop  +1.465   0.000    +0.039 0        --   1.84       79,777
+eco3-t5       82299f8  breach query     --       --       --     --       --   --         --
+base-r12      82299f8  SIGNOFF PASS     +1.638   0.000    +0.042 0        0    1.83       79,353
+eco-r6        82299f8  SIGNOFF PASS     +1.253   0.000    +0.042 0        0    1.83       79,353
+compact-r2    82299f8  SIGNOFF PASS     +1.361   0.000    +0.055 0        0    1.83       79,433
+fast-r2       82299f8  SIGNOFF PASS     +0.112   0.000    +0.045 0        0    1.83       79,966
+eco2-r3       f249ed3  SIGNOFF PASS     +0.764   0.000    +0.042 0        0    1.85       81,654
+eco3-r2       f249ed3  SIGNOFF PASS     +0.716   0.000    +0.042 --       0    1.85       81,654
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -141,6 +161,10 @@ Records:
 - Release 1.3, run base-rel13: the whole ``make signoff`` of release 1.3
   under the release bars, from a clean clone, which failed the lock on
   ``xbar`` and stopped.
+- Release 1.5, runs base-r10 to eco3-r2: the output module's rule for a
+  truncated packet, the extraction made as sign-off makes it, the
+  stepping's and the metal-only change's scripts on the new netlists, and
+  the whole sign-off of the six levels laid out again.
 
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
@@ -187,6 +211,18 @@ worst path of the clock ``clk`` has +1.500 ns at 10 ns and +1.240 ns at
 timed by the flow alone, and eco-r1 ran eight checks of the ECO
 configuration, of which ``frozen`` stopped on its start DEF (see the
 record).
+
+In release 1.5, base-r10 to base-r11 and the runs between them are the
+layouts of the output module with an end bit in each packet state, which
+is not released; base-r12 to eco3-r2 are those of the released one.
+fast-p3, fast-p4 and compact-p1 ran the sign-off command's ``slack``
+check alone, and fast-p3's figures are those of the router's own
+extraction, before the flow extracted as sign-off does. The eco2 and eco3
+trials are timed by the flow; eco2-t7, eco3-t2 and eco3-t3 stopped on
+their stage checks (antenna and route faults, a timer read error), eco3-t5
+in the breach query. eco-r5 and base-r11 were stopped, eco-r5 after 20
+checks when the bench gained ``lost_end_sweep``, and base-r11 after 16
+when the target check found the starting utilization at 49.2%.
 
 base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
 area of trial-64 is the synthesized cell area without macros, taken from
