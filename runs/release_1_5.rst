@@ -197,7 +197,7 @@ The CI run of f249ed3 on a clean clone with an empty home folder passed
 metal-only change's query case first failed for the wrong reason, because
 it did not pass the new net slack file; fixed in fc585eb, it fails as it
 should. CI on a clean clone of fc585eb passed 25 of 25 steps in 12
-minutes, beside eco3-r2.
+minutes, beside eco3-r2, and on one of 79c92e3 in 8 minutes alone.
 
 Not done
 --------

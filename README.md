@@ -229,9 +229,9 @@ command's function checks on release 1.0, on the patched copy of
 and on the twice-patched copy of `xbar_eco3` (with the failing cases of its
 new runs), the layouts of `xbar`, `xbar_compact` and `xbar_fast` through
 placement with their early sign-off runs and target checks, and the pin
-order checks. Its 25 steps took 12 minutes on a clean clone of fc585eb with
-an empty home folder, beside the sign-off run of `xbar_eco3`, and the last
-line counts the steps passed and failed.
+order checks. Its 25 steps took 8 minutes on a clean clone of 79c92e3 with
+an empty home folder, alone on the machine, and the last line counts the
+steps passed and failed.
 
 `make signoff` builds every stage to GDS for all six layouts, runs the
 project's own checks and then the whole sign-off run of each configuration
