@@ -207,6 +207,10 @@ run: the six sign-off runs took 135 minutes one after the other, and a
 release run from a clean clone would not have ended inside the session.
 The layouts were built once, by make on the working folder, and not
 rebuilt from an empty build folder to compare their DEFs. The kit's extra
-DRC rules and density after fill did not run on these layouts. The frozen
+DRC rules ran apart on the GDS of ``xbar`` and of ``xbar_eco3``, which
+holds the stepping's base layers (``signoff/xbar_extra.toml --only drc -j
+3``, runs base-extra15 and eco3-extra15, side by side, 60 and 62 minutes):
+862 rules, no marker. They did not run on the other four layouts, and
+density after fill ran on none. The frozen
 check of ``xbar_eco`` was tried again with its start at the base layout's
 DEF and stopped with "frozen.start is the final layout itself", as before.

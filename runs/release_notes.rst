@@ -561,9 +561,11 @@ Extra DRC rules
    record "Extra DRC rules"). The GDS of ``xbar_eco2`` that eco2-extra read
    had no spare cells; in release 1.4 the rules ran on the GDS of
    ``xbar_eco2`` with its spare cells and on that of ``xbar_eco3`` (runs
-   eco2s-extra and eco3-extra, 81 minutes each), with no marker. Neither
-   the extra rules nor density after fill ran on the layouts of release
-   1.5, and density after fill ran on no layout.
+   eco2s-extra and eco3-extra, 81 minutes each), with no marker. In
+   release 1.5 they ran on the GDS of ``xbar`` and of ``xbar_eco3`` (runs
+   base-extra15 and eco3-extra15, side by side at three jobs each, 60 and
+   62 minutes, no marker), and not on the other four layouts. Density
+   after fill ran on no layout.
 
 Release bars in release 1.2
    ``make signoff SIGNOFF_FLAGS=--release`` was not run as a whole for

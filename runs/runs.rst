@@ -105,6 +105,8 @@ compact-r2    82299f8  SIGNOFF PASS     +1.361   0.000    +0.055 0        0    1
 fast-r2       82299f8  SIGNOFF PASS     +0.112   0.000    +0.045 0        0    1.83       79,966
 eco2-r3       f249ed3  SIGNOFF PASS     +0.764   0.000    +0.042 0        0    1.85       81,654
 eco3-r2       f249ed3  SIGNOFF PASS     +0.716   0.000    +0.042 --       0    1.85       81,654
+base-extra15  85d0447  extra DRC rules  --       --       --     --       0    1.83       79,353
+eco3-extra15  85d0447  extra DRC rules  --       --       --     --       0    1.85       81,654
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:

@@ -184,9 +184,10 @@ Open:
   of the 92 left free beside the cells whose pins the metal-only change
   moves. With all of them held the routes did not close in release 1.4
   (eco2-t2, eco2-t5, eco3-t1).
-- The kit's extra DRC rules, which the sign-off runs leave out, and density
-  after fill did not run on the layouts of release 1.5. The extra rules
-  ran on every layout of release 1.4 with no marker.
+- The kit's extra DRC rules, which the sign-off runs leave out, ran on the
+  GDS of `xbar` and of `xbar_eco3` of release 1.5 (862 rules, no marker,
+  runs base-extra15 and eco3-extra15) but not on the other four, and
+  density after fill ran on no layout.
 - The stop cases of `xbar_eco2` (`counter_stop`) set the counters by a
   module bound into the design, which the sign-off bench refuses, so they
   run by `make eco2-bench-stop` and its mutants do not see them. None of
