@@ -599,6 +599,25 @@ def run_checks(args, results):
                    f"{len(buffers) // 2} buffer pairs face their channels, {len(tables)} table pins face {table_side}"
                    if not faults else "; ".join(faults))
 
+    # Macro spacing
+    # The kit's SRAMs draw n-well 0.225 um past their outline, so two of them need the
+    # kit's n-well spacing (rule NW.b, 0.62 um) and twice that overhang between outlines.
+    spacing_um = 0.62 + 2 * 0.225
+    named = sorted((name, box_of(c, masters[c["master"]], dbu)) for name, c in macros.items())
+    close = []
+    nearest = None
+    for first in range(len(named)):
+        for second in range(first + 1, len(named)):
+            (name_a, a), (name_b, b) = named[first], named[second]
+            gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3]) / dbu
+            nearest = gap if nearest is None else min(nearest, gap)
+            if gap < spacing_um - 1e-6:
+                close.append(f"{name_a} and {name_b} {gap:.3f} um")
+    results.report("macro spacing", not close,
+                   f"every two of {len(named)} macros stand at least {spacing_um:.2f} um apart, the nearest "
+                   f"{nearest if nearest is not None else 0:.2f} um" if not close else
+                   f"closer than {spacing_um:.2f} um: {'; '.join(close)}")
+
     # Pin sides
     x0, y0, x1, y1 = placed["die"]
     sides = {}

@@ -98,19 +98,24 @@ proc snap {value origin step} {
 
 # Stack the cell buffers
 # Each pair faces one shared channel: the lower macro is flipped so that its pins point
-# north, the upper one keeps its pins on its south edge, and the pairs sit back to back.
+# north, the upper one keeps its pins on its south edge, and the pairs sit back to back,
+# BUFFER_PAIR_GAP apart. The kit's macros draw n-well up to their outline and 0.225 um past
+# it, and Metal2 to within 0.03 um of it, so two that touch break the kit's rules NW.b and
+# M2.b along the shared edge.
 set buffer_master [$db findMaster $::env(BUFFER_MACRO)]
 set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 set channel $::env(BUFFER_CHANNEL)
-set pair_height [expr {2 * $buffer_height + $channel}]
+set pair_gap $::env(BUFFER_PAIR_GAP)
+set pair_pitch [expr {2 * $buffer_height + $channel + $pair_gap}]
+set column_height [expr {4 * $pair_pitch - $pair_gap}]
 set column_x [snap [expr {$core_x1 - $buffer_width}] $core_x0 $site_width]
-set column_y [snap [expr {($core_y0 + $core_y1 - 4 * $pair_height) / 2}] $core_y0 $row_height]
+set column_y [snap [expr {($core_y0 + $core_y1 - $column_height) / 2}] $core_y0 $row_height]
 set channels {}
 for {set pair 0} {$pair < 4} {incr pair} {
     set lower [dict get $buffers [expr {2 * $pair}]]
     set upper [dict get $buffers [expr {2 * $pair + 1}]]
-    set lower_y [expr {$column_y + $pair * $pair_height}]
+    set lower_y [expr {$column_y + $pair * $pair_pitch}]
     set upper_y [expr {$lower_y + $buffer_height + $channel}]
     place_macro -macro_name [$lower getName] -location [list $column_x $lower_y] -orientation MX
     place_macro -macro_name [$upper getName] -location [list $column_x $upper_y] -orientation R0

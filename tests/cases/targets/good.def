@@ -407,7 +407,7 @@ COMPONENTS 24 ;
     - scan_en_buffer_2 sg13g2_buf_4 + PLACED ( 666160 21340 ) FS ;
     - u_out0_ram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 166480 493840 ) FS ;
     - u_out1_ram RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 166480 843610 ) N ;
-    - u_table RM_IHPSG13_1P_1024x32_c2_bm_bist + FIXED ( 29680 157420 ) N ;
+    - u_table RM_IHPSG13_1P_1024x32_c2_bm_bist + FIXED ( 29680 153640 ) N ;
 END COMPONENTS
 PINS 38 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
