@@ -13,10 +13,10 @@ CHECK_BENCH = tb/xbar_check_tb.sv
 CHECK_TOP = xbar_check_tb
 
 .PHONY: own-checks own-check-cases scan-shift scan-shift-cases reset-x reset-x-cases \
-	clock-report clock-report-cases utilization utilization-cases handoff handoff-cases
+	clock-report clock-report-cases utilization utilization-cases handoff handoff-cases macro-drc macro-drc-cases
 
-own-checks: scan-shift reset-x clock-report utilization handoff
-own-check-cases: scan-shift-cases reset-x-cases clock-report-cases utilization-cases handoff-cases
+own-checks: scan-shift reset-x clock-report utilization handoff macro-drc
+own-check-cases: scan-shift-cases reset-x-cases clock-report-cases utilization-cases handoff-cases macro-drc-cases
 
 # expect_fail: name, command, log, pattern that the failure must print
 # A case passes only when the check fails for the reason that it was built for.
@@ -184,3 +184,29 @@ handoff-cases:
 		--lef $(HANDOFF_DIR)/cases/chip_layer.lef --sdc $(HANDOFF_SDCS),$(HANDOFF_DIR)/chip_layer.out,^FAIL obstruction on TopMetal2)
 	$(call expect_fail,handoff-cases,python3 flow/scripts/check_handoff.py --def $(HANDOFF_DEF) \
 		--lef $(HANDOFF_VIEWS)/$(DESIGN).lef --sdc $(FUNC_SDC),$(HANDOFF_DIR)/constraints.out,^FAIL .* sources a file)
+
+# Kit's DRC around the macros
+# The sign-off command takes the kit's macros as black boxes, so the wells and metal of one
+# macro are never checked against another's. This check runs the kit's main and extra rules
+# on a band around every macro's outline, cut out of the GDS.
+MACRO_DRC_GDS ?= $(FINAL_GDS)
+MACRO_DRC_DIR ?= $(OWN_DIR)/macro_drc
+MACRO_DRC_JOBS ?= 4
+macro_drc = $(PYTHON_EXE) flow/scripts/macro_drc.py check --gds $(1) --top $(2) --out $(3) --jobs $(MACRO_DRC_JOBS)
+
+macro-drc:
+	@$(call macro_drc,$(MACRO_DRC_GDS),$(DESIGN),$(MACRO_DRC_DIR))
+
+# The case stands two cell-buffer macros back to back with their north edges touching, which
+# breaks the kit's rules NW.b and M2.b: markers of both must show.
+macro-drc-cases:
+	@mkdir -p $(MACRO_DRC_DIR)
+	@$(PYTHON_EXE) flow/scripts/macro_drc.py abut --macro-gds $(KIT_SRAM)/gds/$(BUFFER_MACRO).gds \
+		--out $(MACRO_DRC_DIR)/abutting.gds
+	$(call expect_fail,macro-drc-cases,$(call macro_drc,$(MACRO_DRC_DIR)/abutting.gds,abutting,$(MACRO_DRC_DIR)/abutting), \
+		$(MACRO_DRC_DIR)/abutting.out,^FAIL macro_drc: [0-9]+ markers of)
+	@for rule in NW.b M2.b; do \
+		grep -q "^macro_drc: rule $$rule: [1-9][0-9]* markers inside" $(MACRO_DRC_DIR)/abutting.out \
+			|| { echo "FAIL macro-drc-cases: no marker of $$rule, see $(MACRO_DRC_DIR)/abutting.out"; exit 1; }; \
+		grep "^macro_drc: rule $$rule:" $(MACRO_DRC_DIR)/abutting.out; \
+	done
