@@ -25,7 +25,7 @@ help:
 	@echo "make bench     the testbench runs on the RTL"
 	@echo "make netlist-bench  the latency test on the synthesized netlist (NETLIST_STAGE=final for the routed one, NETLIST_TESTS for other runs)"
 	@echo "make place     synthesis, floorplan, power grid, scan and placement"
-	@echo "make own-checks  scan shift, reset, clock tree and utilization checks of our own"
+	@echo "make own-checks  scan shift, reset, clock tree, utilization, hand-off and macro DRC checks of our own"
 	@echo "make cell-account  cells of the final layout by kind, step and served net"
 	@echo "make congestion-map  routing usage map of the final layout (runs/xbar_routing_usage.png)"
 	@echo "make units     each unit synthesized alone, for the size table"
@@ -47,7 +47,7 @@ bench:
 # metal-only change: every stage to GDS and views, the ECO rounds, the command, and our own
 # checks. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: gds views eco compact-gds compact-views fast-gds fast-views eco2 eco3
-	$(MAKE) --no-print-directory own-checks handoff-cases SCAN_STAGE=final
+	$(MAKE) --no-print-directory own-checks handoff-cases macro-drc-cases SCAN_STAGE=final
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory compact-own-checks compact-pin-order compact-pin-order-cases SCAN_STAGE=final PIN_STAGE=final
 	$(MAKE) --no-print-directory fast-own-checks fast-pin-order fast-netlist-bench drop-in SCAN_STAGE=final \

@@ -49,7 +49,8 @@ eco-frozen-cases:
 	$(call expect_fail,eco-frozen-cases,$(call frozen_layout,$(FROZEN_CASE_DIR)/moved.def), \
 		$(FROZEN_CASE_DIR)/moved.out,^FAIL macros: moved: u_lookup.u_table.u_macro)
 
-# Scan shift through the ECO netlist and the clock report of the ECO layout
+# Scan shift through the ECO netlist, the clock report of the ECO layout and the kit's DRC
+# around its macros
 # The round keeps the clock tree, and a corner without a SPEF of the round is extracted
 # from its DEF.
 eco-own-checks: eco-frozen eco-frozen-cases
@@ -58,3 +59,4 @@ eco-own-checks: eco-frozen eco-frozen-cases
 		HANDOFF_DIR=$(BUILD)/own/handoff_eco
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_DIR)/final/$(DESIGN).def \
 		CLOCK_SPEF='$(ECO_DIR)/final/{corner}.spef' CLOCK_DIR=$(BUILD)/own/clock_report_eco CLOCK_PERIOD=$(ECO_PERIOD)
+	@$(MAKE) --no-print-directory macro-drc MACRO_DRC_GDS=$(ECO_DIR)/final/$(DESIGN).gds MACRO_DRC_DIR=$(BUILD)/own/macro_drc_eco

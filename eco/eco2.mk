@@ -122,8 +122,8 @@ eco2-equiv:
 	@$(MAKE) --no-print-directory -o place equiv FLOW_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL)" \
 		EQUIV_NETLIST=$(ECO2_DIR)/final/$(DESIGN).v EQUIV_STAGES=$(BASE_FLOW_DIR)/synth/stages
 
-# Scan shift through the routed netlist, reset of the patched RTL, hand-off views and the
-# clock report of the routed layout
+# Scan shift through the routed netlist, reset of the patched RTL, hand-off views, the
+# clock report of the routed layout and the kit's DRC around its macros
 eco2-own-checks: eco2-frozen eco2-count eco2-count-cases eco2-spares
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO2_DIR)/final/$(DESIGN).v SCAN_DIR=$(BUILD)/own/scan_shift_eco2
 	@$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO2_RTL)" RESET_DIR=$(BUILD)/own/reset_x_eco2
@@ -131,6 +131,7 @@ eco2-own-checks: eco2-frozen eco2-count eco2-count-cases eco2-spares
 		HANDOFF_DIR=$(BUILD)/own/handoff_eco2
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO2_DIR)/final/$(DESIGN).def \
 		CLOCK_SPEF='$(ECO2_DIR)/final/{corner}.spef' CLOCK_DIR=$(BUILD)/own/clock_report_eco2 CLOCK_PERIOD=$(ECO_PERIOD)
+	@$(MAKE) --no-print-directory macro-drc MACRO_DRC_GDS=$(ECO2_DIR)/final/$(DESIGN).gds MACRO_DRC_DIR=$(BUILD)/own/macro_drc_eco2
 
 # Picture of the change: new cells and the nets routed again, in the changed area
 ECO2_PICTURE = runs/xbar_eco2_change.png

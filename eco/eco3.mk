@@ -116,8 +116,8 @@ eco3-masks:
 	@$(PYTHON_EXE) eco/gds_layers.py --before $(ECO3_START).gds --after $(ECO3_DIR)/final/$(DESIGN).gds \
 		--map $(PLATFORM_DIR)/sg13g2.map --out $(ECO3_MASKS)
 
-# Scan shift through the routed netlist, reset of the twice-patched RTL, hand-off views
-# and the clock report of the routed layout
+# Scan shift through the routed netlist, reset of the twice-patched RTL, hand-off views,
+# the clock report of the routed layout and the kit's DRC around its macros
 eco3-own-checks: eco3-frozen eco3-count eco3-masks eco3-cases
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO3_DIR)/final/$(DESIGN).v SCAN_DIR=$(BUILD)/own/scan_shift_eco3
 	@$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO3_RTL)" RESET_DIR=$(BUILD)/own/reset_x_eco3
@@ -125,6 +125,7 @@ eco3-own-checks: eco3-frozen eco3-count eco3-masks eco3-cases
 		HANDOFF_DIR=$(BUILD)/own/handoff_eco3
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO3_DIR)/final/$(DESIGN).def \
 		CLOCK_SPEF='$(ECO3_DIR)/final/{corner}.spef' CLOCK_DIR=$(BUILD)/own/clock_report_eco3 CLOCK_PERIOD=$(ECO_PERIOD)
+	@$(MAKE) --no-print-directory macro-drc MACRO_DRC_GDS=$(ECO3_DIR)/final/$(DESIGN).gds MACRO_DRC_DIR=$(BUILD)/own/macro_drc_eco3
 
 # Failing cases of the change's own checks
 # The count must fail on one fill cell moved by a site, the layer comparison on the
