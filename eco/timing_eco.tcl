@@ -29,6 +29,21 @@ set hold_wns [expr {1e9 * min([sta::worst_slack_scene [sta::find_corner slow] mi
     [sta::worst_slack_scene [sta::find_corner fast] min])}]
 puts [format "eco: setup %.3f ns at slow, hold %.3f ns" $setup_wns $hold_wns]
 if {$setup_wns < $::env(SETUP_MARGIN) || $hold_wns < 0} {
+    # The clock tree stays as it is: every cell that drives a clock net is locked through
+    # the repairs and the legalization, which otherwise shift a clock buffer beside a new
+    # hold buffer.
+    set clock_cells {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                dict set clock_cells [$inst getName] $inst
+            }
+        }
+    }
+    puts "eco: [dict size $clock_cells] clock tree cells locked"
     remove_fillers
     global_route -start_incremental
     if {$setup_wns < $::env(SETUP_MARGIN)} {
@@ -49,7 +64,7 @@ if {$setup_wns < $::env(SETUP_MARGIN) || $hold_wns < 0} {
         }
     }
     detailed_placement
-    foreach inst $locked {
+    foreach inst [concat $locked [dict values $clock_cells]] {
         $inst setPlacementStatus PLACED
     }
 

@@ -19,13 +19,13 @@ vars = { CLOCK_PERIOD = "9.615" }
 name = "shift"
 sdc = ["constraints/xbar_shift.sdc"]
 
-# The ECO keeps the base revision's logic, ports and clock tree. The start is the base
-# netlist, because the command takes no start DEF equal to the final one, which a round
-# that changes no cell writes; eco/frozen_layout.py holds outline, pins, pin order,
-# macros and grid against the base DEF.
+# The ECO keeps the base revision's logic, ports, clock tree, pins, pin order and outline
+# against the base DEF; its round adds, resizes and moves cells (2,123 of 80,311 on the
+# layout of release 1.6), so the netlist and placement are not kept.
+# eco/frozen_layout.py also holds the macros and the grid against the base DEF.
 [frozen]
-start = "$base/final/xbar.v"
-keep = ["ports", "netlist", "logic", "clock_tree"]
+start = "$base/final/xbar.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "after netlist freeze only cells may be resized, added or moved, and clock buffers resized"
 
 [[macro]]
