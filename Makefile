@@ -85,7 +85,7 @@ CI_STEPS_eco3 = eco3-function eco3-bench-cases
 CI_STEPS_base = place early equiv checks scan-shift reset-x scan-shift-cases reset-x-cases \
 	netlist-bench netlist-bench-cases
 CI_STEPS_compact = compact-place compact-early compact-check-targets
-CI_STEPS_fast = fast-place fast-early fast-check-targets
+CI_STEPS_fast = fast-place fast-early fast-check-targets macro-drc-cases
 CI_STEPS_last = compact-pin-order compact-pin-order-cases fast-pin-order
 CI_THREADS = 4
 CI_DIR = $(BUILD)/ci
