@@ -66,8 +66,8 @@ described on the protocol models page.
        about 3,240 um.
      - serious
      - The floorplan is drawn for 32 slots with the macros in back-to-back
-       pairs around shared channels (2,278 um). The slot count is fixed
-       before the floorplan.
+       pairs around shared channels, the pairs 8 um apart (2,302 um). The
+       slot count is fixed before the floorplan.
      - floorplan stage and the floorplan target check
    * - DR6
      - The control reply enters output 0 without a lookup result, so it is
@@ -475,3 +475,33 @@ changed the spare grid and the stated cost of a change through a spare.
      - the spare report of ``xbar_eco2`` (``make eco2-spares``: largest
        distance from a standard cell to its nearest cluster) and the
        changed-net report of ``xbar_eco3`` (slack of the changed paths)
+
+The sign-off command's DRC takes the kit's SRAMs as black boxes, so it
+does not check one macro's wells and metal against another's. The GDS of
+every level was run through the kit's main and extra rules on bands cut
+out around its macros, and finding DR34 changed the cell buffer column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR34
+     - Two cell buffers back to back with their north edges on one line,
+       one of them mirrored. The kit's SRAMs draw n-well up to their
+       outline and 0.225 um past it, and Metal2 to within 0.03 um of it,
+       so the two macros break the kit's rules NW.b (n-well space,
+       0.62 um) and M2.b (Metal2 space, 0.21 um) all along that edge. The
+       column of four pairs stacked pair on pair has three such edges.
+     - serious
+     - The pairs stand 8 um apart, twice the rows' halo, so that no row is
+       left between them. Any two macros stand at least 1.07 um apart
+       (n-well space and the overhang on both sides).
+     - ``make macro-drc`` on the GDS of each level and its failing case
+       (``make macro-drc-cases``: two macros with touching north edges,
+       which must show NW.b and M2.b); the target check's item
+       ``macro spacing``

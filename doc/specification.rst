@@ -438,7 +438,7 @@ Regions
 Region             Contents
 ================== ============================================================
 east column        the eight cell buffers, stacked south to north with output
-                   0 at the south, in four back-to-back pairs
+                   0 at the south, in four back-to-back pairs 8 um apart
 output lanes       one lane pair of about 570 um per macro pair, each output
                    module west of its SRAM along the shared channel
 crossbar column    the 8x8 multiplexers in a north-south column west of the
@@ -452,9 +452,13 @@ south edge         ``clk`` at the west end, then reset, test and scan pins
 
 The cell buffers have their pins on one long edge. Each pair is placed
 back to back with the pin edges facing one shared channel of about 130 um,
-the lower macro flipped. The column is then
-4 x (2 x 219.8 + 130) = 2,278 um tall, which leaves about 260 um of the
-2,540 um core height for halos and the ends of the column. Stacked singly
+the lower macro flipped. The pairs stand 8 um apart (twice the rows' halo,
+so that no row is left between them): the kit's SRAMs draw n-well up to
+their outline and 0.225 um past it, and Metal2 to within 0.03 um of it, so
+two macros that touch break the kit's rules NW.b (n-well space, 0.62 um)
+and M2.b (Metal2 space, 0.21 um). The column is then
+4 x (2 x 219.8 + 130) + 3 x 8 = 2,302 um tall, which leaves about 238 um of
+the 2,540 um core height for halos and the ends of the column. Stacked singly
 with a 95 um channel each, the eight macros would need 2,518 um, and a
 netlist 5% smaller than planned would leave them about 25 um short.
 
@@ -736,19 +740,19 @@ Macro column and pins
 ~~~~~~~~~~~~~~~~~~~~~
 
 The eight cell buffers (``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 x
-219.77 um) stack in four back-to-back pairs facing channels of 130 um, as
-in release 1.0. The label table (``RM_IHPSG13_1P_1024x32_c2_bm_bist``) is
+219.77 um) stack in four back-to-back pairs facing channels of 130 um and
+8 um apart, as in release 1.0. The label table (``RM_IHPSG13_1P_1024x32_c2_bm_bist``) is
 416.64 x 336.46 um.
 
-========================================== ============ ============
-Size (um)                                  Release 1.0  Derivative
-========================================== ============ ============
-core height                                2,816.10     2,513.70
-cell buffer column, 4 x (2 x 219.77 + 130) 2,278.16     2,278.16
-core left at each end of the column        268.97       117.77
-core width                                 2,163.36     1,934.40
-core width west of the 685.49 um column    1,477.87     1,248.91
-========================================== ============ ============
+================================================ ============ ============
+Size (um)                                        Release 1.0  Derivative
+================================================ ============ ============
+core height                                      2,816.10     2,513.70
+cell buffer column, 4 x (2 x 219.77 + 130) + 24  2,302.16     2,302.16
+core left at each end of the column              256.97       105.77
+core width                                       2,163.36     1,934.40
+core width west of the 685.49 um column          1,477.87     1,248.91
+================================================ ============ ============
 
 The 440 ingress pins keep the west edge, each port in a band of one eighth
 of the core height. The floorplan spreads a port's 55 pins evenly over its
@@ -869,34 +873,36 @@ Results
 The derivative passed its whole sign-off at 9.615 ns at the first
 attempt (run compact-r1, run record "Compact derivative closure"), and
 again under the release bars from a clean checkout with the same figures
-(run compact-rel11). With the output module of release 1.5 it was laid
-out again and passed with the figures below (run compact-r2, run record
-"Release 1.5"). The table sets it beside both revisions of release 1.0,
-laid out again in the same release.
+(run compact-rel11). With the cell buffer pairs set 8 um apart in release
+1.6 it was laid out again and passed with the figures below (run
+compact-r3, run record "Release 1.6"). The table sets it beside both
+revisions of release 1.0, laid out again in the same release.
 
 ================================ ============ ============ ============
-Figure                           base-r12     eco-r6       compact-r2
+Figure                           base-r13     eco-r8       compact-r3
 ================================ ============ ============ ============
 period                           10 ns        9.615 ns     9.615 ns
 die area (um2)                   6,198,533    6,198,533    4,957,507
 starting utilization             49.0%        49.0%        61.3%
-placed cells                     79,353       79,353       79,433
-cell area                        1.827 mm2    1.827 mm2    1.828 mm2
-wire length                      6.26 m       6.26 m       6.11 m
-worst setup, slow                +1.638 ns    +1.253 ns    +1.361 ns
-worst hold, fast                 +0.042 ns    +0.042 ns    +0.055 ns
-insertion delay, slow            2.215 ns     2.215 ns     2.311 ns
-skew, slow                       0.289 ns     0.289 ns     0.316 ns
-port register spread, slow       0.113 ns     0.113 ns     0.139 ns
-power, workload                  58.2 mW      60.5 mW      60.4 mW
-static IR drop                   0.049%       0.050%       0.040%
+placed cells                     80,302       81,842       79,277
+cell area                        1.834 mm2    1.849 mm2    1.827 mm2
+wire length                      6.31 m       6.34 m       6.14 m
+worst setup, slow                +1.593 ns    +1.216 ns    +1.482 ns
+worst hold, fast                 +0.021 ns    +0.116 ns    +0.006 ns
+clock arrival, slow              2.215 ns     2.214 ns     2.233 ns
+skew, slow                       0.349 ns     0.347 ns     0.338 ns
+port register spread, slow       0.206 ns     0.198 ns     0.140 ns
+power, workload                  58.6 mW      61.1 mW      60.1 mW
+static IR drop                   0.067%       0.070%       0.046%
 DRC markers                      0            0            0
 ================================ ============ ============ ============
 
-Insertion delay and skew are the project's clock report, and the port
-register spread is the sign-off command's. The derivative's worst setup
-path is the table read, and the scheduler keeps +1.598 ns in the flow's
-own timing of the routed layout.
+The skew is the project's clock report (latest against earliest register,
+without derates); the clock arrival and the port register spread are the
+sign-off command's, as is everything else. The derivative's worst setup
+path is the table read, and the scheduler keeps +1.629 ns in the flow's
+own timing of the routed layout. Its hold margin is thin: +0.006 ns at the
+fast corner, against +0.055 ns on the layout of release 1.5.
 
 Fast speed grade
 ----------------
@@ -1085,8 +1091,9 @@ Clock and power
 
 The tree keeps release 1.0's trunk and branch. Power scales with the clock,
 from 58.0 mW at 10 ns to about 58.0 x 1.25 = 72.5 mW, and the workload
-measured 72.9 mW (run fast-r1) and 72.5 mW on the layout of release 1.5
-(run fast-r2). The static drop grows with it to 0.069%, far under the
+measured 72.9 mW (run fast-r1), 72.5 mW on the layout of release 1.5
+(run fast-r2) and 73.4 mW on that of release 1.6 (run fast-r3). The static
+drop grows with it to 0.065% (0.067% in ``xbar`` at 10 ns), far under the
 limit of 3%.
 
 Results
@@ -1094,43 +1101,44 @@ Results
 
 The grade passed its whole sign-off at 8.0 ns at its first whole run
 (run fast-r1, 29 checks, DRC and LVS included, run record "Fast speed grade
-closure"). With the output module of release 1.5 it was laid out again
-and passed with the figures below (run fast-r2, run record "Release 1.5").
-The table sets it beside both revisions of release 1.0 and the
-derivative, laid out again in the same release.
+closure"). With the cell buffer pairs set 8 um apart in release 1.6 it was
+laid out again and passed with the figures below (run fast-r3, run record
+"Release 1.6"). The table sets it beside both revisions of release 1.0 and
+the derivative, laid out again in the same release.
 
 ================================ ============ ============ ============ ============
-Figure                           base-r12     eco-r6       compact-r2   fast-r2
+Figure                           base-r13     eco-r8       compact-r3   fast-r3
 ================================ ============ ============ ============ ============
 period                           10 ns        9.615 ns     9.615 ns     8.0 ns
 setup uncertainty                0.3 ns       0.3 ns       0.3 ns       0.24 ns
-worst setup, sign-off, slow      +1.638 ns    +1.253 ns    +1.361 ns    +0.112 ns
-label table read                 +1.638 ns    +1.253 ns    +1.361 ns    +0.176 ns
-scheduler iteration              +1.973 ns    +1.588 ns    +1.598 ns    +0.112 ns
-reset release                    +2.974 ns    +2.589 ns    +2.582 ns    +1.266 ns
-cell buffer read                 +2.434 ns    +2.049 ns    +1.898 ns    +0.509 ns
-ports in                         +2.089 ns    +1.897 ns    +2.061 ns    +1.052 ns
-ports out                        +3.154 ns    +2.942 ns    +2.958 ns    +2.032 ns
-worst hold, sign-off, fast       +0.042 ns    +0.042 ns    +0.055 ns    +0.045 ns
-insertion delay, slow            2.215 ns     2.215 ns     2.311 ns     2.259 ns
-skew, slow                       0.289 ns     0.289 ns     0.316 ns     0.448 ns
-table offset, slow               0.148 ns     0.148 ns     0.186 ns     0.434 ns
-port register spread, slow       0.113 ns     0.113 ns     0.139 ns     0.147 ns
-power, workload                  58.2 mW      60.5 mW      60.4 mW      72.5 mW
-static IR drop                   0.049%       0.050%       0.040%       0.069%
-placed cells                     79,353       79,353       79,433       79,966
-cell area                        1.827 mm2    1.827 mm2    1.828 mm2    1.834 mm2
-wire length                      6.26 m       6.26 m       6.11 m       6.28 m
+worst setup, sign-off, slow      +1.593 ns    +1.216 ns    +1.482 ns    +0.135 ns
+label table read                 +1.592 ns    --           +1.482 ns    +0.170 ns
+scheduler iteration              +1.710 ns    --           +1.629 ns    +0.053 ns
+reset release                    +2.874 ns    --           +2.659 ns    +1.303 ns
+cell buffer read                 +2.381 ns    --           +1.984 ns    +0.553 ns
+ports in                         +2.029 ns    --           +2.171 ns    +1.018 ns
+ports out                        +3.259 ns    --           +3.066 ns    +2.531 ns
+worst hold, sign-off, fast       +0.021 ns    +0.116 ns    +0.006 ns    +0.036 ns
+clock arrival, slow              2.215 ns     2.214 ns     2.233 ns     2.258 ns
+skew, slow                       0.349 ns     0.347 ns     0.338 ns     0.440 ns
+table offset, slow               0.165 ns     0.166 ns     0.205 ns     0.433 ns
+port register spread, slow       0.206 ns     0.198 ns     0.140 ns     0.150 ns
+power, workload                  58.6 mW      61.1 mW      60.1 mW      73.4 mW
+static IR drop                   0.067%       0.070%       0.046%       0.065%
+placed cells                     80,302       81,842       79,277       80,329
+cell area                        1.834 mm2    1.849 mm2    1.827 mm2    1.839 mm2
+wire length                      6.31 m       6.34 m       6.14 m       6.32 m
 DRC markers                      0            0            0            0
 ================================ ============ ============ ============ ============
 
-The per-group rows are the flow's own extracted timing of each final
-layout at its period (slow corner), with eco-r6 timed on the base layout
-at 9.615 ns. Insertion delay, skew and the table offset are the project's
-clock report, without derates. The offset of the other layouts is what
-their trees gave unasked. The port register spread and everything else
-are the sign-off command's. The grade's worst setup path at sign-off is a
-scheduler iteration, with the table read 64 ps behind it.
+The per-group rows are the flow's own extracted timing of each route stage
+at its period (slow corner). The ECO revision has no route stage of its
+own, so it has none. The grade's rows are from before its timing ECO
+round, which resized 2 cells on the scheduler path, and sign-off then
+reads +0.135 ns on a scheduler iteration. Skew and the table offset are
+the project's clock report, without derates. The offset of the other
+layouts is what their trees gave unasked. The clock arrival, the port
+register spread and everything else are the sign-off command's.
 
 Functional ECO: counters cleared on read
 ----------------------------------------
@@ -1140,7 +1148,7 @@ its 17 status counters are cleared when they are read. A control processor
 that polls them then gets the events of each interval, and a counter
 reaches its stop at 65535 only if that many events fall between two reads.
 The change is a functional ECO on the routed database of the ECO revision
-(run eco-r6, 79,362 instances), and the result is the level ``xbar_eco2``.
+(run eco-r8, 81,851 instances), and the result is the level ``xbar_eco2``.
 Release 1.0, its ECO revision, the compact derivative and the fast speed
 grade keep their function, RTL, testbench and layouts.
 
@@ -1210,10 +1218,12 @@ A timing round (``eco/timing_eco.tcl``) then reads the parasitics
 extracted after the change, since the start's hold none of the new nets,
 and repairs setup up to a margin of 0.3 ns. The metal-only change of
 ``xbar_eco3`` can resize nothing and took 0.1 ns from the clear paths in a
-first plan, so the stepping keeps that margin. The change adds 369 cells:
-250 gates, 64 multiplexers, 12 inverters, one tap buffer and 42 clear-net
-buffers, which is 0.46% of the start's instances against the limit of 4%.
-The round found +0.763 ns and adds none.
+first plan, so the stepping keeps that margin. The change adds 384 cells:
+250 gates, 64 multiplexers, 12 inverters, one tap buffer and 57 clear-net
+buffers, which is 0.47% of the start's instances against the limit of 4%.
+On the layout of release 1.6 the round found -0.043 ns after the change,
+resized three cells (a buffer and an inverter of the start and one new
+cell), and ended at +0.384 ns in the flow's own timing.
 ``make eco2-count`` counts both steps from their DEFs against the start.
 
 All 17 counters stand within about 0.6 mm of the decode, because the
@@ -1223,7 +1233,8 @@ period less the uncertainty, 9.615 - 0.3 = 9.315 ns, between two registers
 of equal clock arrival. The longest starts at the phase register and runs
 through the buffered phase decode of the state register's next value, the
 clear decode and two or three clear-net buffers to a counter's
-multiplexer, and meets the slow corner with +0.763 ns after extraction. The clear nets' slew, capacitance and slack are reported for
+multiplexer, and meets the slow corner after the round and extraction.
+The clear nets' slew, capacitance and slack are reported for
 every counter (``clear_nets_eco2.rpt`` of the change stage).
 
 Only the nets that a new cell uses are routed again, and every other wire
@@ -1290,20 +1301,20 @@ Points                                          Count
 grid points over the core                       154
 channel ends                                    8
 dropped with no free place beyond a macro       0
-dropped with no standard cell within 200 um     15
-dropped within 50 um of a kept point            9
+dropped with no standard cell within 200 um     14
+dropped within 50 um of a kept point            10
 clusters                                        138
 =============================================== ========
 
-That makes 138 x 14 = 1,932 spare cells on the layout of release 1.5.
-With the counters' change (369 cells) the stepping changes 2,301 of
-eco-r6's 79,362 instances, 2.90% against the limit of 4%, which leaves
-873 instances for a later timing round. The plan's estimate was about 125 clusters and 1,600 cells; the
+That makes 138 x 14 = 1,932 spare cells on the layout of release 1.6.
+With the counters' change (384 cells) and the round's 2 resized start cells the
+stepping changes 2,318 of eco-r8's 81,851 instances, 2.83% against the
+limit of 4%, which leaves 956 instances for a later timing round. The plan's estimate was about 125 clusters and 1,600 cells; the
 channel ends and the tie cells (3, not 2, a cluster) make the difference.
 
 ``make eco2-spares`` measures the set on the final DEF: the largest
-distance from a standard cell to its nearest cluster is 207.5 um, the
-99th percentile 184.5 um and the median 95.1 um. A change through one spare at 200 um adds two wire legs of about 200
+distance from a standard cell to its nearest cluster is 207.7 um, the
+99th percentile 184.1 um and the median 95.4 um. A change through one spare at 200 um adds two wire legs of about 200
 um and the spare's own delay, about 0.4 to 0.6 ns at the slow corner, which
 the changed path must have as slack. The report also gives the clusters
 by region (the picture ``runs/xbar_eco2_spares.png`` marks them).
@@ -1379,34 +1390,34 @@ diode is added, and logic that the change leaves without a load stays in
 place.
 
 In the stepping's routed netlist each port's comparison gate is an
-``sg13g2_xnor2_1`` (``sg13g2_xor2_1`` at port 6, whose valid input is
-inverted), with the valid flag on pin A (pin B at port 7). Port 0 has two
-copies of its gate on the same inputs, each with some of the loads, and
-both are changed. A tapped net must have 2 ns of setup slack in the
-stepping, because a beat 0 net of 0.05 ns fell to -0.65 ns under the new
-wires in a first plan; the query therefore also takes the nets outside a
-port's cone that decode beat 0 from the phase registers alone. Port 6 has
-one grant net, with 1.98 ns, which is taken. The plan
-(run eco3-r2) takes these clusters, by Manhattan distance from the gate to
-the cluster's centre:
+``sg13g2_xnor2_1``, with the valid flag on pin A (pin B at port 7). Port 0
+has two copies of its gate on the same inputs, each with some of the
+loads, and both are changed. A tapped net must have 2 ns of setup slack in
+the stepping, because a beat 0 net of 0.05 ns fell to -0.65 ns under the
+new wires in a first plan; the query therefore also takes the nets outside
+a port's cone that decode beat 0 from the phase registers alone. Two
+tapped nets have less: port 0's one grant net (``u_ig0.granted``,
+1.170 ns) and port 1's valid net (``net98609``, 1.996 ns), each the one
+with the most slack for its port. The plan (run eco3-r3) takes these
+clusters, by Manhattan distance from the gate to the cluster's centre:
 
 ======= =========== ======== ========================================
 Port    Cluster     Distance Recipe
 ======= =========== ======== ========================================
-0       spare_041   96 um    a21oi and inverter
-1       spare_028   114 um   a21oi and inverter
-2       spare_028   7 um     two nand2 and inverter
-3       spare_041   16 um    two nand2 and inverter
-4       spare_040   167 um   a21oi and inverter
-5       spare_027   194 um   a21oi and inverter
-6       spare_027   191 um   two nand2 and inverter
-7       spare_040   214 um   two nand2
+0       spare_041   116 um   a21oi and inverter
+1       spare_041   121 um   two nand2
+2       spare_028   44 um    a21oi and inverter
+3       spare_040   102 um   a21oi and inverter
+4       spare_028   158 um   two nand2 and inverter
+5       spare_027   173 um   a21oi and inverter
+6       spare_027   148 um   two nand2 and inverter
+7       spare_040   166 um   two nand2
 ======= =========== ======== ========================================
 
-That is 82 edits: 19 spare cells used (4 ``sg13g2_a21oi_2``, 7
+That is 79 edits: 18 spare cells used (4 ``sg13g2_a21oi_2``, 6
 ``sg13g2_inv_2``, 8 ``sg13g2_nand2_2``), 9 gates with one pin moved and 50
-nets touched, all routed again. The 92 nets with Metal1 or Metal2 wire
-within 1 um of the 28 cells whose pins move are free to move in the
+nets touched, all routed again. The 94 nets with Metal1 or Metal2 wire
+within 1 um of the 27 cells whose pins move are free to move in the
 route, since the spares were placed before the stepping's route and its
 wires run over their pins; with every other net held the route kept two
 Metal2 spacing faults through 23 iterations in release 1.4 (eco3-t1). Up
@@ -1414,17 +1425,18 @@ to three mend rounds follow the route, with metal bridges alone for an
 antenna fault, and none was needed. Route and antenna checks are clean.
 
 On the parasitics extracted from the changed database the design's worst
-setup slack at the slow corner is +0.715 ns (+0.763 ns in the stepping).
-Hold is +0.279 ns at the slow corner and +0.030 ns at the fast one, as in
+setup slack at the slow corner is +0.377 ns (+0.384 ns in the stepping).
+Hold is +0.369 ns at the slow corner and +0.129 ns at the fast one, as in
 the stepping. Over the 38 changed nets the worst figures are a setup slack
-of +1.009 ns, a slew of 1.614 ns at the slow corner (against the Liberty
-limit of 2.507 ns) and 0.252 pF. The change stage writes them net by net
-(``changed_nets.rpt``). The whole sign-off of ``xbar_eco3`` (run eco3-r2,
-SIGNOFF PASS, 30 checks), with the limits' 0.289 ns of uncertainty and
-its own extraction, finds the worst setup path at the slow corner in a
-breach counter, ``phase[3]`` to ``u_ig0.errors[0]``, at +0.716 ns (+0.764
-ns on the same path in the stepping, run eco2-r3), and hold at +0.042 ns
-at the fast corner, as in the stepping.
+of +0.782 ns (``u_ig0.granted``), a slew of 1.620 ns at the slow corner
+(against the Liberty limit of 2.507 ns) and 0.253 pF. The change stage
+writes them net by net (``changed_nets.rpt``). The whole sign-off of
+``xbar_eco3`` (run eco3-r3, SIGNOFF PASS, 30 checks), with the limits'
+0.289 ns of uncertainty and its own extraction, finds the worst setup path
+at the slow corner in the stepping's clear logic, ``phase[3]`` to
+``u_out3.drops[2]``, at +0.378 ns (+0.384 ns on the same path in the
+stepping, run eco2-r4), and hold at +0.119 ns at the fast corner, as in
+the stepping.
 
 Frozen rules. ``signoff/xbar_eco3.toml`` starts its frozen table from the
 final DEF of ``xbar_eco2`` and keeps ports, pins, pin order, outline, clock

@@ -149,7 +149,7 @@ saturation arm of the output module's drop counter, which needs 65,535
 drops at one output.
 
 The mutant check draws 30 mutants over all modules and 20 more in
-control logic. Its last run (base-r12) caught 30 of 30 in the first draw
+control logic. Its last run (base-r13) caught 30 of 30 in the first draw
 (one more was set aside by the command and redrawn, none proved
 equivalent) and 19 of 20 in the control draw (95%). On the output module
 with an end bit in each packet state (run base-r10) two mutants of the

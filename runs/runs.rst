@@ -107,6 +107,17 @@ eco2-r3       f249ed3  SIGNOFF PASS     +0.764   0.000    +0.042 0        0    1
 eco3-r2       f249ed3  SIGNOFF PASS     +0.716   0.000    +0.042 --       0    1.85       81,654
 base-extra15  85d0447  extra DRC rules  --       --       --     --       0    1.83       79,353
 eco3-extra15  85d0447  extra DRC rules  --       --       --     --       0    1.85       81,654
+base-mdrc15   7ec8e59  macro DRC, fail  --       --       --     --       3114 1.83       79,353
+base-q13      9eb0413  route, slack     +1.593   0.000    +0.021 0        --   --         --
+base-r13      9eb0413  SIGNOFF PASS     +1.593   0.000    +0.021 0        0    1.83       80,302
+eco-r7        9eb0413  29 checks, fail  +1.217   0.000    +0.116 0        0    1.85       81,843
+compact-r3    9eb0413  SIGNOFF PASS     +1.482   0.000    +0.006 0        0    1.83       79,277
+eco-f1        tree     frozen, fail     --       --       --     --       --   --         --
+eco-f2        9c7f0e0  frozen           --       --       --     --       --   --         --
+fast-r3       9c7f0e0  SIGNOFF PASS     +0.135   0.000    +0.036 0        0    1.84       80,329
+eco-r8        9c7f0e0  SIGNOFF PASS     +1.216   0.000    +0.116 0        0    1.85       81,842
+eco2-r4       9c7f0e0  SIGNOFF PASS     +0.384   0.000    +0.119 0        0    1.87       84,158
+eco3-r3       9c7f0e0  SIGNOFF PASS     +0.378   0.000    +0.119 --       0    1.87       84,158
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -167,6 +178,11 @@ Records:
   truncated packet, the extraction made as sign-off makes it, the
   stepping's and the metal-only change's scripts on the new netlists, and
   the whole sign-off of the six levels laid out again.
+- Release 1.6, runs base-mdrc15 to eco3-r3: the cell buffers that
+  touched and broke the kit's rules NW.b and M2.b, the own check of the
+  kit's rules around the macros, the pairs set 8 um apart, the ECO
+  round's clock lock and frozen check, and the whole sign-off of the six
+  levels laid out again.
 
 base-rel and eco-rel are the release runs (``--release``) of release
 1.0, and base-rel11, eco-rel11 and compact-rel11 those of release 1.1.
@@ -225,6 +241,17 @@ their stage checks (antenna and route faults, a timer read error), eco3-t5
 in the breach query. eco-r5 and base-r11 were stopped, eco-r5 after 20
 checks when the bench gained ``lost_end_sweep``, and base-r11 after 16
 when the target check found the starting utilization at 49.2%.
+
+In release 1.6, base-mdrc15 is the own macro DRC check on the GDS of
+release 1.5's ``xbar``, whose DRC column counts its markers inside the
+bands (12 NW.b and 3,102 M2.b). base-q13 ran the ``slack`` and
+``electrical`` checks alone on the new base layout. eco-r7 failed
+``frozen`` on the hold buffers that the round now adds, against a table
+that kept the netlist; eco-f1 and eco-f2 ran ``frozen`` alone with the base
+DEF as start, eco-f1 before the round locked the clock tree (one clock
+buffer moved by a site) and eco-f2 after it. The overflow column of
+release 1.6 counts edges over the real track count; over the adjusted
+capacity base-r13 has 8, compact-r3 none and fast-r3 3.
 
 base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
 area of trial-64 is the synthesized cell area without macros, taken from

@@ -64,7 +64,7 @@ modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the tester owns reset; rst_n is static during shift"
 
 # Spare cells (spare_*): the stepping's 138 clusters of 11 gates and 3 tie cells. The
-# change uses 19 gates of 4 clusters (4 a21oi_2, 7 inv_2, 8 nand2_2); the other 1,499
+# change uses 18 gates of 4 clusters (4 a21oi_2, 6 inv_2, 8 nand2_2); the other 1,500
 # gates keep every input tied low, so their outputs are constant, and those outputs are
 # left open for a later change. With the output open the structure check finds no
 # constant output, and an [[allow]] entry for constant_output spare_* fails it as a name
