@@ -3,7 +3,7 @@ Release 1.6, runs base-mdrc15 to eco3-r3
 
 Release 1.6 sets the four pairs of cell-buffer SRAMs 8 um apart and lays
 all six levels out again. Every run below is ``make`` or the sign-off
-command at 8 threads on the commit named, on a build folder that started
+command at 8 threads (the macro DRC check at 4 jobs) on the commit named, on a build folder that started
 empty this session.
 
 Macros that touched
@@ -32,8 +32,9 @@ a missing report. The cut lines lie 6 um from each macro edge, so the
 check judges every rule whose reach from a macro edge is under 4 um, and
 nothing deeper inside a macro, whose own layout is the kit's.
 
-On the GDS of release 1.5's ``xbar`` (commit 7ec8e59, run base-mdrc15) the
-check fails on exactly the two rules, along the three shared edges:
+On the GDS of release 1.5's ``xbar``, which commit 7ec8e59 builds, the
+check of commit 6f4ed96 (run base-mdrc15, 4 jobs) fails on exactly the two
+rules, along the three shared edges:
 
 ::
 
