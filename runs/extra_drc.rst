@@ -77,6 +77,18 @@ machine). Parts 1 to 3 hold the
 latch-up rules (``LU.a``, ``LU.d``, ``LU.d1``), and part 0 most of the
 others. The kit's SRAMs are black boxes to the deck.
 
+On the layouts of release 1.6 the check ran on the GDS of the derivative
+(run compact-extra16, 56 minutes) and of ``xbar`` and ``xbar_eco3`` (runs
+base-extra16b and eco3-extra16b, side by side at 3 jobs each, 64 minutes
+each), 862 rules and no marker in each. A first try ran four of them side
+by side at 3 jobs each: fast-extra16 was stopped after 6 minutes to free
+memory, and the kernel's out-of-memory killer then ended part extra 0 of
+base-extra16 and eco3-extra16 after 51 minutes (``klayout exited with
+-9``), so those two gave no verdict. The GDS of the fast grade, the ECO
+revision and the stepping of release 1.6 did not go through the whole
+check; the own macro DRC check ran the extra rules on the bands around
+their macros.
+
 Not run: the density rules after fill, on any layout. The derivative's
 first run, in release 1.1, was stopped after 126 minutes without a
 verdict; compact-extra is its complete run.

@@ -172,8 +172,13 @@ change count, GDS layers, equivalence and the cases of its new runs. The
 target check passed on the placed layouts of ``xbar``, ``xbar_compact``
 and ``xbar_fast`` in CI, with ``macro spacing`` at 8.00 um.
 
-Not run: the kit's extra rules on the whole GDS of any level of this
-release, density after fill, and the whole ``make signoff`` under the
+The kit's extra rules then ran on the whole GDS of ``xbar``, the
+derivative and ``xbar_eco3`` (runs base-extra16b, compact-extra16 and
+eco3-extra16b, 862 rules, no marker; run record "Extra DRC rules").
+
+Not run: the kit's extra rules on the whole GDS of the fast grade, the
+ECO revision and the stepping (a try of four side by side ran out of
+memory), density after fill, and the whole ``make signoff`` under the
 release bars.
 
 The CI run of 47482a4 on a clean clone with an empty home folder passed

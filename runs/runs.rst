@@ -118,6 +118,12 @@ fast-r3       9c7f0e0  SIGNOFF PASS     +0.135   0.000    +0.036 0        0    1
 eco-r8        9c7f0e0  SIGNOFF PASS     +1.216   0.000    +0.116 0        0    1.85       81,842
 eco2-r4       9c7f0e0  SIGNOFF PASS     +0.384   0.000    +0.119 0        0    1.87       84,158
 eco3-r3       9c7f0e0  SIGNOFF PASS     +0.378   0.000    +0.119 --       0    1.87       84,158
+fast-extra16  9c7f0e0  extra DRC, stop  --       --       --     --       --   1.84       80,329
+base-extra16  9c7f0e0  extra DRC, OOM   --       --       --     --       --   1.83       80,302
+eco3-extra16  9c7f0e0  extra DRC, OOM   --       --       --     --       --   1.87       84,158
+compact-ex16  9c7f0e0  extra DRC rules  --       --       --     --       0    1.83       79,277
+base-ex16b    9c7f0e0  extra DRC rules  --       --       --     --       0    1.83       80,302
+eco3-ex16b    9c7f0e0  extra DRC rules  --       --       --     --       0    1.87       84,158
 ============= ======== ================ ======== ======== ====== ======== ==== ========== ========
 
 Records:
@@ -251,7 +257,12 @@ that kept the netlist; eco-f1 and eco-f2 ran ``frozen`` alone with the base
 DEF as start, eco-f1 before the round locked the clock tree (one clock
 buffer moved by a site) and eco-f2 after it. The overflow column of
 release 1.6 counts edges over the real track count; over the adjusted
-capacity base-r13 has 8, compact-r3 none and fast-r3 3.
+capacity base-r13 has 8, compact-r3 none and fast-r3 3. The extra DRC
+runs of release 1.6 are named compact-extra16, base-extra16b and
+eco3-extra16b in the run record "Extra DRC rules" (compact-ex16,
+base-ex16b and eco3-ex16b in the table); base-extra16 and eco3-extra16
+were ended by the out-of-memory killer beside them, and fast-extra16 was
+stopped to free memory.
 
 base-p1 stopped in scan stitching (18,898 flip-flops in 16 chains). The
 area of trial-64 is the synthesized cell area without macros, taken from

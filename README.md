@@ -210,11 +210,11 @@ Open:
   moves. With all of them held the routes did not close in release 1.4
   (eco2-t2, eco2-t5, eco3-t1).
 - The kit's extra DRC rules, which the sign-off runs leave out, ran on
-  the whole GDS of `xbar` and of `xbar_eco3` of release 1.5 (862 rules,
-  no marker, runs base-extra15 and eco3-extra15). On the layouts of
-  release 1.6 they ran only on the bands around the macros (own check
-  `make macro-drc`, no marker), not on the whole GDS of any level, and
-  density after fill ran on no layout.
+  the whole GDS of `xbar`, `xbar_compact` and `xbar_eco3` of release 1.6
+  (862 rules, no marker, runs base-extra16b, compact-extra16 and
+  eco3-extra16b), and on the other three levels only on the bands around
+  the macros (own check `make macro-drc`, no marker). Density after fill
+  ran on no layout.
 - The stop cases of `xbar_eco2` (`counter_stop`) set the counters by a
   module bound into the design, which the sign-off bench refuses, so they
   run by `make eco2-bench-stop` and its mutants do not see them. None of
