@@ -20,7 +20,7 @@ name = "shift"
 sdc = ["constraints/xbar_shift.sdc"]
 
 # The ECO keeps the base revision's logic, ports, clock tree, pins, pin order and outline
-# against the base DEF; its round adds, resizes and moves cells (2,123 of 80,311 on the
+# against the base DEF; its round adds, resizes and moves cells (2,121 of 80,311 on the
 # layout of release 1.6), so the netlist and placement are not kept.
 # eco/frozen_layout.py also holds the macros and the grid against the base DEF.
 [frozen]
