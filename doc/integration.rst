@@ -1,15 +1,15 @@
 Integration
 ===========
 
-``xbar`` is a hard block of about 79,000 placed cells and nine SRAM
-macros in IHP SG13G2. It sits between the eight ingress traffic managers on
-its west side and the eight egress framers on its east side. Five levels
-share release 1.0's outline, pins and power grid: the base revision at
-100 MHz (10 ns), the ECO revision at 104 MHz (9.615 ns), the fast speed
-grade at 125 MHz (8.0 ns), the 104 MHz stepping ``xbar_eco2``, whose
-status counters are cleared when read and which holds 138 clusters of
-spare cells, and its metal-only change ``xbar_eco3``, which also counts an
-unused grant as a breach. You can change from one to another
+``xbar`` is a hard block of about 80,000 placed cells (80,302 in run
+base-r13) and nine SRAM macros in IHP SG13G2. It sits between the eight
+ingress traffic managers on its west side and the eight egress framers on
+its east side. Five levels share release 1.0's outline, pins and power
+grid: the base revision at 100 MHz (10 ns), the ECO revision at 104 MHz
+(9.615 ns), the fast speed grade at 125 MHz (8.0 ns), the 104 MHz stepping
+``xbar_eco2``, whose status counters are cleared when read and which holds
+138 clusters of spare cells, and its metal-only change ``xbar_eco3``, which
+also counts an unused grant as a breach. You can change from one to another
 by swapping the views, without touching the chip floorplan. The compact
 derivative at 104 MHz has a smaller outline of its own.
 

@@ -24,7 +24,8 @@ The block is built in IHP SG13G2 with nine SRAM macros. It closes at
 the next stepping. Both revisions are delivered. A compact derivative
 lays the same design out again in a die a fifth smaller, closed at
 104 MHz from synthesis on (section "Compact derivative"). It was planned at about
-32,000 placed cells and has 60,386 synthesized and 79,000 placed cells.
+32,000 placed cells and has 60,690 synthesized and 80,302 placed cells
+(run base-r13).
 The plan did not count the packet states per input and class (800
 flip-flops in each output module) or the 800 clock gates of the
 descriptor files, which split the clock tree into small groups, and it
@@ -76,10 +77,11 @@ added in layout            tie cells, hold delay cells, clock 4,000      4,000 t
 ================ ========= ================================== ========== ========== ==========
 
 The measured cells of each unit come from synthesizing it alone with its
-default parameters (``make units``), macros included. The whole design
-synthesizes to 60,386 cells and 9 macros. The output module has about
-twice the planned cells, because its 16 packet states per input and class
-hold 800 flip-flops and its descriptor file has 100 clock gates.
+default parameters (``make units``), macros included, on the RTL of release
+1.0. The whole design synthesized to 60,386 cells and 9 macros then and
+synthesizes to 60,690 in release 1.6 (run base-r13). The output module has
+about twice the planned cells, because its 16 packet states per input and
+class hold 800 flip-flops and its descriptor file has 100 clock gates.
 
 The layout adds 22,274 cells and keeps 56,726 of the synthesized ones
 (run base-r8). They are, by kind:
